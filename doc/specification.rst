@@ -1,0 +1,586 @@
+Cowslip-DEC decoder pool specification
+======================================
+
+The decoder pool turns the bin magnitudes of four dechirp FFT engines into
+decoded payload words. Each of the four lanes demaps chirp symbols into soft
+bits (LLRs) and writes one 64-bit word per symbol into eight shared banks.
+When every symbol of a block has been written, the block is queued, and the
+first free lane fetches it, decodes it and sends its payload words to a
+single output stream. Up to 128 packets (contexts) are in flight at once,
+and a packet may change lanes between symbols.
+
+The pool is built on IHP SG13G2 as two levels: the lane partition
+``decoder_lane``, hardened once and placed four times, and the top
+``decoder_pool``, which holds the bin stations, the crossbar, the eight
+banks, the context engine with its table, the ready-block queue, the output
+merge and the register port. Both run on ``clk`` at 140 MHz (7.142 ns). The
+register port runs on ``reg_clk`` at 25 MHz, asynchronous to ``clk``.
+
+The ports and registers, with every ordering rule seen from outside, are
+given in the interface description (doc/interface.rst). This document gives
+the function, the formats and the structure.
+
+Sizing
+------
+
+``BINS_PER_CYCLE`` (P) is the number of bin magnitudes per beat. It is a
+parameter of the top, taken from the package ``decoder_pkg``, which the lane
+reads too, so that the hardened lane is instantiated with no override. P is
+2. The choice is recorded with the first synthesis in the run records.
+
+At P = 2 a lane demaps an SF12 symbol in 2,048 cycles and an SF7 symbol in
+64.
+
+PHY facts used
+--------------
+
+The modulation and coding follow the LoRa PHY as described by Tapparel,
+Afisiadis, Mayoraz, Balatsoukas-Stimming and Burg in *An Open-Source LoRa
+Physical Layer Prototype on GNU Radio* (2020), section II, "LoRa PHY".
+The pool implements the receiver's half from the FFT magnitudes onward. The
+figures below are those the RTL and the reference model use, so that the
+model can be checked against this text alone.
+
+Symbols and bins
+~~~~~~~~~~~~~~~~
+
+A symbol of spreading factor SF (7 to 12) has N = 2^SF bins. Bin k carries
+the magnitude of the dechirped FFT output at index k. The transmitted value
+is the index of the bin with the peak.
+
+Symbol offset and Gray mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter adds one to the value after inverse Gray mapping, so the
+receiver maps bin k to the demapped value
+
+    g(k) = gray((k - 1) mod N),   gray(x) = x XOR (x >> 1)
+
+Every bit b (0 = least significant) of g(k) is a coded bit.
+
+Reduced rate of the first block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first block of every packet (the header block) carries SF - 2 bits per
+symbol. The transmitter places them in the upper SF - 2 bits of the value,
+with the two low bits zero, so the receiver keeps bits 2 to SF - 1 of g.
+The header block always has 8 symbols (rate 4/8). Every later block
+(payload block) keeps all SF bits and has 4 + CR symbols, where CR (1 to 4)
+is the coding rate 4/(4 + CR).
+
+In the tag, ``rate`` is CR - 1, so rate 0 is 4/5 and rate 3 is 4/8.
+
+Block shape
+~~~~~~~~~~~
+
+A block has ``rows`` codewords and ``cols`` symbols:
+
+=============  ===========  ===========
+block          rows         cols
+=============  ===========  ===========
+header block   SF - 2       8
+payload block  SF           4 + CR
+=============  ===========  ===========
+
+Each symbol of the block is one column. Columns are numbered 0 to cols - 1
+in the order in which the context's symbols arrive.
+
+Diagonal interleaver
+~~~~~~~~~~~~~~~~~~~~
+
+Write the kept value of column i as ``rows`` bits, most significant first,
+v_i[0] to v_i[rows-1]. Codeword k (0 to rows - 1) has ``cols`` bits c_k[0]
+to c_k[cols-1], and
+
+    c_k[i] = v_i[(i - k - 1) mod rows]
+
+In terms of bit numbers of the kept value (0 = least significant), bit i of
+codeword k is bit ``rows - 1 - ((i - k - 1) mod rows)`` of column i.
+
+Hamming codewords
+~~~~~~~~~~~~~~~~~
+
+A nibble d (bits d3 d2 d1 d0, d3 the most significant) is sent as the
+codeword c[0..cols-1] = d3 d2 d1 d0 followed by the parity bits:
+
+=======  ==========================================================
+rate     parity bits c[4] onward
+=======  ==========================================================
+4/5      p = d0 ^ d1 ^ d2 ^ d3
+4/6      p0 = d0 ^ d1 ^ d2, p1 = d1 ^ d2 ^ d3
+4/7      p0, p1, p2 = d0 ^ d1 ^ d3
+4/8      p0, p1, p2, p3 = d0 ^ d2 ^ d3
+=======  ==========================================================
+
+The 4/5 code is a single parity over all four data bits, not a shortened
+(8,4) code. The nibbles of a block are codewords 0 to rows - 1 in that order.
+
+Nibble stream
+~~~~~~~~~~~~~
+
+The nibble stream of a packet is the concatenation of its blocks' nibbles.
+Its first five nibbles are the header:
+
+======  =========================================================
+nibble  content
+======  =========================================================
+0       payload length, bits 7 to 4
+1       payload length, bits 3 to 0
+2       coding rate (bits 3 to 1, 1 to 4) and CRC flag (bit 0)
+3       header checksum bit 4 (bit 0 of the nibble, bits 3 to 1 zero)
+4       header checksum bits 3 to 0
+======  =========================================================
+
+The checksum is computed over the 12 bits h of nibbles 0 to 2, with n0, n1
+and n2 written as their bits (n0[3] the most significant of nibble 0):
+
+    c4 = n0[3] ^ n0[2] ^ n0[1] ^ n0[0]
+    c3 = n0[3] ^ n1[3] ^ n1[2] ^ n1[1] ^ n2[0]
+    c2 = n0[2] ^ n1[3] ^ n1[0] ^ n2[3] ^ n2[1]
+    c1 = n0[1] ^ n1[2] ^ n1[0] ^ n2[2] ^ n2[1] ^ n2[0]
+    c0 = n0[0] ^ n1[1] ^ n2[3] ^ n2[2] ^ n2[1] ^ n2[0]
+
+The payload bytes follow, each as its low nibble and then its high nibble,
+and then, with the CRC flag set, the CRC as four nibbles, least significant
+first. Nibbles after the CRC (or after the payload without CRC) up to the end
+of the last block are padding and are ignored.
+
+A header block at SF7 holds the five header nibbles only. At SF8 to SF12 it
+also holds the first SF - 7 payload nibbles.
+
+Whitening
+~~~~~~~~~
+
+Payload byte j is sent XORed with W[j], where W[0] = 0xFF and
+
+    W[j+1] = ((W[j] << 1) | (W[j][7] ^ W[j][5] ^ W[j][4] ^ W[j][3])) & 0xFF
+
+so W starts 0xFF, 0xFE, 0xFC, 0xF8, 0xF0, 0xE1, 0xC2, 0x85. Header and CRC
+nibbles are not whitened. The lane derives W from the byte index, because
+the decoder state stores no whitening register. The low nibble of byte j is
+dewhitened with W[j] bits 3 to 0 and the high nibble with bits 7 to 4.
+
+CRC
+~~~
+
+The payload CRC is CRC-16 with polynomial 0x1021, initial value 0x0000, no
+reflection and no final XOR, over the dewhitened payload bytes in order. The
+paper cited above also XORs the last two payload bytes into the register.
+The pool does not: that needs the last two bytes, which a block boundary can
+separate from the rest, and the decoder state has no room for them. A
+transmitter for this pool therefore sends the plain CRC.
+
+Soft demapping
+--------------
+
+For a symbol with N bins, for every bit b of g (0 to SF - 1):
+
+    M1[b] = max of |X_k| over bins k with bit b of g(k) = 1
+    M0[b] = max of |X_k| over bins k with bit b of g(k) = 0
+    LLR[b] = sat5((M1[b] - M0[b]) >>> LLR_SHIFT)
+
+with ``>>>`` an arithmetic shift (rounding toward minus infinity),
+LLR_SHIFT = 8 and sat5 clamping to -16 to 15. A positive LLR favours a one.
+The maxima start at zero for every symbol.
+
+The symbol's word holds the kept LLRs, kept bit i in word bits 5i+4 to 5i
+as two's complement, and zero above them. For a payload symbol kept bit i is
+bit i of g. For a header symbol it is bit i + 2 of g, and only SF - 2 LLRs
+are kept.
+
+Soft decoding
+-------------
+
+For codeword k of a block, the decoder takes the LLRs L[0..cols-1] of its
+bits through the interleaver above and, for each of the 16 nibbles d,
+computes the correlation
+
+    score(d) = sum over i of (c_d[i] ? L[i] : -L[i])
+
+with c_d the codeword of d at the block's rate. The decoded nibble is the d
+with the largest score. On a tie the lowest d wins.
+
+Lane
+----
+
+The lane has three parts: the demapper, which turns bins into words; the
+fetch unit, which reads a block's words back; and the decoder, which turns a
+block into payload words. They run independently, so a lane demaps one
+context's symbols while it decodes another context's block.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane output comes straight from a flip-flop and every lane input goes
+straight into one, so the partition's budgets are plain register-to-port
+figures. Every stream is valid/ready as at the top.
+
+=====================  ===  =====  ==================================================
+port                   dir  width  meaning
+=====================  ===  =====  ==================================================
+``clk``                in   1      main clock
+``rst_n``              in   1      reset from the top's reset station, synchronous here
+``scan_en``            in   1      scan shift enable
+``test_mode``          in   1      test mode
+``scan_in``            in   4      scan chain inputs
+``scan_out``           out  4      scan chain outputs
+``bin_valid``          in   1      bin beat valid
+``bin_ready``          out  1      bin beat accepted
+``bin_magnitude``      in   16P    P magnitudes, lower bin index in the low bits
+``bin_first``          in   1      first beat of a symbol
+``bin_sf``             in   4      SF, on the first beat
+``bin_header``         in   1      header symbol, on the first beat
+``wr_valid``           out  1      symbol word valid
+``wr_ready``           in   1      symbol word accepted
+``wr_data``            out  64     symbol word (LLRs)
+``blk_valid``          in   1      block descriptor valid
+``blk_ready``          out  1      block descriptor accepted
+``blk_context``        in   7      the block's context
+``blk_half``           in   1      the half that holds it
+``blk_sf``             in   4      SF
+``blk_rate``           in   2      coding rate
+``blk_header``         in   1      header block
+``blk_state``          in   64     the context's decoder state
+``rd_valid``           out  1      read request valid
+``rd_ready``           in   1      read request accepted
+``rd_bank``            out  3      bank
+``rd_row``             out  8      row
+``rd_data_valid``      in   1      returned word valid
+``rd_data``            in   64     returned word
+``done_valid``         out  1      done beat valid
+``done_ready``         in   1      done beat accepted
+``done_block``         out  1      0: fetch done (frees the half); 1: block done
+``done_context``       out  7      context
+``done_half``          out  1      half
+``done_state``         out  64     with ``done_block``: the new decoder state
+``pkt_valid``          out  1      payload beat valid
+``pkt_ready``          in   1      payload beat accepted
+``pkt_data``           out  32     payload word
+``pkt_context``        out  7      context
+``pkt_word``           out  1      the beat carries a word
+``pkt_last``           out  1      last word of the packet
+``pkt_crc_ok``         out  1      with ``pkt_last``: the packet passed its checks
+``pkt_block_end``      out  1      last beat of the block
+=====================  ===  =====  ==================================================
+
+The lane returns read words in the order of its requests. It takes a new
+descriptor only after the previous block's done beat and block-end beat
+have been sent.
+
+Demapper
+~~~~~~~~
+
+The bin stream enters a two-entry skid buffer. For each beat the demapper
+computes g(k) of each of its P bins from the beat count, then updates the
+running maxima of every bit, so that a beat is taken every cycle. At the
+symbol's last beat the maxima move to a second set of registers, in which
+the LLRs are formed, saturated and packed, while the next symbol's maxima
+start from zero. The word leaves on the ``wr_`` port.
+
+The lane only sees legal symbols: the top's station drops beats that do not
+belong to a symbol with a legal tag.
+
+Fetch
+~~~~~
+
+The lane takes a descriptor from the ``blk_`` port and reads the block's
+cols words on the ``rd_`` port, at bank ``context[2:0]`` and row
+``{context[6:3], half, column}``, into its block buffer (8 words of 64
+bits). When every word has returned it reports the fetch done on the
+``done_`` port, which frees the half at the top.
+
+Decoder
+~~~~~~~
+
+The deinterleaver gives one codeword of cols LLRs per cycle from the block
+buffer. The soft decoder scores it against the 16 codewords of the block's
+rate and gives a nibble. The nibble assembler then:
+
+- in a header block, collects nibbles 0 to 4 as the header and checks it,
+  then goes on with the payload nibbles of that block;
+- dewhitens payload nibbles by the byte index, updates the CRC at each
+  completed byte and packs the nibbles into a 32-bit word, byte j of the
+  word in bits 8j+7 to 8j, each byte's low nibble first;
+- sends each completed word on the ``pkt_`` port, except the packet's last
+  word, which is held until the packet's CRC is complete;
+- after the last payload nibble (and the CRC nibbles when the CRC flag is
+  set) sends the last word, zero-padded, with ``last`` and ``crc_ok``.
+
+At the end of the block it sends a block-end beat on ``pkt_`` (flagged on the
+block's last word when it has one, or a beat with no word otherwise) and the
+new decoder state on ``done_``.
+
+Packet outcomes
+~~~~~~~~~~~~~~~
+
+=================================  ============================================
+case                               output
+=================================  ============================================
+payload complete, no CRC           last word with ``last``, ``crc_ok`` = 1
+payload and CRC complete           last word with ``last``, ``crc_ok`` = 1 when
+                                   the received CRC equals the computed one
+header checksum fails, or          one zero word with ``last``, ``crc_ok`` = 0,
+length 0                           and the packet's later blocks are discarded
+header block while a packet is     one zero word with ``last``, ``crc_ok`` = 0
+unfinished in that context         for the old packet, then the new header
+payload block with no packet       discarded: a block-end beat only
+in progress
+=================================  ============================================
+
+The header's coding-rate field is not checked. The block's rate comes from
+the tags, so a header whose rate field disagrees decodes normally.
+
+Decoder state
+~~~~~~~~~~~~~
+
+Each context's decoder state is 64 bits, stored as two 32-bit words of the
+context table, bits 31 to 0 at address ``{context, 0}`` and bits 63 to 32 at
+``{context, 1}``.
+
+=========  ======  ===============================================================
+bits       width   field
+=========  ======  ===============================================================
+9:0        10      ``index``: payload nibbles consumed; while ``wait_crc``, CRC
+                   nibbles received
+17:10      8       ``length``: payload length in bytes, 0 when no packet is in
+                   progress; while ``wait_crc``, bits 13:10 hold nibble 7 of the
+                   held last word
+18         1       ``crc_enabled``
+34:19      16      ``crc``: CRC register; while ``wait_crc``, the computed CRC
+                   XORed with the CRC nibbles received so far
+62:35      28      ``carry``: nibbles 0 to 6 of the unfinished word, nibble n in
+                   bits 4n+38 to 4n+35, zero beyond the word's fill
+63         1       ``wait_crc``: the payload is complete and its last word is
+                   held for the CRC
+=========  ======  ===============================================================
+
+While ``wait_crc`` is clear, the word's fill is ``index mod 8`` nibbles and
+the byte index is ``index >> 1``. When the last payload nibble is consumed
+with the CRC flag set, the state enters ``wait_crc``: the held word is the
+zero-padded last word, its nibbles 0 to 6 in ``carry`` and nibble 7 in
+``length[3:0]``, ``index`` counts CRC nibbles from 0, and each CRC nibble n
+received is XORed into ``crc`` at bits 4n+3 to 4n. After the fourth,
+``crc_ok`` is ``crc == 0``. A packet that ends sets the whole state to zero,
+so later payload blocks of that context are discarded.
+
+The table holds zero for every context after the sweep that follows a
+``clk`` reset.
+
+Top
+---
+
+Bin stations
+~~~~~~~~~~~~
+
+Each top bin port has a station at the west edge. The east lanes' streams
+pass one more skid station as they cross the hub. A station:
+
+- counts beats: a symbol of SF has 2^SF / P beats, the first flagged by
+  ``first``;
+- drops beats until a ``first`` beat when it expects one (after reset, and
+  after a symbol with an illegal tag), and ignores ``first`` on any other
+  beat;
+- takes a tag as illegal when SF is outside 7 to 12, drops that symbol's
+  beats up to the next ``first`` beat and counts it;
+- sends a legal tag to the context engine as a reservation on the symbol's
+  first beat, and holds the symbol's last beat at the port (ready low)
+  until the reservation is granted;
+- pushes each grant (half, column, discard flag, block format) into the
+  lane's grant queue at the crossbar ingress, which the lane's words consume
+  in order.
+
+Holding the last beat at the port itself, and not in the lane, keeps the
+grant order equal to the symbol order: a context's next symbol cannot start
+on any port before its previous symbol's last beat has been accepted there,
+and that needs its grant.
+
+Context engine
+~~~~~~~~~~~~~~
+
+For every context the engine keeps, in flip-flops:
+
+=================  =====  ======================================================
+field              width  meaning
+=================  =====  ======================================================
+fill_half          1      half that the context's next symbol goes to
+fill_column        3      column that the context's next symbol goes to
+fill_header        1      the block being filled is a header block
+awaiting_header    1      symbols are discarded until a header symbol
+write_pending      1      a granted word is not yet written
+half_busy[1:0]     2      the half holds a block not yet fetched
+in_flight          1      a block is dispatched and not yet finished
+=================  =====  ======================================================
+
+A reservation for context c with tag (SF, rate, header) is granted when:
+
+- c has no write pending, so that c's words are written in symbol order;
+- the fill column is not 0, or the fill half is free;
+- for the block's last column, a ready-queue entry can be reserved, so that
+  a completing write never waits for the queue and blocks are pushed in
+  symbol order.
+
+The grant follows these rules, in order:
+
+#. ``awaiting_header`` is set and the symbol is a payload symbol: discard.
+#. The symbol is a header symbol and the block being filled is not a header
+   block, or is one at column 0: the fill restarts at column 0 of the fill
+   half as a header block.
+#. The symbol is a payload symbol and the block being filled is a header
+   block past column 0: the columns are discarded, the fill returns to
+   column 0 and its half is freed, the context awaits a header and the
+   symbol is discarded.
+#. Otherwise the symbol takes the fill column.
+
+A discarded symbol still gets a grant, flagged, so the station releases its
+last beat. Its word is dropped at the ingress and it counts as a discarded
+symbol. The block's format (rows and cols) comes from the tag of its last
+symbol. Every symbol of a block must carry the same SF and rate; the pool
+does not check this.
+
+When a block's last column is written the block is pushed into the ready
+queue with its context, half, SF, rate and header flag.
+
+After a ``clk`` reset every context awaits a header, its halves are free and
+its fill is at half 0, column 0.
+
+Ready-block queue and dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue has 32 entries, four push ports and four pop ports. A lane's
+decoder slot is offered the oldest entry whose context has no block in
+flight and no older entry in the queue, and which no other slot takes in the
+same cycle. Dispatch reads the context's two state words through port A of
+the table and presents the descriptor on the lane's ``blk_`` port. A lane
+holds one block at a time. Its context stays in flight until the lane's new
+state has been written through port B and the block's end has left the
+output merge.
+
+Context table
+~~~~~~~~~~~~~
+
+``u_context_ram`` is a two-port 256x32 SRAM. Port A reads state at dispatch
+and serves register reads. Port B writes state at block done and writes
+zeros during the sweep after a ``clk`` reset. Dispatch never reads a
+context whose write is pending. A register read at the address that port B
+writes in the same cycle is delayed by one cycle and returns the new value.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read takes 6 cycles from the lane's request register to its read-data
+input register when no other request competes:
+
+====  ==========================================  ===============================
+edge  register                                    place
+====  ==========================================  ===============================
+0     lane request register                       lane, inner corner
+1     crossbar ingress register                   hub, the lane's corner
+2     bank request register, after the arbiter    mouth of the bank's pin channel
+3     SRAM address latch                          bank
+4     bank output register                        beside the bank's data pins
+5     return register (8 to 1 for each lane)      hub, the lane's corner
+6     lane read-data input register               lane, inner corner
+====  ==========================================  ===============================
+
+The bound is 7. Each bank's arbiter serves the four lanes' reads and writes
+round robin. Each lane's ingress keeps reads in an eight-entry queue apart
+from its write register, so a read never waits behind a write.
+
+Output merge
+~~~~~~~~~~~~
+
+The merge grants one lane at a time for a whole block, round robin, and
+forwards that lane's words to ``out_`` until the block-end beat. Packets in
+different contexts can therefore interleave at block boundaries.
+
+Register port and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port takes a four-phase request on ``reg_clk`` and passes it to
+the register file in the ``clk`` domain through a two-flop synchronizer,
+with address and data held by the requester. The acknowledge returns the
+same way. The register map is in the interface description.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain. In ``test_mode`` the
+synchronizer passes the reset pin straight through, so that scan shift never
+fires a reset.
+
+A reset of ``clk`` alone clears every packet in flight, drops ``out_valid``
+and every ``bin`` ready, reruns the table sweep, and holds register requests
+unacknowledged until the sweep ends. A reset of ``reg_clk`` alone clears the
+register port's handshake only, and decoding goes on.
+
+Floorplan
+---------
+
+The top is a rectangle of aspect 1.2 to 1.4. The lanes sit at the four
+corners: ``u_lane0`` north-west as drawn (R0), ``u_lane1`` south-west (MX),
+``u_lane2`` north-east (MY) and ``u_lane3`` south-east (R180). The banks are
+turned by 90 degrees and placed in face-to-face pairs, two pairs in a north
+row and two in a south row, each pair sharing one vertical pin channel. The
+band between the rows holds the bin stations at its west end, the hub (crossbar
+ingress, arbiters, return registers, context engine, table and queue) in
+the middle, and the output merge and register port at its east end.
+
+The lane is near-square, its side set by its cell area at 62% utilization
+after the clock tree and repair. Its pins lie on its two inner edges only:
+everything that talks to the hub near the inner corner, and the bin stream
+on the edge that faces the middle band. Each mirror maps the inner corner
+onto the hub, so one pin plan and one set of port budgets serve all four
+placements.
+
+The measured sizes and the die outline are recorded at RTL freeze.
+
+Clocks and test
+---------------
+
+``clk`` enters at the middle of the west edge. The top's tree runs a trunk
+to the hub and branches to the four lane clock pins, the bank channels and
+the port registers. The banks' clock pins are taken about 0.5 ns earlier
+than the channel registers, because the SRAM inputs need about 1.0 ns of
+hold at the slow corner while their setup is negative. ``reg_clk`` has its
+own small tree at the east end.
+
+Every flip-flop is scanned. Each lane has four chains on ``scan_in[3:0]``
+and ``scan_out[3:0]``. The top has three chains on ``clk`` and one on
+``reg_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+Clock gates are the kit's gate with a test enable, forced open by
+``test_mode``.
+
+Sustained workload
+------------------
+
+The sustained run sends 128 packets at once, one in each context:
+
+- contexts 0 to 63 are SF7 with a 1-byte payload and CRC (6 nibbles after
+  the header);
+- contexts 64 to 127 are SF8 with a 2-byte payload and CRC (8 payload and
+  CRC nibbles, the first in the header block);
+- the rate of context c is ``(c >> 2) mod 4`` (4/5 to 4/8), so each SF has
+  16 packets at each rate and each lane 4;
+- each packet is its header block of 8 symbols and one payload block of
+  4 + CR symbols;
+- context c is sent on lane ``c mod 4``, which gives every lane 16 SF7 and
+  16 SF8 packets and the same number of bins;
+- each lane sends one symbol of each of its packets in turn, in context
+  order, until all are sent, with no idle beat.
+
+That is 1,856 symbols and 178,176 beats at P = 2, 44,544 cycles a lane. The
+run measures the cycles from the first accepted beat to the last output word
+and prints ``FIGURE sustained_cycles N``. The target is 50,000. The run also
+reads the discarded-symbol counter at the end and prints
+``FIGURE dropped_symbols N``, whose target is 0.
+
+Verification
+------------
+
+The reference model in model/ is the function above in Python. It encodes
+packets as a transmitter for this pool would, turns them into bin
+magnitudes, and decodes the magnitudes bit-exactly as the RTL does. The
+testbench is written from this document and the interface description, and
+checks every output word against the model's words for the same context, in
+order. The order across contexts is free.
