@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it and who had only the
+requirements and the plan. Each finding gives a failing case worked through
+the plan. The table keeps each finding, the change made, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=...``),
+and the protocol models are described in the protocol model notes
+(doc/protocol_model.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An SF8 header block gives five header nibbles and payload nibble 0.
+       A 32-bit state (whitening, CRC, bytes left) had no room for that
+       nibble, the CRC flag or an unfinished output word, so every SF8
+       packet failed.
+     - high
+     - Both table words hold decoder state only (63 of 64 bits), whitening
+       is derived from the byte index, and fill, ownership and in-flight
+       bits are flip-flops in the context engine.
+     - ``test=sustained`` (64 SF8 packets), ``test=lane_hop`` (SF 9 to 12
+       over several blocks on different lanes), model state round trip
+   * - R2
+     - The 4/5 code was a punctured (8,4) code. Nibble 0x8 sent as 1000 1
+       lies at distance 1 from four codewords.
+     - high
+     - The codewords are the PHY's at each rate, with a single parity bit
+       over all four data bits at 4/5.
+     - model codebook unit tests, ``test=sf_rate_sweep``
+   * - R3
+     - ``rd_`` had no ready and one ingress register per lane, so a read
+       that met a write on the same bank was lost.
+     - high
+     - ``rd_`` has a ready, and each ingress keeps an eight-entry read queue
+       apart from its write register.
+     - ``test=bank_contention``, read latency measurement under contention
+   * - R4
+     - A per-packet output grant held the merge for a whole multi-block
+       SF12 packet, the other lanes backed up and every ready fell for good.
+     - high
+     - The merge grants per block, the lane flags each block's end, and a
+       context stays in flight until its block end has left the merge.
+     - ``test=backpressure`` (SF12 packet among short ones), message model
+   * - R5
+     - With a reservation waiting, lane 0 accepted all of symbol m, symbol
+       m + 1 started on lane 1 and was granted column j first.
+     - high
+     - A reservation is granted only when its half is free, and a symbol's
+       last beat is not accepted before its grant. The hold is at the
+       top's bin port (see S1).
+     - message model (packet changing lane while a half is held),
+       ``test=lane_hop``, ``test=backpressure``
+   * - R6
+     - ``done_`` had no ready and the in-flight bit cleared on arrival, so
+       a context's next block read the state from before the previous one.
+       Two pops in one cycle could take two blocks of one context.
+     - high
+     - ``done_`` has a ready, the in-flight bit clears only after the table
+       write and the block end, and pops in one cycle are checked against
+       each other.
+     - pipeline model, ``test=backpressure`` (four decoders finishing
+       together, back-to-back blocks of one context)
+   * - R7
+     - Shifting 0101 through a chain that holds a reset synchronizer fired
+       the domain's reset every second cycle.
+     - high
+     - In ``test_mode`` the synchronizer wrappers pass the reset pin
+       straight through.
+     - scan shift simulation through every chain (walking one and 0011)
+   * - R8
+     - A 251 um hub band left 99,500 um2 for about 128,000 um2 of cells.
+     - medium
+     - The band is sized from its content, about 450 um, and the die
+       estimate is 2,500 by 2,040 um.
+     - first top placement (hub utilization and congestion in its run
+       record)
+   * - R9
+     - 740 um at 62% gave 20 um2 a cell before the tree and repair.
+     - medium
+     - The lane side is estimated at 870 um and set from the first
+       synthesis.
+     - first lane synthesis and placement, floorplan check in CI
+   * - R10
+     - With random SF and rate the slowest lane passed 50,000 cycles in
+       8.6% of draws.
+     - medium
+     - The workload is defined exactly, per-lane cycles are printed, and
+       P = 4 is taken if the margin is under 5%.
+     - ``test=sustained`` (``FIGURE sustained_cycles``)
+   * - R11
+     - The output budget seemed to leave 0.9 ns after a 1.7 ns tree.
+     - medium
+     - None: budgets count from the mean clock arrival, so the insertion
+       delay cancels. Port registers must lie within 300 ps of the mean
+       arrival.
+     - sign-off timing checks ``sdc`` and ``clocks`` at the top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With both halves of a context full, its symbol A waits for a grant
+       on lane 2 while A's last beat already sits in the lane's skid
+       buffer or the top's station. Symbol B then starts on lane 0, and
+       when a half frees, B can be granted first and take A's column.
+     - high
+     - The reservation is made and held by the top's bin station: the last
+       beat is not accepted at the top port until the grant has returned
+       there. The lane no longer sends tags (its ``sym_`` port is gone).
+     - message model, ``test=lane_hop``, ``test=backpressure``
+   * - S2
+     - With the queue full, block n of a context waits on lane 0 while
+       block n + 1 completes on lane 1. If lane 1 wins the freed entry,
+       block n + 1 is decoded first with the wrong state.
+     - high
+     - A block's last column is granted only with a queue entry reserved
+       for it, so a completing write never waits and blocks are pushed in
+       symbol order.
+     - message model (queue full), ``test=backpressure``
+   * - S3
+     - An SF8 packet with a 4-byte payload and CRC completes its only word
+       in the second block while the CRC ends in the third, so 8 nibbles
+       must be kept between blocks where the state has room for 7.
+     - high
+     - The spare state bit marks a packet waiting for its CRC. The held
+       word's nibble 7 is kept in the length field and the received CRC
+       nibbles are counted in the index field and XORed into the CRC.
+     - model unit test (wait for CRC), ``test=sf_rate_sweep``
+   * - S4
+     - A failed header checksum had no defined outcome, so a packet could
+       run on with a wrong length and never end.
+     - high
+     - A failed checksum or a length of 0 gives one zero word with last
+       and CRC fail, and the packet's later blocks are discarded. A header
+       block that cuts an unfinished packet ends it the same way.
+     - ``test=errors``, model unit tests
+   * - S5
+     - After a ``clk`` reset the fill restarts at column 0 while sources
+       go on with the rest of a cut packet, so the next packet's header
+       lands in mid-block.
+     - high
+     - The stations drop beats until a first beat, every context waits for
+       a header block after reset, and a header flag that changes inside a
+       block discards the partial block (restarting at column 0 if it
+       rose).
+     - ``test=reset_clk``, ``test=errors``
+   * - S6
+     - A register read through port A could meet a state write through
+       port B on the same word of the context table.
+     - medium
+     - The read is delayed one cycle when port B writes the same word and
+       returns the new value.
+     - pipeline model, assertion in the block manager, ``test=registers``
+   * - S7
+     - Found while writing the specification. A packet that moves from
+       lane 0 to lane 1 can have its column j + 1 written by lane 1 before
+       lane 0's delayed write of column j, so the block would be queued on
+       its last column with one column still stale.
+     - high
+     - A context's reservation is granted only when its previous word has
+       been written, so its words reach the banks in column order. The
+       wait falls within the next symbol's beats and costs no throughput.
+     - message model (delayed writes), ``test=lane_hop``
