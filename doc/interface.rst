@@ -181,6 +181,10 @@ address     name                   access  reset      content
 0x09        TABLE_DATA             RO      \-         context table word at TABLE_ADDRESS
 ==========  =====================  ======  =========  ==========================================
 
+DISCARDED_SYMBOLS counts symbols that were accepted and then discarded by
+the rules under "Bin streams". The earlier columns of a partial block that
+is dropped were written and are not counted.
+
 RO/WC counters count up and wrap at 2^32. A write of any value clears one.
 A count event in the cycle of its clear is lost. Other addresses read zero,
 and writes to them and to RO registers are ignored. Unused bits read zero.

@@ -270,12 +270,18 @@ have been sent.
 Demapper
 ~~~~~~~~
 
-The bin stream enters a two-entry skid buffer. For each beat the demapper
-computes g(k) of each of its P bins from the beat count, then updates the
-running maxima of every bit, so that a beat is taken every cycle. At the
-symbol's last beat the maxima move to a second set of registers, in which
-the LLRs are formed, saturated and packed, while the next symbol's maxima
-start from zero. The word leaves on the ``wr_`` port.
+The bin stream enters a two-entry skid buffer. At P = 2 the demapper pairs
+bins 2p + 1 and 2p + 2, whose demapped values differ only in bit 0 because
+of the symbol offset. Every other bit then takes the larger magnitude of the
+pair as its candidate, so the maxima loop is one 16-bit compare and a mux.
+Bin 0 is paired with bin N - 1 after the symbol's last beat. A beat is taken
+every cycle, across symbol boundaries too: in the cycle after a symbol's last
+pair the maxima still hold it, and its LLRs are formed, saturated and packed
+straight into the word register, while the next symbol's first candidate
+loads each maximum without a compare. The word register is the second
+buffer. It leaves on the ``wr_`` port, and if it has not left when the next
+symbol ends (at least 64 cycles later) the bin input stalls, so no word is
+lost.
 
 The lane only sees legal symbols: the top's station drops beats that do not
 belong to a symbol with a legal tag.
@@ -408,8 +414,10 @@ fill_header        1      the block being filled is a header block
 awaiting_header    1      symbols are discarded until a header symbol
 write_pending      1      a granted word is not yet written
 half_busy[1:0]     2      the half holds a block not yet fetched
-in_flight          1      a block is dispatched and not yet finished
 =================  =====  ======================================================
+
+The in-flight state is kept by the four dispatch slots, each of which holds
+its block's context, rather than one bit for each context.
 
 A reservation for context c with tag (SF, rate, header) is granted when:
 
@@ -432,7 +440,8 @@ The grant follows these rules, in order:
 #. Otherwise the symbol takes the fill column.
 
 A discarded symbol still gets a grant, flagged, so the station releases its
-last beat. Its word is dropped at the ingress and it counts as a discarded
+last beat. Under rule 3 the grant also waits until the context has no write
+pending, because it frees the half that those writes go to. Its word is dropped at the ingress and it counts as a discarded
 symbol. The block's format (rows and cols) comes from the tag of its last
 symbol. Every symbol of a block must carry the same SF and rate; the pool
 does not check this.
@@ -446,14 +455,18 @@ its fill is at half 0, column 0.
 Ready-block queue and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue has 32 entries, four push ports and four pop ports. A lane's
-decoder slot is offered the oldest entry whose context has no block in
-flight and no older entry in the queue, and which no other slot takes in the
-same cycle. Dispatch reads the context's two state words through port A of
-the table and presents the descriptor on the lane's ``blk_`` port. A lane
-holds one block at a time. Its context stays in flight until the lane's new
-state has been written through port B and the block's end has left the
-output merge.
+The queue has 32 entries, kept in age order, and four push ports, one for
+each lane's writes. The four decoder slots read it. A free slot is offered
+the oldest entry whose context has no block in flight and no older entry in
+the queue. Each dispatch reads the context's two state words through port A
+of the table, so dispatch takes at most one block every second cycle, and
+the lowest-numbered free slot takes it. Two slots therefore never pop in the
+same cycle, which settles the check of pops against each other. The
+descriptor is presented on the lane's ``blk_`` port. A lane holds one block
+at a time, and its slot records the block's context, so a context is in
+flight while a slot holds it. It stays in flight until the lane's new state
+has been written through port B and the block's end has left the output
+merge.
 
 Context table
 ~~~~~~~~~~~~~
