@@ -181,3 +181,47 @@ Second review
        been written, so its words reach the banks in column order. The
        wait falls within the next symbol's beats and costs no throughput.
      - message model (delayed writes), ``test=lane_hop``
+
+Protocol model findings
+-----------------------
+
+The two protocol models, written before the context engine's RTL was
+checked against them, gave four counterexamples against the specification
+as it then read. Each is now a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Two stations present last-column symbols of two contexts in one
+       cycle with one queue entry free, and both are granted.
+     - high
+     - The engine makes one grant a cycle, round robin over the stations.
+     - pipeline model, ``test=backpressure`` (queue full)
+   * - P2
+     - Two slots pop in the cycle after two pushes and both read state
+       word 0 through port A.
+     - high
+     - Dispatch takes one block every second cycle, lowest free slot
+       first.
+     - pipeline model, ``test=sustained``
+   * - P3
+     - A register read and a dispatch read meet on port A.
+     - medium
+     - Dispatch has port A first, and the register read waits.
+     - pipeline model, ``test=registers``
+   * - P4
+     - After a header block the fill moves on with ``fill_header`` still
+       set, so the second payload symbol meets rule 3 and the packet's
+       payload is discarded.
+     - high
+     - A symbol that takes column 0 sets ``fill_header`` from its own
+       header flag.
+     - message model, ``test=sustained`` (every packet has a payload
+       block after its header block)

@@ -88,6 +88,12 @@ same context is partly filled                  and a new header block starts
 a payload symbol while a header block is       the partial block and this
 partly filled                                  symbol are discarded, and the
                                                context waits for a header
+a new packet's header symbols while a header   taken as the block's next
+block of the same context is partly filled     columns, since header symbols
+(a packet cut inside its header)               carry no packet number; the
+                                               block mixes two packets and
+                                               most often fails its header
+                                               checksum
 =============================================  ================================
 
 Ready falls:

@@ -437,10 +437,15 @@ The grant follows these rules, in order:
    block past column 0: the columns are discarded, the fill returns to
    column 0 and its half is freed, the context awaits a header and the
    symbol is discarded.
-#. Otherwise the symbol takes the fill column.
+#. Otherwise the symbol takes the fill column. A symbol that takes column 0
+   starts a block of its own kind, so ``fill_header`` follows its header
+   flag.
 
-A discarded symbol still gets a grant, flagged, so the station releases its
-last beat. Under rule 3 the grant also waits until the context has no write
+The engine makes one grant a cycle, taking the stations round robin, so two
+last-column grants never compete for one queue entry. ``half_busy`` is set
+by the grant of column 0. A discarded symbol sets no write pending and needs
+no queue entry. A discarded symbol still gets a grant, flagged, so the
+station releases its last beat. Under rule 3 the grant also waits until the context has no write
 pending, because it frees the half that those writes go to. Its word is dropped at the ingress and it counts as a discarded
 symbol. The block's format (rows and cols) comes from the tag of its last
 symbol. Every symbol of a block must carry the same SF and rate; the pool
@@ -474,7 +479,8 @@ Context table
 ``u_context_ram`` is a two-port 256x32 SRAM. Port A reads state at dispatch
 and serves register reads. Port B writes state at block done and writes
 zeros during the sweep after a ``clk`` reset. Dispatch never reads a
-context whose write is pending. A register read at the address that port B
+context whose write is pending. Dispatch has port A first, and a register
+read waits for a free cycle. A register read at the address that port B
 writes in the same cycle is delayed by one cycle and returns the new value.
 
 Read pipeline

@@ -1,0 +1,93 @@
+{
+  "top": "decoder_lane",
+  "files": [
+    "rtl/decoder_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/demap_pair_stage.sv",
+    "rtl/demap_running_maximum.sv",
+    "rtl/demap_skid_buffer.sv",
+    "rtl/decode_block_buffer.sv",
+    "rtl/decode_deinterleaver.sv",
+    "rtl/decode_nibble_assembler.sv",
+    "rtl/decode_packet_queue.sv",
+    "rtl/decode_soft_decoder.sv",
+    "rtl/lane_demapper.sv",
+    "rtl/lane_decoder.sv",
+    "rtl/decoder_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "decoder_pool_tb",
+    "files": [
+      "rtl/bank_arbiter.sv",
+      "rtl/bank_ram.sv",
+      "rtl/bin_skid_station.sv",
+      "rtl/bin_station.sv",
+      "rtl/block_dispatch.sv",
+      "rtl/block_manager.sv",
+      "rtl/context_engine.sv",
+      "rtl/context_ram.sv",
+      "rtl/crossbar_ingress.sv",
+      "rtl/decoder_pool.sv",
+      "rtl/manager_table_port.sv",
+      "rtl/output_merge.sv",
+      "rtl/read_return.sv",
+      "rtl/ready_queue.sv",
+      "rtl/register_file.sv",
+      "rtl/register_port.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/shift_queue.sv",
+      "rtl/skid_buffer.sv",
+      "rtl/stream_register.sv",
+      "rtl/sync_two_flop.sv",
+      "tb/decoder_pool_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=sf_rate_sweep",
+      "+test=lane_hop",
+      "+test=backpressure",
+      "+test=bank_contention",
+      "+test=errors",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=registers"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pool.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/decoder_lane.tcl",
+    "sdc": [
+      "constraints/decoder_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,61 @@
+include = "signoff/decoder_lane.limits.toml"
+design = "designs/decoder_lane.json"
+
+[files]
+synth = "build/flow/decoder_lane/synth/netlist.v"
+def = "build/flow/decoder_lane/6_final.def"
+gds = "build/flow/decoder_lane/6_final.gds"
+
+# The lane is tested where it stands, in the pool's bench, which
+# instantiates the banks and the context table
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decoder_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decoder_lane_shift.sdc"]
+
+# Partition budgets: one set for all four placements
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 2.86]
+output_ns = [0.0, 2.86]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In shift the hub and bin ports keep the functional share of the period
+# (40%); the scan ports below take half of it
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.5, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.5, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped and stitched by the layout flow after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_data[60]", "wr_data[61]", "wr_data[62]", "wr_data[63]"]
+reason = "a bank word is 64 bits and a symbol's soft bits fill 60 of them (12 LLRs of 5 bits at SF12); the top four bits are written as zero"
