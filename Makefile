@@ -1,0 +1,204 @@
+# Synthesis and layout of the decoder pool
+
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_HOME ?= /opt/orfs/flow
+
+export THREADS
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export KIT_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export KIT_RCX := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYPICAL := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+BANK := RM_IHPSG13_1P_256x64_c2_bm_bist
+TABLE := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lef/$(ram).lef)
+SRAM_LIBS := $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lib/$(ram)_slow_1p08V_125C.lib)
+
+BUILD := build/flow
+LANE := $(BUILD)/decoder_lane
+POOL := $(BUILD)/decoder_pool
+LEVEL_lane := decoder_lane
+LEVEL_pool := decoder_pool
+
+# Sources, package first
+LANE_RTL ?= rtl/decoder_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/demap_*.sv rtl/decode_*.sv)) \
+            rtl/lane_demapper.sv rtl/lane_decoder.sv rtl/decoder_lane.sv
+POOL_RTL ?= rtl/decoder_pkg.sv $(sort $(filter-out rtl/decoder_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Per level
+RTL_decoder_lane = $(LANE_RTL)
+RTL_decoder_pool = $(POOL_RTL)
+BLACKBOXES_decoder_lane :=
+BLACKBOXES_decoder_pool := decoder_lane
+SYNTH_LIBS_decoder_lane := $(CELL_LIB)
+SYNTH_LIBS_decoder_pool := $(CELL_LIB) $(SRAM_LIBS)
+MACRO_LEFS_decoder_lane :=
+MACRO_LEFS_decoder_pool = $(SRAM_LEFS) $(LANE)/views/decoder_lane.lef
+SLOW_LIBS_decoder_lane := $(CELL_LIB)
+SLOW_LIBS_decoder_pool = $(CELL_LIB) $(SRAM_LIBS) $(LANE)/views/decoder_lane_slow.lib
+FAST_LIBS_decoder_lane := $(CELL_LIB_FAST)
+TYPICAL_LIBS_decoder_lane := $(CELL_LIB_TYPICAL)
+DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_lgcp_1 \
+            sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+
+FLOW_COMMON := flow/libraries.tcl flow/scan.tcl
+FLOORPLAN_decoder_lane := flow/decoder_lane_outline.tcl flow/decoder_lane_pins.tcl
+FLOORPLAN_decoder_pool := flow/decoder_pool_outline.tcl flow/decoder_pool_macros.tcl flow/decoder_pool_pins.tcl $(LANE)/views/decoder_lane.lef
+GRID_decoder_lane := flow/decoder_lane_grid.tcl
+GRID_decoder_pool := flow/decoder_pool_grid.tcl
+PLACE_decoder_lane := flow/decoder_lane_scan.tcl
+PLACE_decoder_pool := flow/decoder_pool_scan.tcl $(LANE)/views/decoder_lane_slow.lib
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stage depends on a stamp of their checksums, rewritten only when the
+# checksums differ.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+stage_env_of = DESIGN=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/netlist.v \
+               SDC=constraints/$(1)_func.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" SLOW_LIBS="$(SLOW_LIBS_$(1))" \
+               FAST_LIBS="$(FAST_LIBS_$(1))" TYPICAL_LIBS="$(TYPICAL_LIBS_$(1))"
+stage_env = $(call stage_env_of,$*)
+
+.PHONY: all lane-synth lane-place lane-cts lane-route lane-final lane-views lane-check pool-synth pool-place pool-check \
+        ci-flow lane-equivalence pictures FORCE
+.SECONDARY:
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+all: lane-final lane-views pool-place
+
+lane-synth: $(LANE)/synth/netlist.v
+lane-place: $(LANE)/3_place.odb $(BUILD)/decoder_lane.png
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb $(BUILD)/decoder_lane_routed.png
+lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
+lane-views: $(LANE)/views/decoder_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/decoder_lane_$(corner).lib)
+pool-synth: $(POOL)/synth/netlist.v
+pool-place: $(POOL)/3_place.odb $(BUILD)/decoder_pool.png
+pictures: $(BUILD)/decoder_lane.png $(BUILD)/decoder_pool.png
+
+# Synthesis
+$(BUILD)/%/synth.sha: FORCE
+	@$(call stamp,$(RTL_$*) $(SYNTH_SCRIPT) constraints/$*_func.sdc $(SYNTH_LIBS_$*),$(DONT_USE) $(BLACKBOXES_$*) $(THREADS))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_TOP=$* SYNTH_SOURCES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	SYNTH_LIBS="$(SYNTH_LIBS_$*)" SYNTH_LEFS="$(CELL_LEF) $(filter $(KIT)/%,$(MACRO_LEFS_$*))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$*_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	$(call synth_run,$(@D))
+
+# Floorplan, power grid and placement
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth/netlist.v $$(FLOORPLAN_$$*) FORCE
+	@$(call stamp,$(BUILD)/$*/synth/netlist.v flow/floorplan.tcl flow/$*.tcl $(FLOW_COMMON) $(FLOORPLAN_$*) constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.sha
+	@mkdir -p $(@D)/logs
+	$(stage_env) $(PNR) $(PNR_FLAGS) -log $(@D)/logs/1_floorplan.log flow/floorplan.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/1_floorplan.log
+
+$(BUILD)/%/power.sha: $(BUILD)/%/1_floorplan.odb FORCE
+	@$(call stamp,$(BUILD)/$*/1_floorplan.odb flow/power.tcl flow/$*.tcl $(FLOW_COMMON) $(GRID_$*),$(THREADS))
+
+$(BUILD)/%/2_power.odb: $(BUILD)/%/power.sha
+	$(stage_env) $(PNR) $(PNR_FLAGS) -log $(@D)/logs/2_power.log flow/power.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/2_power.log
+
+$(BUILD)/%/place.sha: $(BUILD)/%/2_power.odb $$(PLACE_$$*) FORCE
+	@$(call stamp,$(BUILD)/$*/2_power.odb flow/place.tcl flow/$*.tcl $(FLOW_COMMON) $(PLACE_$*),$(THREADS))
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.sha
+	$(stage_env) $(PNR) $(PNR_FLAGS) -log $(@D)/logs/3_place.log flow/place.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/3_place.log
+
+# Clock tree and timing repair, with the slow and the fast corner loaded
+$(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb FORCE
+	@$(call stamp,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.sha
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/4_cts.log flow/cts.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/4_cts.log
+
+# Global route, antennas and detailed route
+$(BUILD)/%/route.sha: $(BUILD)/%/4_cts.odb FORCE
+	@$(call stamp,$(BUILD)/$*/4_cts.odb flow/route.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.sha
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/5_route.log flow/route.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/5_route.log
+
+# Fill and the final database
+$(BUILD)/%/final.sha: $(BUILD)/%/5_route.odb FORCE
+	@$(call stamp,$(BUILD)/$*/5_route.odb flow/final.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/final.sha
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/6_final.log flow/final.tcl
+	$(PNR_LOG_CHECK) $(@D)/logs/6_final.log
+
+# GDS: the final DEF with the kit's cell layouts, streamed by KLayout
+KLAYOUT := klayout
+
+$(BUILD)/%/gds.sha: $(BUILD)/%/6_final.odb FORCE
+	@$(call stamp,$(BUILD)/$*/6_final.def scripts/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(MACRO_LEFS_$*))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sha
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(BUILD)/$*/6_final.def -rd top=$* -rd map=$(LAYER_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*)" -rd gds="$(CELL_GDS)" -rd out=$@ \
+	    > $(BUILD)/$*/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
+
+# Views of the final lane for the top: the abstract, and a timing model for
+# each corner, each in a session of its own with that corner alone loaded
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(LANE)/views/decoder_lane_views.sdc
+
+$(LANE)/views.sha: $(LANE)/6_final.odb FORCE
+	@$(call stamp,$(LANE)/6_final.odb flow/views.tcl flow/abstract.tcl $(FLOW_COMMON) constraints/decoder_lane_func.sdc \
+	    $(CELL_LIB) $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL),$(THREADS))
+
+# The timing model would count the port driver into every arc
+$(VIEW_SDC): $(LANE)/views.sha
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/decoder_lane_func.sdc > $@
+
+$(LANE)/views/decoder_lane.lef: $(LANE)/views.sha
+	@mkdir -p $(@D)
+	$(call stage_env_of,decoder_lane) $(PNR) $(PNR_FLAGS) -log $(LANE)/logs/abstract.log flow/abstract.tcl
+	$(PNR_LOG_CHECK) $(LANE)/logs/abstract.log
+
+$(LANE)/views/decoder_lane_%.lib: $(LANE)/views.sha $(VIEW_SDC)
+	$(call stage_env_of,decoder_lane) SDC=$(VIEW_SDC) CORNERS=$* \
+	$(PNR) $(PNR_FLAGS) -log $(LANE)/logs/views_$*.log flow/views.tcl
+	$(PNR_LOG_CHECK) $(LANE)/logs/views_$*.log
+
+# Pictures
+$(BUILD)/%.png: $(BUILD)/%/3_place.odb flow/picture.tcl
+	DESIGN=$* RESULTS=$(BUILD)/$* DEF=$(BUILD)/$*/3_place.def MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) $(VIEWER_FLAGS) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+$(BUILD)/%_routed.png: $(BUILD)/%/5_route.odb flow/picture.tcl
+	DESIGN=$* RESULTS=$(BUILD)/$* DEF=$(BUILD)/$*/5_route.def MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) $(VIEWER_FLAGS) flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
+
+# Floorplan and scan checks
+CHECK_LEFS_decoder_lane := $(CELL_LEF)
+CHECK_LEFS_decoder_pool = $(CELL_LEF) $(SRAM_LEFS) $(LANE)/views/decoder_lane.lef
+
+lane-check pool-check: %-check: $(BUILD)/$$(LEVEL_$$*)/3_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/$(LEVEL_$*)/3_place.def --settings flow/$(LEVEL_$*).tcl \
+	    $(foreach lef,$(CHECK_LEFS_$(LEVEL_$*)),--lef $(lef))
+
+# Equivalence of the placed lane netlist with its RTL
+lane-equivalence: $(LANE)/3_place.odb
+	$(EQUIV_RUN) decoder_lane $(LANE)/equivalence $(LANE)/3_place.v $(LANE)/synth/stages "$(CELL_LIB)" $(LANE_RTL)
+
+ci-flow: lane-check lane-equivalence
+
+include ci.mk

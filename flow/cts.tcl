@@ -1,0 +1,41 @@
+# Clock tree stage: tree, port budgets against it, timing repair, detailed placement
+
+source flow/libraries.tcl
+open_stage 3_place
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Port budgets count from the mean arrival at the registers, which the tree
+# has just set, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup at the slow corner, then hold at the fast one
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+report_to 4_cts_timing.rpt {
+    report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3
+}
+report_to 4_cts_summary.rpt {
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_clock_skew -digits 3
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

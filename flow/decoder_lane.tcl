@@ -1,0 +1,56 @@
+# decoder_lane layout settings
+
+# Floorplan
+# The side is set so that the cells after the tree and repair fill 62% of
+# the core. Scan flip-flops replace the synthesized ones first, and the tree
+# and repair add about 17.5% on this kit.
+set target_utilization 0.62
+set growth_after_placement 1.175
+# One row and three sites of margin keep the rows on the die grid
+set core_margin {1.44 3.78}
+set outline_script flow/decoder_lane_outline.tcl
+set pin_plan flow/decoder_lane_pins.tcl
+
+# Routing layers
+set signal_layers Metal1-Metal4
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Power grid
+set grid_script flow/decoder_lane_grid.tcl
+
+# Scan
+set scan_chains 4
+set scan_plan flow/decoder_lane_scan.tcl
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Placement
+set placement_density 0.70
+set dont_use_cells {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
+
+# Floorplan checks
+set pin_edges {east south}
+set corner_reach 300.0
+set corner_free_ports {bin_*}
+set grid_layers {Metal1 Metal4 Metal5}
+set utilization_tolerance 0.03
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too, so no leaf cluster may be
+# larger. The tree builder finds its own buffer distance on this kit.
+set cts_cluster_size 8
+set cts_max_skew 0.10
+
+# Timing repair after the tree
+set hold_margin 0.05
+
+# Global and detailed route
+set routing_adjustment 0.30
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+# Plain fill only: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

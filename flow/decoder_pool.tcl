@@ -1,0 +1,48 @@
+# decoder_pool layout settings
+
+# Floorplan
+# The die is built up from the measured lane and the banks: a north and a
+# south row of banks turned by 90 degrees with the hub band between them,
+# and a lane at each corner.
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set lane_master decoder_lane
+set bank_channel 100.0
+set lane_gap 20.0
+set pair_gap 40.0
+set hub_band 450.0
+set aspect_limits {1.2 1.4}
+set macro_halo 10.0
+set core_margin {0.0 0.0}
+set outline_script flow/decoder_pool_outline.tcl
+set macro_plan flow/decoder_pool_macros.tcl
+set pin_plan flow/decoder_pool_pins.tcl
+
+# Routing layers
+set signal_layers Metal1-Metal5
+set pin_layer_horizontal Metal3
+
+# Power grid
+set grid_script flow/decoder_pool_grid.tcl
+
+# Scan
+# Chains 0 to 15 run through the lanes, 16 to 18 through the top's clk
+# registers and 19 through its reg_clk registers.
+set scan_chains 20
+set scan_plan flow/decoder_pool_scan.tcl
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_not_last {*first_stage*}
+
+# Placement
+set placement_density 0.65
+set dont_use_cells {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
+
+# Floorplan checks
+set pin_edges {west east}
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set empty_channel_limit 40.0
+set macro_orientations {u_lane0 R0 u_lane1 MX u_lane2 MY u_lane3 R180
+    u_bank0.u_sram R90 u_bank1.u_sram R270 u_bank2.u_sram R90 u_bank3.u_sram R270
+    u_bank4.u_sram MYR90 u_bank5.u_sram MXR90 u_bank6.u_sram MYR90 u_bank7.u_sram MXR90}

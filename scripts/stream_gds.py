@@ -1,0 +1,48 @@
+# GDS of a routed level: its DEF on the kit's layer map, with the cell
+# abstracts replaced by the kit's cell layouts.
+# klayout -zz -r stream_gds.py -rd design=D.def -rd top=T -rd map=M -rd lefs="L.." -rd gds="G.." -rd out=O
+
+import sys
+
+import pya
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = map
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+# Only the layers that the map names; anything else would go to the GDS
+# without a layer number.
+lefdef.read_all_layers = False
+lefdef.dbu = 0.001
+
+layout = pya.Layout()
+layout.read(design, options)
+top_cell = layout.cell(top)
+if top_cell is None:
+    sys.exit(f"stream_gds: no cell {top} in {design}")
+
+# Cell layouts
+abstracts = {layout.cell(index).name for index in top_cell.called_cells()}
+library = pya.Layout()
+for path in gds.split():
+    library.read(path)
+drawn = {cell.name for cell in library.each_cell()}
+missing = sorted(name for name in abstracts if name not in drawn and not name.startswith("VIA"))
+if missing:
+    sys.exit(f"stream_gds: no layout for {', '.join(missing)}")
+for name in abstracts & drawn:
+    layout.cell(name).clear()
+
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.AddToCell
+for path in gds.split():
+    layout.read(path, merge)
+
+# The library's unused cells end up as further top cells
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top_cell.cell_index():
+        cell.prune_cell()
+
+layout.write(out)
+print(f"stream_gds: {out}, {len(abstracts & drawn)} cell layouts from {gds}")
