@@ -119,7 +119,9 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.sha
 	$(stage_env) $(PNR) $(PNR_FLAGS) -log $(@D)/logs/3_place.log flow/place.tcl
 	$(PNR_LOG_CHECK) $(@D)/logs/3_place.log
 
-# Clock tree and timing repair, with the slow and the fast corner loaded
+# Clock tree and timing repair, with the slow and the fast corner loaded.
+# Both can share a session because the lane has no generated clock, whose
+# latency would mix the corners.
 $(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb FORCE
 	@$(call stamp,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
 
@@ -156,7 +158,6 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sha
 
 # Views of the final lane for the top: the abstract, and a timing model for
 # each corner, each in a session of its own with that corner alone loaded
-VIEW_CORNERS := slow typical fast
 VIEW_SDC := $(LANE)/views/decoder_lane_views.sdc
 
 $(LANE)/views.sha: $(LANE)/6_final.odb FORCE

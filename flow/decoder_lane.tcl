@@ -2,10 +2,12 @@
 
 # Floorplan
 # The side is set so that the cells after the tree and repair fill 62% of
-# the core. Scan flip-flops replace the synthesized ones first, and the tree
-# and repair add about 17.5% on this kit.
+# the core. Scan flip-flops replace the synthesized ones first. Port
+# buffers, the tree and repair then added 5.9% to the lane (199,546 to
+# 211,252 um2), well under the 15 to 20% usual on this kit, because
+# synthesis already meets the clock with a margin.
 set target_utilization 0.62
-set growth_after_placement 1.175
+set growth_after_placement 1.06
 # One row and three sites of margin keep the rows on the die grid
 set core_margin {1.44 3.78}
 set outline_script flow/decoder_lane_outline.tcl

@@ -24,8 +24,8 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $::env(RESULTS)/reports/5_route_drc.rpt -bottom_routing_layer Metal1 \
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $::env(RESULTS)/reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
 save_stage 5_route

@@ -16,6 +16,8 @@ lefdef.read_lef_with_def = False
 lefdef.read_all_layers = False
 lefdef.dbu = 0.001
 
+# The map writes each pin shape both as drawn metal and on the pin datatype
+# (2), with its label on 25, so no pin shapes need copying afterwards.
 layout = pya.Layout()
 layout.read(design, options)
 top_cell = layout.cell(top)
