@@ -1,0 +1,16 @@
+// Clock gate on the kit's latch-based cell, forced open by test_mode
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_mode)
+  );
+
+endmodule

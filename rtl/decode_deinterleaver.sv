@@ -1,0 +1,93 @@
+// Deinterleaver: issues the block's codewords, one LLR vector a cycle.
+// Bit i of codeword k sits in LLR slot (k - i) mod rows of column i, so each column keeps its own
+// slot counter, which starts at (-i) mod rows and steps by one (mod rows) per codeword. Columns at
+// or beyond cols read as zero, which leaves them out of every score.
+module decode_deinterleaver (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic [3:0]            rows,
+  input  logic [3:0]            cols,
+  input  logic [7:0][63:0]      column_word,
+  output logic                  llr_valid,
+  output logic [3:0]            llr_index,
+  output logic                  llr_last,
+  output logic [7:0][4:0]       llr
+);
+
+  logic                  issue;
+  logic [3:0]            issue_index;
+  logic                  issue_last;
+  logic [3:0]            slot [8];
+  logic [7:0][15:0][4:0] column_slots;
+
+  function automatic logic [3:0] first_slot(input int column, input logic [3:0] row_count);
+    if (column == 0 || 4'(column) == row_count) begin
+      return 4'd0;
+    end else if (4'(column) < row_count) begin
+      return row_count - 4'(column);
+    end else begin
+      return 4'(2 * row_count) - 4'(column);
+    end
+  endfunction
+
+  assign issue_last = issue_index == rows - 4'd1;
+
+  // Codeword counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue <= 1'b0;
+      issue_index <= 4'd0;
+    end else if (start) begin
+      issue <= 1'b1;
+      issue_index <= 4'd0;
+    end else if (issue) begin
+      if (issue_last) begin
+        issue <= 1'b0;
+      end else begin
+        issue_index <= issue_index + 4'd1;
+      end
+    end
+  end
+
+  // Slot counters
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!issue) begin
+        slot[i] <= first_slot(i, rows);
+      end else if (slot[i] == rows - 4'd1) begin
+        slot[i] <= 4'd0;
+      end else begin
+        slot[i] <= slot[i] + 4'd1;
+      end
+    end
+  end
+
+  // LLR register; slots 12 to 15 read as zero and are never selected
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      column_slots[i] = 80'(column_word[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+    end else begin
+      llr_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    llr_index <= issue_index;
+    llr_last <= issue_last;
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < cols) begin
+        llr[i] <= column_slots[i][slot[i]];
+      end else begin
+        llr[i] <= 5'd0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Lane partition: the demapper and the decoder, which run independently
+module decoder_lane
+  import decoder_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  test_mode,
+  input  logic [3:0]            scan_in,
+  output logic [3:0]            scan_out,
+  input  logic                  bin_valid,
+  output logic                  bin_ready,
+  input  logic [BEAT_WIDTH-1:0] bin_magnitude,
+  input  logic                  bin_first,
+  input  logic [3:0]            bin_sf,
+  input  logic                  bin_header,
+  output logic                  wr_valid,
+  input  logic                  wr_ready,
+  output logic [63:0]           wr_data,
+  input  logic                  blk_valid,
+  output logic                  blk_ready,
+  input  logic [6:0]            blk_context,
+  input  logic                  blk_half,
+  input  logic [3:0]            blk_sf,
+  input  logic [1:0]            blk_rate,
+  input  logic                  blk_header,
+  input  logic [63:0]           blk_state,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [2:0]            rd_bank,
+  output logic [7:0]            rd_row,
+  input  logic                  rd_data_valid,
+  input  logic [63:0]           rd_data,
+  output logic                  done_valid,
+  input  logic                  done_ready,
+  output logic                  done_block,
+  output logic [6:0]            done_context,
+  output logic                  done_half,
+  output logic [63:0]           done_state,
+  output logic                  pkt_valid,
+  input  logic                  pkt_ready,
+  output logic [31:0]           pkt_data,
+  output logic [6:0]            pkt_context,
+  output logic                  pkt_word,
+  output logic                  pkt_last,
+  output logic                  pkt_crc_ok,
+  output logic                  pkt_block_end
+);
+
+  // The layout flow stitches the scan chains and replaces these ties
+  assign scan_out = 4'd0;
+
+  lane_demapper u_demapper (
+    .clk,
+    .rst_n,
+    .bin_valid,
+    .bin_ready,
+    .bin_magnitude,
+    .bin_first,
+    .bin_sf,
+    .bin_header,
+    .wr_valid,
+    .wr_ready,
+    .wr_data
+  );
+
+  lane_decoder u_decoder (
+    .clk,
+    .rst_n,
+    .test_mode,
+    .blk_valid,
+    .blk_ready,
+    .blk_context,
+    .blk_half,
+    .blk_sf,
+    .blk_rate,
+    .blk_header,
+    .blk_state,
+    .rd_valid,
+    .rd_ready,
+    .rd_bank,
+    .rd_row,
+    .rd_data_valid,
+    .rd_data,
+    .done_valid,
+    .done_ready,
+    .done_block,
+    .done_context,
+    .done_half,
+    .done_state,
+    .pkt_valid,
+    .pkt_ready,
+    .pkt_data,
+    .pkt_context,
+    .pkt_word,
+    .pkt_last,
+    .pkt_crc_ok,
+    .pkt_block_end
+  );
+
+endmodule
