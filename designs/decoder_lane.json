@@ -52,6 +52,7 @@
       "rtl/skid_buffer.sv",
       "rtl/stream_register.sv",
       "rtl/sync_two_flop.sv",
+      "rtl/write_select.sv",
       "tb/decoder_pool_tb.sv"
     ],
     "inc": [],

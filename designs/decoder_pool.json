@@ -34,7 +34,8 @@
     "rtl/shift_queue.sv",
     "rtl/skid_buffer.sv",
     "rtl/stream_register.sv",
-    "rtl/sync_two_flop.sv"
+    "rtl/sync_two_flop.sv",
+    "rtl/write_select.sv"
   ],
   "inc": [],
   "clocks": [
@@ -87,7 +88,8 @@
   "model": "model/pool.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "decoder_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
