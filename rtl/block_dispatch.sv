@@ -56,6 +56,8 @@ module block_dispatch
   logic                      read_high;
   logic [CONTEXT_WIDTH-1:0]  read_context;
   logic [1:0]                read_slot;
+  logic                      output_low;
+  logic [1:0]                output_low_slot;
   logic                      capture_low;
   logic [1:0]                capture_low_slot;
   logic                      capture_high;
@@ -94,17 +96,21 @@ module block_dispatch
   assign pop = pop_valid && pop_enable;
 
   // State reads
+  // A word is captured three cycles after its request, once it has passed the SRAM and the port A
+  // data register.
   assign state_read_valid = pop || read_high;
   assign state_read_address = read_high ? {read_context, 1'b1} : {pop_context, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_high <= 1'b0;
+      output_low <= 1'b0;
       capture_low <= 1'b0;
       capture_high <= 1'b0;
     end else begin
       read_high <= pop;
-      capture_low <= read_high;
+      output_low <= read_high;
+      capture_low <= output_low;
       capture_high <= capture_low;
     end
   end
@@ -114,7 +120,8 @@ module block_dispatch
       read_context <= pop_context;
       read_slot <= free_slot;
     end
-    capture_low_slot <= read_slot;
+    output_low_slot <= read_slot;
+    capture_low_slot <= output_low_slot;
     capture_high_slot <= capture_low_slot;
   end
 

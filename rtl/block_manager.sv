@@ -79,6 +79,7 @@ module block_manager
   logic                                state_write_valid;
   logic [7:0]                          state_write_address;
   logic [31:0]                         state_write_data;
+  logic [31:0]                         port_a_data;
 
   context_engine u_context_engine (
     .clk,
@@ -157,7 +158,7 @@ module block_manager
     .fetched_half,
     .state_read_valid,
     .state_read_address,
-    .state_read_data (ram_a_read_data),
+    .state_read_data (port_a_data),
     .state_write_valid,
     .state_write_address,
     .state_write_data
@@ -181,6 +182,7 @@ module block_manager
     .ram_a_enable,
     .ram_a_address,
     .ram_a_read_data,
+    .port_a_data,
     .ram_b_enable,
     .ram_b_address,
     .ram_b_write_data

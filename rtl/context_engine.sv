@@ -1,7 +1,8 @@
 // Context engine: per-context fill state and the reservation grants of the four bin stations.
-// One reservation is taken a cycle, round robin over the stations, and its context's fill state is
-// looked up and registered. The next cycle applies the grant rules to that registered state and
-// either grants (updating the context) or drops the attempt, so that the station is tried again.
+// One reservation is picked a cycle, round robin over the stations, and registered. The next cycle
+// looks up its context's fill state and registers it, and the cycle after applies the grant rules
+// to that state and either grants (updating the context) or drops the attempt, so that the station
+// is tried again.
 module context_engine
   import decoder_pkg::*;
 (
@@ -39,13 +40,21 @@ module context_engine
   logic [CONTEXTS-1:0]       write_pending;
   logic [CONTEXTS-1:0][1:0]  half_busy;
 
-  // Station selection
+  // Pick stage
+  logic                      enabled;
   logic [1:0]                pointer;
   logic [LANES-1:0]          station_taken;
   logic [LANES-1:0]          candidates;
   logic                      pick_valid;
   logic [1:0]                pick;
   logic [CONTEXT_WIDTH-1:0]  pick_context;
+
+  // Lookup stage
+  logic                      lookup_valid;
+  logic [1:0]                lookup_station;
+  logic [CONTEXT_WIDTH-1:0]  lookup_context;
+  logic [1:0]                lookup_rate;
+  logic                      lookup_header;
 
   // Decision stage
   logic                      stage_valid;
@@ -77,14 +86,26 @@ module context_engine
   logic [2:0]                next_column;
   logic                      next_half;
 
-  // A station stays masked while its request is in the decision stage and while its grant pulse is
-  // out, because the station drops res_valid only in the cycle after the pulse.
+  // The enable is registered here so that the widely loaded sweep_busy net stays off the pick.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enable;
+    end
+  end
+
+  // A station stays masked while its request is in the lookup or decision stage and while its grant
+  // pulse is out, because the station drops res_valid only in the cycle after the pulse.
   always_comb begin
     station_taken = grant_valid;
+    if (lookup_valid) begin
+      station_taken[lookup_station] = 1'b1;
+    end
     if (stage_valid) begin
       station_taken[stage_station] = 1'b1;
     end
-    candidates = res_valid & ~station_taken & {LANES{enable}};
+    candidates = res_valid & ~station_taken & {LANES{enabled}};
   end
 
   always_comb begin
@@ -103,34 +124,47 @@ module context_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= 2'd0;
+      lookup_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= pick_valid;
+      lookup_valid <= pick_valid;
+      stage_valid <= lookup_valid;
       if (pick_valid) begin
         pointer <= 2'(pick + 2'd1);
       end
     end
   end
 
-  // Lookup register
+  // Pick register
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      stage_station <= pick;
-      stage_context <= pick_context;
-      stage_rate <= res_rate[pick];
-      stage_header <= res_header[pick];
-      seen_fill_half <= fill_half[pick_context];
-      seen_fill_column <= fill_column[pick_context];
-      seen_fill_header <= fill_header[pick_context];
-      seen_awaiting_header <= awaiting_header[pick_context];
-      seen_write_pending <= write_pending[pick_context];
-      seen_half_busy <= half_busy[pick_context];
+      lookup_station <= pick;
+      lookup_context <= pick_context;
+      lookup_rate <= res_rate[pick];
+      lookup_header <= res_header[pick];
+    end
+  end
+
+  // Lookup register
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      stage_station <= lookup_station;
+      stage_context <= lookup_context;
+      stage_rate <= lookup_rate;
+      stage_header <= lookup_header;
+      seen_fill_half <= fill_half[lookup_context];
+      seen_fill_column <= fill_column[lookup_context];
+      seen_fill_header <= fill_header[lookup_context];
+      seen_awaiting_header <= awaiting_header[lookup_context];
+      seen_write_pending <= write_pending[lookup_context];
+      seen_half_busy <= half_busy[lookup_context];
     end
   end
 
   // Grant rules
   // The registered state can only be stale towards busy: write_pending and half_busy are set by this
-  // context's own grants, and its next request can not be looked up before the previous grant lands.
+  // context's own grants, and its next request can not be picked before the previous grant lands, so
+  // it is never in the pipeline beside it.
   assign rule_await = seen_awaiting_header && !stage_header;
   assign rule_restart = stage_header && (!seen_fill_header || seen_fill_column == 3'd0);
   assign rule_abandon = !stage_header && !seen_awaiting_header && seen_fill_header && seen_fill_column != 3'd0;
@@ -152,7 +186,7 @@ module context_engine
     end
   end
 
-  assign commit = stage_valid && enable && allowed;
+  assign commit = stage_valid && enabled && allowed;
   assign discard = !takes_column;
   assign update = commit && !rule_await;
   assign queue_reserve = commit && last;
@@ -243,6 +277,10 @@ module context_engine
   end
 
   // Lookup never overtakes a grant of the same context
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_valid && stage_valid |-> lookup_context != stage_context);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pick_valid && lookup_valid |-> pick_context != lookup_context);
   assert property (@(posedge clk) disable iff (!rst_n)
     pick_valid && stage_valid |-> pick_context != stage_context);
 

@@ -1,7 +1,8 @@
 // Context table ports: clear sweep, state reads and writes, and register reads of the table.
 // After reset port B writes zero to all 256 words while sweep_busy is high. Later port B carries
 // the state write-back, and port A the dispatch reads, with register reads in the cycles that
-// dispatch leaves free. Both ports are driven from flip-flops.
+// dispatch leaves free. Both ports are driven from flip-flops. Port A's read data is registered
+// before any use, so a word reaches dispatch or the register port two cycles after its read.
 module manager_table_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +22,7 @@ module manager_table_port (
   output logic        ram_a_enable,
   output logic [7:0]  ram_a_address,
   input  logic [31:0] ram_a_read_data,
+  output logic [31:0] port_a_data,
   output logic        ram_b_enable,
   output logic [7:0]  ram_b_address,
   output logic [31:0] ram_b_write_data
@@ -34,6 +36,7 @@ module manager_table_port (
   logic       read_wait;
   logic       read_start;
   logic       read_issued;
+  logic       read_output;
   logic       read_capture;
 
   // Sweep
@@ -79,7 +82,7 @@ module manager_table_port (
 
   // Register reads
   // A read that would meet a port B write of its own word waits a cycle, so it returns the new word.
-  assign read_busy = read_issued || read_capture || table_read_done;
+  assign read_busy = read_issued || read_output || read_capture || table_read_done;
   assign read_wait = write_next && write_address_next == table_read_address;
   assign read_start = table_read_valid && !read_busy && !sweep_busy && !state_read_valid && !read_wait;
 
@@ -89,6 +92,7 @@ module manager_table_port (
       ram_a_enable <= 1'b0;
       ram_a_address <= 8'd0;
       read_issued <= 1'b0;
+      read_output <= 1'b0;
       read_capture <= 1'b0;
       table_read_done <= 1'b0;
     end else begin
@@ -99,14 +103,22 @@ module manager_table_port (
         ram_a_address <= table_read_address;
       end
       read_issued <= read_start;
-      read_capture <= read_issued;
+      read_output <= read_issued;
+      read_capture <= read_output;
       table_read_done <= read_capture;
     end
   end
 
+  // Port A data register
+  // It has no enable and no logic in front, so the layout can place it beside the SRAM. The SRAM's
+  // clock-to-output at the slow corner leaves too little of the cycle to cross the hub.
+  always_ff @(posedge clk) begin
+    port_a_data <= ram_a_read_data;
+  end
+
   always_ff @(posedge clk) begin
     if (read_capture) begin
-      table_read_data <= ram_a_read_data;
+      table_read_data <= port_a_data;
     end
   end
 
