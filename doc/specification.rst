@@ -441,8 +441,11 @@ The grant follows these rules, in order:
    starts a block of its own kind, so ``fill_header`` follows its header
    flag.
 
-The engine makes one grant a cycle, taking the stations round robin, so two
-last-column grants never compete for one queue entry. ``half_busy`` is set
+The engine runs in three stages: it picks one station round robin and
+registers its tag, looks the context up in the next cycle, and decides the
+grant in the third. It makes at most one grant a cycle, so two last-column
+grants never compete for one queue entry, and a station whose request is in
+the pipeline is not picked again. ``half_busy`` is set
 by the grant of column 0. A discarded symbol sets no write pending and needs
 no queue entry. A discarded symbol still gets a grant, flagged, so the
 station releases its last beat. Under rule 3 the grant also waits until the context has no write
@@ -480,7 +483,9 @@ Context table
 and serves register reads. Port B writes state at block done and writes
 zeros during the sweep after a ``clk`` reset. Dispatch never reads a
 context whose write is pending. Dispatch has port A first, and a register
-read waits for a free cycle. A register read at the address that port B
+read waits for a free cycle. Port A's read data goes into a plain register
+placed beside the SRAM, because the data leaves the SRAM 5.6 ns after the
+clock at the slow corner and has to cross the hub. A register read at the address that port B
 writes in the same cycle is delayed by one cycle and returns the new value.
 
 Read pipeline
