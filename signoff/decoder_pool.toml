@@ -27,6 +27,47 @@ sdc = ["constraints/decoder_pool_func.sdc"]
 name = "shift"
 sdc = ["constraints/decoder_pool_shift.sdc"]
 
+# Port budgets in the modes that the specification's table leaves open:
+# scan ports in functional mode and the functional ports during shift keep the
+# shares they have in their own mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.5, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bin*"
+modes = ["shift"]
+input_ns = [0.2, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.2, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_address*", "reg_write_data*", "reg_ack", "reg_read_data*"]
+modes = ["shift"]
+input_pct = [0.5, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test controls: driver only, since they carry no budget
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
