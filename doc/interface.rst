@@ -175,17 +175,17 @@ handshake, since each edge crosses a two-flop synchronizer.
 Register map
 ~~~~~~~~~~~~
 
-==========  =====================  ======  =========  ==========================================
-address     name                   access  reset      content
-==========  =====================  ======  =========  ==========================================
-0x00        IDENTITY               RO      0x434F5744 fixed identification
-0x02        PACKETS_GOOD           RO/WC   0          last words sent with ``out_crc_ok`` = 1
-0x03        PACKETS_FAILED         RO/WC   0          last words sent with ``out_crc_ok`` = 0
-0x04        ILLEGAL_TAGS           RO/WC   0          symbols dropped for an illegal tag
-0x05        DISCARDED_SYMBOLS      RO/WC   0          symbols discarded by the context engine
-0x08        TABLE_ADDRESS          RW      0          bits 7 to 0: context table word address
-0x09        TABLE_DATA             RO      \-         context table word at TABLE_ADDRESS
-==========  =====================  ======  =========  ==========================================
+==========  =====================  ======  ==========  ==========================================
+address     name                   access  reset       content
+==========  =====================  ======  ==========  ==========================================
+0x00        IDENTITY               RO      0x434F5744  fixed identification
+0x02        PACKETS_GOOD           RO/WC   0           last words sent with ``out_crc_ok`` = 1
+0x03        PACKETS_FAILED         RO/WC   0           last words sent with ``out_crc_ok`` = 0
+0x04        ILLEGAL_TAGS           RO/WC   0           symbols dropped for an illegal tag
+0x05        DISCARDED_SYMBOLS      RO/WC   0           symbols discarded by the context engine
+0x08        TABLE_ADDRESS          RW      0           bits 7 to 0: context table word address
+0x09        TABLE_DATA             RO      \-          context table word at TABLE_ADDRESS
+==========  =====================  ======  ==========  ==========================================
 
 DISCARDED_SYMBOLS counts symbols that were accepted and then discarded by
 the rules under "Bin streams". The earlier columns of a partial block that

@@ -175,8 +175,8 @@ Soft demapping
 
 For a symbol with N bins, for every bit b of g (0 to SF - 1):
 
-    M1[b] = max of |X_k| over bins k with bit b of g(k) = 1
-    M0[b] = max of |X_k| over bins k with bit b of g(k) = 0
+    M1[b] = max of magnitude(k) over bins k with bit b of g(k) = 1
+    M0[b] = max of magnitude(k) over bins k with bit b of g(k) = 0
     LLR[b] = sat5((M1[b] - M0[b]) >>> LLR_SHIFT)
 
 with ``>>>`` an arithmetic shift (rounding toward minus infinity),
