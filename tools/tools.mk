@@ -20,6 +20,7 @@ export EQUIV_WALL_S := 1800
 
 # Simulation
 SIM := poppy
+SIM_RUN := tools/hooks/simulate.sh
 
 # Pictures: laypnr draws none, so OpenROAD reads the DEF
 VIEWER := openroad
