@@ -24,8 +24,11 @@ module stream_register #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
+  // Data is reset too, so that flags riding in it (out_last, out_crc_ok) are never unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (in_valid && in_ready) begin
       out_data <= in_data;
     end
   end

@@ -1,0 +1,53 @@
+# Project checks: read latency, four-state reset and scan shift
+
+CHECKS ?= build/checks
+CHECK_RTL_DIR ?= rtl
+CHECK_RTL = $(CHECK_RTL_DIR)/decoder_pkg.sv $(filter-out %/decoder_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
+SCAN_STAGE ?= 6_final
+SCAN_POOL_NETLIST ?= $(POOL)/$(SCAN_STAGE).v
+SCAN_LANE_NETLIST ?= $(LANE)/6_final.v
+SCAN_POOL_LOG ?= $(POOL)/logs/3_place.log
+SCAN_LANE_LOG ?= $(LANE)/logs/3_place.log
+
+# Simulation models of the kit's SRAMs and cells
+SRAM_MODELS := $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/verilog/$(ram).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1) && \
+            for file in $$(cat $(1)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+.PHONY: checks check-latency check-reset-x check-scan
+
+checks: check-latency check-reset-x check-scan
+
+# Worst read latency by lane and bank, on the RTL
+LATENCY_TRAFFIC ?= sustained bank_contention
+
+check-latency:
+	@$(call file_list,$(CHECKS)/latency/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/latency_tb.sv)
+	@$(call file_list,$(CHECKS)/latency/traffic.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/decoder_pool_tb.sv \
+	    tests/latency_probe.sv)
+	status=0; \
+	$(SIM_RUN) $(CHECKS)/latency/simulation.log latency_tb $(CHECKS)/latency/files.f || status=1; \
+	for test in $(LATENCY_TRAFFIC); do \
+	    $(SIM_RUN) $(CHECKS)/latency/traffic_$$test.log "decoder_pool_tb latency_probe" $(CHECKS)/latency/traffic.f \
+	        +test=$$test || status=1; \
+	done; \
+	python3 scripts/check_latency.py $(CHECKS)/latency/simulation.log --bound 7 --table $(CHECKS)/latency/table.rst \
+	    $(foreach test,$(LATENCY_TRAFFIC),--traffic $(CHECKS)/latency/traffic_$(test).log) && test $$status -eq 0
+
+# No unknown control output after reset, on the RTL from an all-X start
+check-reset-x:
+	@$(call file_list,$(CHECKS)/reset_x/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x_tb.sv)
+	$(SIM_RUN) $(CHECKS)/reset_x/simulation.log reset_x_tb $(CHECKS)/reset_x/files.f; status=$$?; \
+	python3 scripts/check_reset_x.py $(CHECKS)/reset_x/simulation.log && test $$status -eq 0
+
+# Shift through all 20 chains of the top's and the lane's netlists
+check-scan:
+	@$(call file_list,$(CHECKS)/scan/files.f,$(SCAN_POOL_NETLIST) $(SCAN_LANE_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) \
+	    tests/scan_shift_tb.sv)
+	$(SIM_RUN) $(CHECKS)/scan/simulation.log scan_shift_tb $(CHECKS)/scan/files.f; status=$$?; \
+	python3 scripts/check_scan.py $(CHECKS)/scan/simulation.log --pool-log $(SCAN_POOL_LOG) --lane-log $(SCAN_LANE_LOG) \
+	    --pool-netlist $(SCAN_POOL_NETLIST) --lane-netlist $(SCAN_LANE_NETLIST) && test $$status -eq 0

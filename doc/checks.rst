@@ -1,0 +1,230 @@
+Project checks
+==============
+
+Three properties of the pool are checked by small benches of our own, apart
+from the top-level testbench and the sign-off. Each is a make target, and all
+three run with ``make checks``. Each run goes through the simulator hook in
+``tools/``, so the benches stay plain SystemVerilog. They run on 2 threads, and
+every run takes under a minute.
+
+A check fails when its simulation fails, times out or leaves out a line that
+its script expects, and when an input file is missing. Results and logs go to
+``build/checks/<check>/``, which ``CHECKS=DIR`` moves elsewhere.
+
+Read latency
+------------
+
+``make check-latency`` runs ``tests/latency_tb.sv`` on the RTL of the whole
+pool with the kit's SRAM models. After reset and the table sweep, the bench
+takes over the read request outputs of the four lanes (``rd_valid``,
+``rd_bank``, ``rd_row``) by force, while the rest of the pool is the real RTL.
+It then issues reads in two phases:
+
+- one read in flight, for every lane and bank at rows 0, 37 and 255, each
+  read waiting for the previous one to return;
+- for every bank, the four lanes fetching 8 words each from that bank,
+  starting in the same cycle.
+
+A read counts from the edge that loads it into the lane's request register
+(edge 0 in "Read pipeline" of the specification) to the edge that loads
+``rd_data_valid`` into the lane's read-data input register (edge 6). The
+handshake at the lane's port (``rd_valid`` and ``rd_ready``) is seen one edge
+after edge 0, when the ingress register takes the request. The idle lanes
+would take the returned words as a fetch, so the register inside each lane
+that loads ``rd_data_valid`` is held at zero while the bench owns the port.
+The latency is read at the port, which this does not change.
+
+The same measure is then taken on real traffic. ``tests/latency_probe.sv``
+runs beside the top-level testbench and watches the lanes' read ports during
+its ``sustained`` and ``bank_contention`` runs (``LATENCY_TRAFFIC`` names
+others). A request that waits for ``rd_ready`` counts from the edge that
+first loaded it.
+
+``scripts/check_latency.py`` reads the logs and fails if any of the 32 lane
+and bank pairs is missing or if any uncontended latency is over 7 cycles. It
+also fails if a testbench run does not pass, and if the fastest read in its
+traffic differs from the uncontended figure, which would mean that the two
+benches measure different things. It writes the tables to
+``build/checks/latency/table.rst``. The contended figures and those of the
+testbench's traffic are reported but not bound.
+
+The last run was on the RTL of commit cb0f5a5, with ``rtl/`` unchanged from
+it, and passed.
+
+Worst read latency in cycles, one read in flight:
+
+====  ======  ======  ======  ======  ======  ======  ======  ======
+lane  bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7
+====  ======  ======  ======  ======  ======  ======  ======  ======
+0     6       6       6       6       6       6       6       6
+1     6       6       6       6       6       6       6       6
+2     6       6       6       6       6       6       6       6
+3     6       6       6       6       6       6       6       6
+====  ======  ======  ======  ======  ======  ======  ======  ======
+
+Worst read latency in cycles, four lanes fetching 8 words each from one bank:
+
+====  ======  ======  ======  ======  ======  ======  ======  ======
+lane  bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7
+====  ======  ======  ======  ======  ======  ======  ======  ======
+0     27      27      27      27      27      27      27      27
+1     28      28      28      28      28      28      28      28
+2     29      29      29      29      29      29      29      29
+3     30      30      30      30      30      30      30      30
+====  ======  ======  ======  ======  ======  ======  ======  ======
+
+Under contention the bank serves the 32 reads one a cycle, so the last read
+of each lane waits 21 to 24 cycles in the lane's ingress queue. The round
+robin serves the lanes in lane order, so each lane's last read returns one
+cycle after the previous lane's.
+
+Worst read latency in cycles in the testbench's ``sustained`` and
+``bank_contention`` runs, with a dash where the lane read nothing from the
+bank:
+
+====  ======  ======  ======  ======  ======  ======  ======  ======
+lane  bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7
+====  ======  ======  ======  ======  ======  ======  ======  ======
+0     6       \-      \-      \-      6       17      \-      \-
+1     \-      6       \-      \-      \-      18      \-      \-
+2     \-      \-      6       \-      \-      18      6       \-
+3     \-      \-      \-      6       \-      \-      \-      6
+====  ======  ======  ======  ======  ======  ======  ======  ======
+
+In ``sustained`` every lane decodes the contexts of its own two banks, so no
+read meets another lane's and each takes 6 cycles. The 17 and 18 cycles come
+from ``bank_contention``, where three lanes fetch from bank 5 at once.
+
+To see the check fail, we delayed ``rd_data_valid`` in a copy of the RTL by
+two more registers, which makes every read 8 cycles::
+
+    mkdir -p build/checks/broken_latency && cp -r rtl build/checks/broken_latency/rtl
+    sed -i -e 's/  logic \[7:0\]  select;/  logic [7:0]  select;\n  logic [1:0]  late_valid;/' \
+        -e "s/      rd_data_valid <= select != '0;/      {rd_data_valid, late_valid} <= {late_valid, select != '0};/" \
+        build/checks/broken_latency/rtl/read_return.sv
+    make check-latency CHECK_RTL_DIR=build/checks/broken_latency/rtl CHECKS=build/checks/broken_latency
+
+It failed with ``lane 0 bank 0: 8 cycles, over the bound of 7`` and the same
+line for the 31 other pairs. The testbench's runs failed as well (``BENCH
+FAIL`` on the first packet), because the lanes took the late flag with the
+wrong words. Their fastest read took 8 cycles, as the driven reads did.
+
+Four-state reset
+----------------
+
+``make check-reset-x`` runs ``tests/reset_x_tb.sv`` on the RTL in the
+four-state simulator, where every register and SRAM word starts unknown. Both
+resets start unknown and fall 2 ns into the run, are held for 10 ``clk``
+cycles and are released. After the sweep each lane sends one header block of
+8 SF7 symbols with random magnitudes, and the register port reads IDENTITY,
+writes TABLE_ADDRESS and reads TABLE_DATA. Each block ends as one last
+word on ``out_``, almost always a zero word for a failed header checksum. The run lasts about
+1,500 ``clk`` cycles.
+
+From the second rising edge of each clock after the resets fall, the bench
+samples these outputs at every falling edge of either clock, whatever the
+state of ``valid``:
+
+========================  ==========================================
+level                     outputs
+========================  ==========================================
+top                       ``bin<l>_ready``, ``out_valid``, ``out_last``,
+                          ``out_crc_ok``, ``reg_ack``, ``scan_out``
+each lane (by hierarchy)  ``wr_valid``, ``blk_ready``, ``rd_valid``,
+                          ``done_valid``, ``pkt_valid``
+========================  ==========================================
+
+Any X or Z fails the check. The run also fails if a lane made no read or no
+payload beat, if fewer than four last words came out or if IDENTITY read
+wrong, so that a design stuck at constants cannot pass.
+``scripts/check_reset_x.py`` lists each unknown output with its count and
+first cycle.
+
+The last run was on the RTL of commit cb0f5a5 and failed:
+
+==========  ===============  ===============
+output      samples unknown  first clk cycle
+==========  ===============  ===============
+out_last    1025             9
+out_crc_ok  1025             9
+==========  ===============  ===============
+
+``out_last`` and ``out_crc_ok`` travel in the data word of the output merge's
+``stream_register``, which has no reset, so they are unknown from reset until
+the first word leaves. ``out_valid`` is low all that time, and the interface
+description defines ``out_crc_ok`` with ``out_last`` only, but logic at the
+chip that decodes ``out_last`` without ``out_valid`` would see X. Every other
+output was known in every sample. In a copy of the RTL in which
+``stream_register.sv`` resets ``out_data`` as well
+(``CHECK_RTL_DIR=build/checks/fixed_reset/rtl``), the check passed, with all
+four lanes reading 8 words and sending a payload beat.
+
+To see the check fail on a known fault, we removed the reset of ``rd_valid``
+in ``lane_decoder.sv`` in that corrected copy and ran
+``make check-reset-x CHECK_RTL_DIR=build/checks/broken_reset/rtl
+CHECKS=build/checks/broken_reset``. It failed with ``u_lane0.rd_valid`` to
+``u_lane3.rd_valid`` unknown in about 990 samples each, from cycle 9 until each
+lane's first descriptor.
+
+Scan shift
+----------
+
+``make check-scan`` runs ``tests/scan_shift_tb.sv`` on the top's netlist with
+the lane's netlist in all four places, the kit's cell and SRAM models, and no
+timing. By default it takes ``build/flow/decoder_pool/6_final.v``, and
+``SCAN_STAGE`` names another stage (``3_place``, ``5_route``). The lane's netlist
+is ``build/flow/decoder_lane/6_final.v`` unless ``SCAN_LANE_NETLIST`` names
+another.
+
+The bench holds ``test_mode`` and ``scan_en`` high and ``rst_n`` and
+``reg_rst_n`` high, and runs ``clk`` and ``reg_clk`` together at 25 MHz. On all
+20 chains at once it shifts 2,048 zeros, a single one followed by 2,047 zeros,
+2,112 bits of 0011 repeated and 2,048 zeros again. Each chain's length is the
+cycle at which the one comes out, and from there on every bit of the chain's
+output must equal its input that many cycles earlier, with no X. A reset fired
+by shift data would clear the flip-flops of its domain and break the pattern,
+so this covers finding R7 of the design review.
+
+``scripts/check_scan.py`` then compares each length with the one that the
+flow printed when it stitched the chains (``scan: chain ...`` in each level's
+placement log). Chain 4l + c must have the length of the lane's chain c. The
+script also counts the flip-flops in each netlist, which must all be scan
+flip-flops and must add up to the chains' lengths. A placement log that is
+newer than a later stage's netlist, or more than 10 minutes newer than the
+placed netlist, belongs to another run and fails the check.
+
+The last runs passed on the top's routed netlist (``SCAN_STAGE=5_route``,
+written at 13:27 UTC, sha256 f9a42a47cddb) and on its placed netlist of the
+same run (13:22 UTC, sha256 722f4fbf79ef), each with the lane's final
+netlist (11:42 UTC, sha256 35d1c1799d06). Both gave the same table:
+
+=======  ================  ========  ========  =======
+chain    through           stitched  shifted   pattern
+=======  ================  ========  ========  =======
+0 to 15  lanes 0 to 3      496 each  496 each  intact
+16       top, ``clk``      1,948     1,948     intact
+17       top, ``clk``      1,949     1,949     intact
+18       top, ``clk``      1,949     1,949     intact
+19       top, ``reg_clk``  55        55        intact
+=======  ================  ========  ========  =======
+
+The lane has 1,984 scan flip-flops and the top 5,901, and neither has a
+flip-flop without scan. The simulation took about 10 seconds.
+
+The top's final netlist on disk at that time (12:52 UTC) came from an earlier
+placement. It also shifted all 20 chains intact with the same lengths, but the
+check refused it, because its placement log had been overwritten. The default
+target must be run again once the top's flow has written its final netlist.
+
+The kit's cell models ran the netlists correctly in our simulator, clock
+trees and clock gates included, so we did not need models written from
+Liberty.
+
+To see the check fail, we made a copy of the lane's netlist in which the scan
+input of ``u_decoder.active`` takes the net before ``u_decoder.done_state[9]``,
+so that one flip-flop drops out of lane chain 1, and ran
+``make check-scan SCAN_STAGE=3_place
+SCAN_LANE_NETLIST=build/checks/broken_scan/decoder_lane.v
+CHECKS=build/checks/broken_scan``. The pattern still came out intact, and the
+check failed on the length, with ``chain 1: 495 flip-flops shifted, the flow
+stitched 496`` and the same for chains 5, 9 and 13.
