@@ -33,3 +33,11 @@ ci-early: $(LANE)/3_place.odb $(POOL)/synth/netlist.v
 # Protocol models, outside CI
 model:
 	$(MAKE) -C murphi
+
+# Whole sign-off of both levels, the lane first since the top's checks read
+# its run, then the project's own checks
+.PHONY: signoff
+signoff: all
+	$(SIGNOFF) run signoff/decoder_lane.toml
+	$(SIGNOFF) run signoff/decoder_pool.toml
+	$(MAKE) checks
