@@ -69,7 +69,10 @@
       "+test=errors",
       "+test=reset_clk",
       "+test=reset_reg",
-      "+test=registers"
+      "+test=registers",
+      "+test=bank_hopping",
+      "+test=lane_rotation",
+      "+test=table_state"
     ],
     "instance": "dut.u_lane0"
   },

@@ -81,7 +81,10 @@
       "+test=errors",
       "+test=reset_clk",
       "+test=reset_reg",
-      "+test=registers"
+      "+test=registers",
+      "+test=bank_hopping",
+      "+test=lane_rotation",
+      "+test=table_state"
     ]
   },
   "spec": "doc/specification.rst",

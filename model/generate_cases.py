@@ -18,7 +18,7 @@ from case_format import (  # noqa: E402
     write_expected,
     write_symbols,
 )
-from coding import header_checksum  # noqa: E402
+from coding import bin_of_value, header_checksum, value_of_bin  # noqa: E402
 from pool import DecoderPool, line_word  # noqa: E402
 from transmitter import Packet, packet_symbols  # noqa: E402
 
@@ -137,11 +137,20 @@ def as_tuples(outputs):
             for c, words in outputs.items() if words}
 
 
-def write_case(name, lines, expected, root=CASES_DIRECTORY):
+def write_table(path, checks):
+    with open(path, "w") as output:
+        for line, context, state in checks:
+            output.write(f"{line << 96 | context << 64 | state:032X}\n")
+        output.write("F" * 32 + "\n")
+
+
+def write_case(name, lines, expected, root=CASES_DIRECTORY, checks=None):
     directory = root / name
     directory.mkdir(parents=True, exist_ok=True)
     write_symbols(directory / "symbols.hex", lines)
     write_expected(directory / "expected.hex", expected)
+    if checks is not None:
+        write_table(directory / "table.hex", checks)
 
     beats = [0] * LANES
     for line in lines:
@@ -373,6 +382,155 @@ def reset_cases():
     return {"reset_clk": (lines, reset_clk), "reset_reg": (lines, reset_reg)}
 
 
+def rotate(packets, lanes_of):
+    """Symbols step by step, symbol s of packet n on lane lanes_of(n, s)"""
+    order = []
+    for step in range(max(len(lines) for lines in packets)):
+        for number, lines in enumerate(packets):
+            if step < len(lines):
+                lines[step].lane = lanes_of(number, step)
+                order.append(lines[step])
+    return order
+
+
+def marginal(case, lines):
+    # Payload symbols whose noise nearly reaches the peak give LLRs of a few units, where
+    # one unit changes the decision
+    for line in lines:
+        if not line.header:
+            line.noise = case.rng.randrange(3400, 4200)
+    return lines
+
+
+def tied(case, context, lane):
+    """SF7 packet whose first payload block has soft-decision ties in codewords 1 and 3
+
+    In codeword j the bit from column j (bit 0 of its value) is received wrong and the bit
+    from column j - 1 (bit 1 of its value) right, both with an LLR of exactly 8, so the two
+    candidates tie and the lower nibble wins. A demapper whose maxima are off by a few units
+    at bit 0 breaks the tie the other way.
+    """
+    while True:
+        packet = case.packet(context, 7, 0, 6)
+        lines = case.lines(packet, lane)
+        block = lines[8:13]
+        values = [value_of_bin(line.peak_bin, 7) for line in block]
+        if all(values[j] & 1 != values[j - 1] >> 1 & 1 for j in (1, 3)):
+            break
+        case.packets.pop()
+
+    for j in (1, 3):
+        wrong, right = block[j], block[j - 1]
+        wrong.peak_bin = bin_of_value(values[j] ^ 1, 7)
+        wrong.interferer_bin = bin_of_value(values[j], 7)
+        right.interferer_bin = bin_of_value(values[j - 1] ^ 2, 7)
+        for line in (wrong, right):
+            line.peak, line.noise, line.interferer_shift = 4096, 0, 1
+    return lines
+
+
+def bank_hopping():
+    case = Case("bank_hopping", 9)
+    contexts = [6 + 8 * i for i in range(16)]
+
+    # Waves of four equal packets on bank 6, two waves at a time, so that four fetches
+    # start together while the other wave's words are written
+    lines = []
+    shapes = [(7, 3, 11), (7, 0, 9), (7, 2, 14), (8, 3, 10)]
+    for pair in range(2):
+        packets = []
+        for w in range(2):
+            sf, rate, length = shapes[2 * pair + w]
+            for k in range(4):
+                context = contexts[4 * (2 * pair + w) + k]
+                error = 1 << (4 * k + 2 * w + pair) if k != 3 else 0
+                packet = case.packet(context, sf, rate, length, crc_error=error)
+                packets.append(case.lines(packet, 0))
+        lines += rotate(packets, lambda number, step: (number % 4 + step) % LANES)
+    return finish(case, lines, clean=False)
+
+
+def lane_rotation():
+    case = Case("lane_rotation", 10)
+
+    # Every context on every lane, single-bit CRC errors at each position, marginal payloads
+    packets = []
+    ties = []
+    for c in range(128):
+        sf = 7 if c % 4 != 3 else 8
+        error = 1 << (c // 4 % 16) if c % 4 == 1 else 0
+        if c % 16 == 7:
+            # A header block that cuts a packet in its payload, with the byte index past 0
+            lines = case.lines(case.packet(c, sf, 1, 12), 0)[:14]
+            lines += case.lines(case.packet(c, sf, 2, 3), 0)
+        else:
+            lines = case.lines(case.packet(c, sf, (c >> 2) % 4, 1 + c % 9, crc_error=error), 0)
+        if c % 8 == 2:
+            lines = marginal(case, lines)
+        if c % 16 == 0:
+            # A second packet right behind, which fills the other half
+            lines += case.lines(case.packet(c, sf, 3 - (c >> 2) % 4, 5), 0)
+        if c % 32 == 9:
+            tie_lines = tied(case, c, 1)
+            ties += tie_lines
+            lines += tie_lines
+        packets.append(lines)
+    lines = rotate(packets, lambda number, step: (number + step) % LANES)
+
+    # The tied packets stay on lane 1
+    for line in ties:
+        line.lane = 1
+    return finish(case, lines, clean=False)
+
+
+def table_state():
+    case = Case("table_state", 11)
+
+    # Each wave is four equal packet sequences that reach their block ends together, so all
+    # four lanes decode, and the table is read between blocks. The last wave cuts a packet in
+    # its payload with the next packet's header block.
+    waves = [
+        [(7, 1, 2, None)],
+        [(8, 2, 4, None)],
+        [(9, 3, 4, None)],
+        [(8, 0, 3, None)],
+        [(7, 0, 12, None)],
+        [(10, 2, 9, None)],
+        [(8, 1, 12, 14), (8, 2, 3, None)],
+    ]
+    lines = []
+    checks = []
+    pool = DecoderPool()
+    context = 40
+    for shapes in waves:
+        members = []
+        for _ in range(LANES):
+            blocks = []
+            for sf, rate, length, keep in shapes:
+                packet_lines = case.lines(case.packet(context, sf, rate, length), 0)[:keep]
+                blocks.append(packet_lines[:8])
+                rest = packet_lines[8:]
+                while rest:
+                    blocks.append(rest[:5 + rate])
+                    rest = rest[5 + rate:]
+            members.append((context, blocks))
+            context += 1
+
+        for number in range(len(members[0][1])):
+            step_lines = [member_blocks[number] for _, member_blocks in members]
+            sent = rotate(step_lines, lambda k, step: (k + step + number) % LANES)
+            lines += sent
+            pool.run(sent)
+            if number == len(members[0][1]) - 1:
+                continue
+            for member_context, _ in members:
+                last = max(i for i, line in enumerate(lines) if line.context == member_context)
+                checks.append((last, member_context, pool.states[member_context]))
+
+    check(all(state != 0 for _, _, state in checks), "table_state reads an idle context")
+    return {case.name: (lines, finish(case, lines, clean=False)[case.name][1], checks)}
+
+
 def registers():
     case = Case("registers", 8)
     streams = [
@@ -386,7 +544,7 @@ def registers():
 
 
 CASES = [sustained, sf_rate_sweep, lane_hop, backpressure, bank_contention, errors, reset_cases,
-         registers]
+         registers, bank_hopping, lane_rotation, table_state]
 
 
 def main():
@@ -397,8 +555,8 @@ def main():
         sys.exit("usage: generate_cases.py [--output DIRECTORY]")
     root.mkdir(parents=True, exist_ok=True)
     for build in CASES:
-        for name, (lines, expected) in build().items():
-            write_case(name, lines, expected, root)
+        for name, (lines, expected, *checks) in build().items():
+            write_case(name, lines, expected, root, *checks)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ module decoder_pool_tb;
   localparam int BINS_PER_BEAT = 2;
   localparam int MAX_SYMBOLS = 32768;
   localparam int MAX_WORDS = 65536;
+  localparam int MAX_CHECKS = 1024;
 
   localparam int KIND_SYMBOL = 0;
   localparam int KIND_ILLEGAL = 1;
@@ -31,6 +32,7 @@ module decoder_pool_tb;
   localparam longint RUN_LIMIT_CYCLES = 3000000;
   localparam int REGISTER_TIMEOUT = 200;
   localparam int LONG_STALL_CYCLES = 8000;
+  localparam int TABLE_SETTLE_CYCLES = 800;
 
   typedef struct packed {
     logic [3:0]  lane;
@@ -68,8 +70,8 @@ module decoder_pool_tb;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -187,6 +189,10 @@ module decoder_pool_tb;
   bit           context_used    [CONTEXTS];
   int           group0_total = 0;
   int           group0_seen = 0;
+  logic [127:0] table_memory    [MAX_CHECKS];
+  int           table_count = 0;
+  int           held_by_check   [MAX_SYMBOLS];
+  bit           check_done      [MAX_CHECKS];
 
   // Driver state, set on falling edges and read by the monitors
 
@@ -343,6 +349,7 @@ module decoder_pool_tb;
       symbol_memory[i] = '0;
       predecessor[i] = -1;
       symbol_done[i] = 1'b0;
+      held_by_check[i] = -1;
     end
     for (int i = 0; i < MAX_WORDS; i++)
       expected_memory[i] = '0;
@@ -403,7 +410,80 @@ module decoder_pool_tb;
         group0_total++;
     end
 
-    $display("test=%s: %0d symbols, %0d expected words (%0d exact)", test_name, symbol_count, word_count, group0_total);
+    load_table_checks(directory);
+    $display("test=%s: %0d symbols, %0d expected words (%0d exact), %0d table checks", test_name, symbol_count,
+             word_count, group0_total, table_count);
+  endtask
+
+  // Table checks
+  //
+  // A line of table.hex names a symbol line and the decoder state that its context must show once that symbol's
+  // block is decoded. The context's next symbol is held back until the table has been read.
+
+  task automatic load_table_checks(input string directory);
+    int file;
+    int line;
+    int next;
+    logic [6:0] check_context;
+    symbol_t symbol;
+
+    file = $fopen({directory, "/table.hex"}, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+
+    for (int k = 0; k < MAX_CHECKS; k++) begin
+      table_memory[k] = '0;
+      check_done[k] = 1'b0;
+    end
+    $readmemh({directory, "/table.hex"}, table_memory);
+    table_count = -1;
+    for (int k = 0; k < MAX_CHECKS; k++)
+      if (&table_memory[k]) begin
+        table_count = k;
+        break;
+      end
+    if (table_count < 0)
+      fail({directory, "/table.hex has no end marker"});
+
+    for (int k = 0; k < table_count; k++) begin
+      line = int'(table_memory[k][111:96]);
+      check_context = table_memory[k][70:64];
+      symbol = symbol_t'(symbol_memory[line]);
+      if (line >= symbol_count || symbol.kind != KIND_SYMBOL || symbol.packet_context != check_context)
+        fail($sformatf("table.hex line %0d: symbol line %0d is no symbol of context %0d", k + 1, line,
+                       check_context));
+      next = -1;
+      for (int i = line + 1; i < symbol_count && next < 0; i++) begin
+        symbol = symbol_t'(symbol_memory[i]);
+        if ((symbol.kind == KIND_SYMBOL || symbol.kind == KIND_ILLEGAL) && symbol.packet_context == check_context)
+          next = i;
+      end
+      if (next >= 0)
+        held_by_check[next] = k;
+    end
+  endtask
+
+  task automatic run_table_checks();
+    int line;
+    logic [7:0] address;
+    logic [63:0] state;
+
+    for (int k = 0; k < table_count; k++) begin
+      line = int'(table_memory[k][111:96]);
+      address = {table_memory[k][70:64], 1'b0};
+      state = table_memory[k][63:0];
+      wait (symbol_done[line]);
+      repeat (TABLE_SETTLE_CYCLES) @(negedge clk);
+      @(negedge reg_clk);
+      expect_table_word(address, state[31:0],
+                        $sformatf("TABLE_DATA, context %0d bits 31:0 after symbol line %0d", address[7:1], line));
+      expect_table_word(address | 8'd1, state[63:32],
+                        $sformatf("TABLE_DATA, context %0d bits 63:32 after symbol line %0d", address[7:1], line));
+      check_done[k] = 1'b1;
+    end
+    if (table_count > 0)
+      note($sformatf("table: %0d decoder states read between blocks", table_count));
   endtask
 
   // Bin stream drivers
@@ -445,7 +525,8 @@ module decoder_pool_tb;
         continue;
       end
 
-      while (predecessor[index] >= 0 && !symbol_done[predecessor[index]]) begin
+      while ((predecessor[index] >= 0 && !symbol_done[predecessor[index]]) ||
+             (held_by_check[index] >= 0 && !check_done[held_by_check[index]])) begin
         idle_lane(lane);
         @(negedge clk);
       end
@@ -985,6 +1066,9 @@ module decoder_pool_tb;
       "reset_clk":       begin source_gap_percent = 5; stall_percent = 10; end
       "reset_reg":       begin source_gap_percent = 5; stall_percent = 10; end
       "registers":       begin source_gap_percent = 10; stall_percent = 10; end
+      "bank_hopping":    stall_percent = 10;
+      "lane_rotation":   stall_percent = 10;
+      "table_state":     begin source_gap_percent = 10; stall_percent = 10; end
       default:           fail({"unknown test ", test_name});
     endcase
 
@@ -998,6 +1082,9 @@ module decoder_pool_tb;
       idle_lane(l);
 
     // Power-on reset of both domains
+    // Both resets start high and fall before the first clock edge. An asynchronous reset acts on its falling
+    // edge, so no flop carries a random power-up value into the first cycle.
+    #(0.5);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (4) @(negedge reg_clk);
@@ -1019,6 +1106,8 @@ module decoder_pool_tb;
         reset_clk_registers();
       else if (test_name == "reset_reg")
         reset_reg_registers();
+      else
+        run_table_checks();
     end
 
     // Remaining words

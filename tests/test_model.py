@@ -430,7 +430,7 @@ class CommittedCases(unittest.TestCase):
     """The committed cases must be what the model gives for their symbols."""
 
     CASES = ["sustained", "sf_rate_sweep", "lane_hop", "backpressure", "bank_contention",
-             "errors", "reset_reg", "registers"]
+             "errors", "reset_reg", "registers", "bank_hopping", "lane_rotation", "table_state"]
 
     def test_cases_match_model(self):
         for name in self.CASES:
@@ -440,6 +440,23 @@ class CommittedCases(unittest.TestCase):
             decoded = [ExpectedWord(c, w.data, w.last, w.last and w.crc_ok)
                        for c in sorted(pool.outputs) for w in pool.outputs[c]]
             self.assertEqual(decoded, expected, name)
+
+    def test_table_states_match_model(self):
+        directory = ROOT / "tests" / "cases" / "table_state"
+        lines = read_symbols(directory / "symbols.hex")
+        text = (directory / "table.hex").read_text().split()
+        self.assertEqual(text[-1], "F" * 32)
+        checks = [int(entry, 16) for entry in text[:-1]]
+        self.assertTrue(checks)
+
+        pool = DecoderPool()
+        done = 0
+        for entry in checks:
+            line, context, state = entry >> 96, (entry >> 64) & 0x7F, entry & (1 << 64) - 1
+            self.assertEqual(lines[line].context, context)
+            pool.run(lines[done:line + 1])
+            done = line + 1
+            self.assertEqual(pool.states[context], state, f"context {context} after line {line}")
 
     def test_reset_clk_groups(self):
         directory = ROOT / "tests" / "cases" / "reset_clk"
