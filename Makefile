@@ -55,6 +55,16 @@ GRID_decoder_lane := flow/decoder_lane_grid.tcl
 GRID_decoder_pool := flow/decoder_pool_grid.tcl
 PLACE_decoder_lane := flow/decoder_lane_scan.tcl
 PLACE_decoder_pool := flow/decoder_pool_scan.tcl $(LANE)/views/decoder_lane_slow.lib
+CTS_SCRIPT_decoder_lane := flow/cts.tcl
+CTS_SCRIPT_decoder_pool := flow/decoder_pool_cts.tcl
+ROUTE_SCRIPT_decoder_lane := flow/route.tcl
+ROUTE_SCRIPT_decoder_pool := flow/decoder_pool_route.tcl
+FINAL_SCRIPT_decoder_lane := flow/final.tcl
+FINAL_SCRIPT_decoder_pool := flow/decoder_pool_final.tcl
+MACRO_GDS_decoder_lane :=
+MACRO_GDS_decoder_pool = $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/gds/$(ram).gds) $(LANE)/6_final.gds
+FAST_LIBS_decoder_pool = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lib/$(ram)_fast_1p32V_m55C.lib) \
+                         $(LANE)/views/decoder_lane_fast.lib
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stage depends on a stamp of their checksums, rewritten only when the
@@ -67,7 +77,7 @@ stage_env_of = DESIGN=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/net
                FAST_LIBS="$(FAST_LIBS_$(1))" TYPICAL_LIBS="$(TYPICAL_LIBS_$(1))"
 stage_env = $(call stage_env_of,$*)
 
-.PHONY: all lane-synth lane-place lane-cts lane-route lane-final lane-views lane-check pool-synth pool-place pool-check \
+.PHONY: all lane-synth lane-place lane-cts lane-route lane-final lane-views lane-check pool-synth pool-place pool-cts pool-route pool-final pool-flat pool-check \
         ci-flow lane-equivalence pictures FORCE
 .SECONDARY:
 .SECONDEXPANSION:
@@ -83,6 +93,9 @@ lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-views: $(LANE)/views/decoder_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/decoder_lane_$(corner).lib)
 pool-synth: $(POOL)/synth/netlist.v
 pool-place: $(POOL)/3_place.odb $(BUILD)/decoder_pool.png
+pool-cts: $(POOL)/4_cts.odb
+pool-route: $(POOL)/5_route.odb $(BUILD)/decoder_pool_routed.png
+pool-final: $(POOL)/6_final.odb $(POOL)/6_final.gds
 pictures: $(BUILD)/decoder_lane.png $(BUILD)/decoder_pool.png
 
 # Synthesis
@@ -120,40 +133,40 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.sha
 	$(PNR_LOG_CHECK) $(@D)/logs/3_place.log
 
 # Clock tree and timing repair, with the slow and the fast corner loaded.
-# Both can share a session because the lane has no generated clock, whose
+# Both can share a session because neither level has a generated clock, whose
 # latency would mix the corners.
-$(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb FORCE
-	@$(call stamp,$(BUILD)/$*/3_place.odb flow/cts.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+$(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb $$(FAST_LIBS_$$*) FORCE
+	@$(call stamp,$(BUILD)/$*/3_place.odb $(CTS_SCRIPT_$*) flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.sha
-	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/4_cts.log flow/cts.tcl
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/4_cts.log $(CTS_SCRIPT_$*)
 	$(PNR_LOG_CHECK) $(@D)/logs/4_cts.log
 
 # Global route, antennas and detailed route
 $(BUILD)/%/route.sha: $(BUILD)/%/4_cts.odb FORCE
-	@$(call stamp,$(BUILD)/$*/4_cts.odb flow/route.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+	@$(call stamp,$(BUILD)/$*/4_cts.odb $(ROUTE_SCRIPT_$*) flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/route.sha
-	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/5_route.log flow/route.tcl
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/5_route.log $(ROUTE_SCRIPT_$*)
 	$(PNR_LOG_CHECK) $(@D)/logs/5_route.log
 
 # Fill and the final database
 $(BUILD)/%/final.sha: $(BUILD)/%/5_route.odb FORCE
-	@$(call stamp,$(BUILD)/$*/5_route.odb flow/final.tcl flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+	@$(call stamp,$(BUILD)/$*/5_route.odb $(FINAL_SCRIPT_$*) flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/final.sha
-	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/6_final.log flow/final.tcl
+	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/6_final.log $(FINAL_SCRIPT_$*)
 	$(PNR_LOG_CHECK) $(@D)/logs/6_final.log
 
 # GDS: the final DEF with the kit's cell layouts, streamed by KLayout
 KLAYOUT := klayout
 
 $(BUILD)/%/gds.sha: $(BUILD)/%/6_final.odb FORCE
-	@$(call stamp,$(BUILD)/$*/6_final.def scripts/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(MACRO_LEFS_$*))
+	@$(call stamp,$(BUILD)/$*/6_final.def scripts/stream_gds.py $(CELL_GDS) $(MACRO_GDS_$*) $(LAYER_MAP),$(MACRO_LEFS_$*))
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sha
 	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(BUILD)/$*/6_final.def -rd top=$* -rd map=$(LAYER_MAP) \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*)" -rd gds="$(CELL_GDS)" -rd out=$@ \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*))" -rd gds="$(CELL_GDS) $(MACRO_GDS_$*)" -rd out=$@ \
 	    > $(BUILD)/$*/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
 
 # Views of the final lane for the top: the abstract, and a timing model for
@@ -188,6 +201,24 @@ $(BUILD)/%_routed.png: $(BUILD)/%/5_route.odb flow/picture.tcl
 	DESIGN=$* RESULTS=$(BUILD)/$* DEF=$(BUILD)/$*/5_route.def MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE=$@ \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(VIEWER_FLAGS) flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1
 
+# Flat timing of the top across both levels, on the netlists and parasitics
+# that each level's sign-off wrote, one corner a session
+SIGNOFF_LANE := build/signoff/decoder_lane_full
+SIGNOFF_POOL := build/signoff/decoder_pool_full
+FLAT_LIBS_slow = $(CELL_LIB) $(SRAM_LIBS)
+FLAT_LIBS_fast = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lib/$(ram)_fast_1p32V_m55C.lib)
+FLAT_SPEF_slow := slow_1p08V_125C.spef
+FLAT_SPEF_fast := fast_1p32V_m40C.spef
+
+pool-flat: $(POOL)/reports/flat_slow.rpt $(POOL)/reports/flat_fast.rpt
+
+$(POOL)/reports/flat_%.rpt: scripts/flat_timing.tcl constraints/decoder_pool_func.sdc \
+                            $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
+	LIBS="$(FLAT_LIBS_$*)" LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v POOL_NETLIST=$(SIGNOFF_POOL)/layout/final.v \
+	LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(FLAT_SPEF_$*) POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$*) REPORT=$@ \
+	$(PNR) $(PNR_FLAGS) -log $(POOL)/logs/flat_$*.log scripts/flat_timing.tcl
+	$(PNR_LOG_CHECK) $(POOL)/logs/flat_$*.log
+
 # Floorplan and scan checks
 CHECK_LEFS_decoder_lane := $(CELL_LEF)
 CHECK_LEFS_decoder_pool = $(CELL_LEF) $(SRAM_LEFS) $(LANE)/views/decoder_lane.lef
@@ -203,3 +234,4 @@ lane-equivalence: $(LANE)/3_place.odb
 ci-flow: lane-check lane-equivalence
 
 include ci.mk
+include checks.mk

@@ -20,10 +20,10 @@ ci-cases:
 	python3 model/generate_cases.py --output build/cases
 	diff -r -x README.rst build/cases tests/cases
 
-# Specification lock, design description, bench and mutants at both levels
+# Specification lock, design description, bench, coverage and mutants at both levels
 ci-bench:
-	$(SIGNOFF) run signoff/decoder_pool.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_pool
-	$(SIGNOFF) run signoff/decoder_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane
+	$(SIGNOFF) run signoff/decoder_pool.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_pool
+	$(SIGNOFF) run signoff/decoder_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
 
 # Constraints of both levels before routing: the lane on its placed DEF, the top on its netlist
 ci-early: $(LANE)/3_place.odb $(POOL)/synth/netlist.v

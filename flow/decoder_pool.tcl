@@ -46,3 +46,44 @@ set empty_channel_limit 40.0
 set macro_orientations {u_lane0 R0 u_lane1 MX u_lane2 MY u_lane3 R180
     u_bank0.u_sram R90 u_bank1.u_sram R270 u_bank2.u_sram R90 u_bank3.u_sram R270
     u_bank4.u_sram MYR90 u_bank5.u_sram MXR90 u_bank6.u_sram MYR90 u_bank7.u_sram MXR90}
+
+# Clock tree
+# The tree is balanced against the lanes' own insertion delay, which their
+# timing views give as max_clock_tree_path on the clk pin. It is built
+# from buffers alone, so that the SRAM clock pins can be moved to any
+# earlier net of the tree without changing their edge.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+# The SRAM inputs need about 1.0 ns of hold at the slow corner while their
+# setup is negative, so their clock pins are taken 0.5 ns earlier than the
+# mean of the clk registers, and the data-out paths gain as much.
+set sram_clock_pins {*u_sram/A_CLK *u_sram/B_CLK}
+set sram_clock_advance 0.5
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_delay_buffer sg13g2_buf_2
+set sram_clock_tolerance 0.1
+
+# Timing repair after the tree
+# Hold into the SRAMs needs a margin of 0.1 ns, where the lane does with 0.05.
+set hold_margin 0.1
+# In shift mode rst_n passes the synchronizer and drives the reset tree
+# directly, within 7.0 ns of the mean clock arrival (about 1.9 ns). The
+# function mode sees only the synchronizer's last stage driving the tree,
+# so the flow bounds that path at 4.4 ns, which leaves the port and the
+# bypass multiplexer their share of the shift-mode bound.
+set reset_release {u_reset_sync.release_stages\[1\]*}
+set reset_tree_delay 4.4
+
+# Global and detailed route
+# Signals stay on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the
+# grid alone. The banks block Metal1 to Metal4, so Metal5 is the only
+# signal layer over them.
+set routing_adjustment 0.30
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+# Plain fill only: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

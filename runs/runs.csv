@@ -4,3 +4,8 @@ lane-r1,2026-12-21,decoder_lane,final,1.479,0.000,0.069,0,0,211252,"First route 
 lane-r2,2026-12-21,decoder_lane,final,1.196,0.000,0.069,0,0,211626,"Outline from the measured growth of 6%, 62% full after repair. Every layout and timing check of the sign-off passes."
 pool-p1,2026-12-21,decoder_pool,place,-13.820,-317.000,-0.630,0,,3240000,"Register-port inputs timed into the clk domain; command now captured on reg_clk."
 pool-p2,2026-12-21,decoder_pool,place,-1.425,-90.603,-0.596,,,2987422,"Table read data and context lookup too long; both get a register stage."
+pool-r1,2026-12-21,decoder_pool,route,0.417,0.000,0.012,1136,0,2948309,"Tree against the lanes' insertion delay, SRAM clocks 0.5 ns early behind own buffers. Ten bank 5 data-out pins over their capacitance limit on the global routes."
+pool-r2,2026-12-21,decoder_pool,route,-0.265,-6.884,0.100,1136,0,2961767,"Electrical and hold repair on the global routes mends the SRAM pins but costs setup; setup repair joins that round."
+pool-r3,2026-12-21,decoder_pool,final,0.513,0.000,0.110,1136,0,2963514,"First GDS and whole sign-off. Fails structure, crossings (configuration), electrical (port buffers), shift recovery (reset tree) and lvs (lane GDS newer than its sign-off)."
+pool-r4,2026-12-21,decoder_pool,final,0.686,0.000,0.047,1134,0,2966511,"Buffer-only tree, SRAM taps within 0.1 ns of the target, port buffers kept, reset tree bounded for shift mode. Superseded by the RTL change before its sign-off."
+pool-r5,2026-12-21,decoder_pool,final,0.469,0.000,0.059,835,0,2971613,"Rebuilt on the reset stream register. Partial sign-off passes but levels; shift recovery +0.009 ns; flat fast hold -0.019 ns on two scan inputs."

@@ -25,19 +25,32 @@ if top_cell is None:
     sys.exit(f"stream_gds: no cell {top} in {design}")
 
 # Cell layouts
+# The abstracts become ghost cells, which a read fills. Cells that are
+# already drawn are skipped, so the standard cells that a hardened block's
+# GDS brings again are not drawn twice. A cell of the same name but another
+# extent in a later file stops the stream.
 abstracts = {layout.cell(index).name for index in top_cell.called_cells()}
-library = pya.Layout()
+drawn = {}
 for path in gds.split():
+    library = pya.Layout()
     library.read(path)
-drawn = {cell.name for cell in library.each_cell()}
+    for cell in library.each_cell():
+        box = cell.bbox()
+        if cell.name in drawn and drawn[cell.name][1] != box:
+            sys.exit(f"stream_gds: {cell.name} in {path} differs from {drawn[cell.name][0]}")
+        drawn.setdefault(cell.name, (path, box))
+for name in abstracts & drawn.keys():
+    layout.cell(name).clear()
+    layout.cell(name).ghost_cell = True
+for cell in layout.each_cell():
+    if cell.name not in abstracts and cell.name in drawn and cell.bbox() != drawn[cell.name][1]:
+        sys.exit(f"stream_gds: {cell.name} of {design} differs from {drawn[cell.name][0]}")
 missing = sorted(name for name in abstracts if name not in drawn and not name.startswith("VIA"))
 if missing:
     sys.exit(f"stream_gds: no layout for {', '.join(missing)}")
-for name in abstracts & drawn:
-    layout.cell(name).clear()
 
 merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.AddToCell
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds.split():
     layout.read(path, merge)
 
@@ -47,4 +60,4 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 
 layout.write(out)
-print(f"stream_gds: {out}, {len(abstracts & drawn)} cell layouts from {gds}")
+print(f"stream_gds: {out}, {len(abstracts & drawn.keys())} cell layouts from {gds}")

@@ -1,0 +1,156 @@
+# Clock tree stage of the top: trees, earlier SRAM clock taps, port budgets, timing repair
+
+source flow/libraries.tcl
+open_stage 3_place
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clk arrival at the registers
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set arrivals {}
+foreach pin [register_clock_pins clk] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_target [expr {$register_mean - $sram_clock_advance}]
+puts [format "clock taps: clk registers at %.3f ns on average, SRAM clock pins aimed at %.3f ns" \
+    $register_mean $sram_target]
+
+# SRAM clock taps
+# Each SRAM clock pin gets a buffer of its own beside it, so that the long
+# wire from an earlier net stays off the SRAM pin's slew limit. The buffer's
+# input climbs the tree to the first net that brings the pin to the target
+# or earlier, and further buffers in front of the pin then take up what the
+# step overshot, because near the root the tree's nets lie up to 0.8 ns
+# apart. Nets that already drive the fanout limit are passed over, and tree
+# buffers left without loads are removed.
+proc pin_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc insert_tap_buffer {pin_name cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+    set name [string map {. _ / _} $pin_name]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_tap -net_name ${name}_tap]
+    estimate_parasitics -placement
+    return $buffer
+}
+
+proc move_to_earlier_tap {pin_name target} {
+    set block [ord::get_db_block]
+    set buffer [insert_tap_buffer $pin_name $::sram_clock_buffer]
+    set iterm [buffer_input [$block findInst [get_full_name $buffer]]]
+    set leaf [$iterm getNet]
+    set net $leaf
+    while {[pin_arrival $pin_name] > $target && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set net [[buffer_input [$driver getInst]] getNet]
+        if {[llength [$net getITerms]] - 1 >= 8} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+    }
+    if {$net ne $leaf} {
+        remove_empty_tree_buffers $leaf
+    }
+    set buffers [list $buffer]
+    while {[pin_arrival $pin_name] < $target - $::sram_clock_tolerance && [llength $buffers] < 8} {
+        lappend buffers [insert_tap_buffer $pin_name $::sram_clock_delay_buffer]
+    }
+    foreach cell $buffers {
+        set_dont_touch $cell
+    }
+    puts [format "clock taps: %s from %s through %d buffers at %.3f ns" $pin_name [[$iterm getNet] getName] \
+        [llength $buffers] [pin_arrival $pin_name]]
+}
+
+proc buffer_input {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return $term
+        }
+    }
+    error "clock taps: [$inst getName] has no input"
+}
+
+proc remove_empty_tree_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set buffer [[$net getFirstOutput] getInst]
+        set upper [[buffer_input $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+foreach pin [get_pins -hierarchical $sram_clock_pins] {
+    move_to_earlier_tap [get_full_name $pin] $sram_target
+}
+estimate_parasitics -placement
+
+# Port buffers
+# Setup repair takes out buffers that it finds slow, those at the ports
+# too, and every switching port needs one before it meets logic.
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            set_dont_touch $cell
+        }
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
+
+# Reset tree bound for shift mode
+set_max_delay $reset_tree_delay -ignore_clock_latency -from [get_cells $reset_release]
+
+# Setup at the slow corner, then hold at the fast one
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+report_to 4_cts_timing.rpt {
+    report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3
+}
+report_to 4_cts_summary.rpt {
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_clock_skew -digits 3
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
