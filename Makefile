@@ -83,7 +83,7 @@ stage_env = $(call stage_env_of,$*)
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
-all: lane-final lane-views pool-place
+all: lane-final lane-views pool-final
 
 lane-synth: $(LANE)/synth/netlist.v
 lane-place: $(LANE)/3_place.odb $(BUILD)/decoder_lane.png

@@ -18,18 +18,18 @@ set pair_width [expr {2 * $bank_depth + $bank_channel}]
 set height [expr {2 * $bank_length + $hub_band}]
 set width [expr {2 * $lane_width + 2 * $lane_gap + 2 * $pair_width + $pair_gap}]
 
-# Keep the aspect within limits; extra width widens the gap between the pairs
+# Rows first, then the width, so that rounding never takes the aspect below
+# its limit; extra width widens the gap between the pairs
+set height [expr {ceil(($height - 2 * [lindex $core_margin 1]) / $row_height) * $row_height + 2 * [lindex $core_margin 1]}]
 lassign $aspect_limits least most
 if {$width < $least * $height} {
     set width [expr {$least * $height}]
 }
+set width [expr {ceil($width / $site_width) * $site_width}]
 if {$width > $most * $height} {
     error "outline: aspect [expr {$width / $height}] over $most"
 }
 if {2 * $lane_height > $height} {
     error "outline: the lanes meet between the rows"
 }
-
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil(($height - 2 * [lindex $core_margin 1]) / $row_height) * $row_height + 2 * [lindex $core_margin 1]}]
-puts [format "outline: die %.2f x %.2f um, lane %.2f x %.2f um" $width $height $lane_width $lane_height]
+puts [format "outline: die %.2f x %.2f um, aspect %.3f, lane %.2f x %.2f um" $width $height [expr {$width / $height}] $lane_width $lane_height]

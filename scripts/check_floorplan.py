@@ -332,6 +332,18 @@ def check_chains(design, settings, faults, notes):
         faults.append(f'chains: {len(unstitched)} scan flip-flops on no chain, such as {unstitched[:3]}')
 
 
+def check_aspect(design, settings, faults, notes):
+    if 'aspect_limits' not in settings:
+        notes.append('aspect: the level has no aspect limits')
+        return
+    least, most = (float(v) for v in settings['aspect_limits'].split())
+    x0, y0, x1, y1 = design['die']
+    aspect = (x1 - x0) / (y1 - y0)
+    notes.append(f'aspect: die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.4f}')
+    if not least <= aspect <= most:
+        faults.append(f'aspect: {aspect:.4f} outside {least} to {most}')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file')
@@ -344,6 +356,7 @@ def main():
     design = read_def(args.def_file)
     faults, notes = [], []
     check_utilization(design, settings, sizes, faults, notes)
+    check_aspect(design, settings, faults, notes)
     check_cells_in_core(design, sizes, faults)
     check_macro_keepouts(design, settings, sizes, faults, notes)
     check_pins(design, settings, faults, notes)

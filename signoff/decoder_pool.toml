@@ -25,8 +25,8 @@ name = "decoder_lane"
 lef = "build/flow/decoder_lane/views/decoder_lane.lef"
 gds = "build/flow/decoder_lane/6_final.gds"
 lib = { slow = "build/flow/decoder_lane/views/decoder_lane_slow.lib", typical = "build/flow/decoder_lane/views/decoder_lane_typical.lib", fast = "build/flow/decoder_lane/views/decoder_lane_fast.lib" }
-# The lane's drc and lvs on this GDS, run apart from its whole sign-off
-report = "build/signoff/decoder_lane_decks/report.json"
+# The lane's own whole sign-off, which holds drc and lvs on this GDS
+report = "build/signoff/decoder_lane/report.json"
 
 [[mode]]
 name = "func"
@@ -126,3 +126,9 @@ names = ["reg_write_data[8]", "reg_write_data[9]", "reg_write_data[10]", "reg_wr
          "reg_write_data[23]", "reg_write_data[24]", "reg_write_data[25]", "reg_write_data[26]", "reg_write_data[27]",
          "reg_write_data[28]", "reg_write_data[29]", "reg_write_data[30]", "reg_write_data[31]"]
 reason = "register writes carry an 8-bit command, so the register port reads only the low byte of its 32-bit write data"
+
+# The top holds over 10,000 cells, so its deck runs as at a release; the
+# extra rules took over 70 minutes on this die and are run on each lane's
+# own cells at the lane's sign-off.
+[decks]
+extra_rules = false
