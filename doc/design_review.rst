@@ -225,3 +225,46 @@ as it then read. Each is now a rule of the specification.
        header flag.
      - message model, ``test=sustained`` (every packet has a payload
        block after its header block)
+
+Later architecture changes
+--------------------------
+
+Changes made while the RTL was written, each read against the same kind of
+case as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - change and the case it was checked against
+     - severity
+     - outcome
+     - covered by
+   * - A1
+     - Writes share one registered offer and one 64-bit data register for
+       all eight banks instead of one for each bank. Case: four lanes end
+       symbols in the same cycle, each word for a different bank.
+     - low
+     - The four words leave over four cycles. A lane makes at most one word
+       a symbol (64 cycles at SF7), so the offer is busy under 7% of the
+       time, and each lane's write register holds its word meanwhile.
+     - ``test=bank_hopping``, ``test=sustained`` (44,598 cycles)
+   * - A2
+     - The demapper's word register is the second buffer of the maxima, and
+       the bin input stalls if the word has not left when the next symbol
+       ends. Case: a bank write held by three other lanes' writes.
+     - low
+     - The word waits a few cycles at most, against at least 64 cycles to
+       the next symbol's end, so the stall never occurs in operation.
+     - ``test=bank_contention``, ``test=bank_hopping``
+   * - A3
+     - The context engine has a pick stage before its 128-way lookup, and
+       the table's port A data is registered beside the SRAM, which adds a
+       cycle to each grant, dispatch and register read. Case: a context's
+       next reservation picked while its previous grant is in the pipeline.
+     - medium
+     - A station in the pipeline is masked from the pick, and an assertion
+       checks that no lookup meets a grant of its own context. Grants stay
+       at one a cycle.
+     - block manager assertions, ``test=lane_rotation``
