@@ -38,16 +38,11 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# Asynchronous resets
-# Both resets assert asynchronously and are released through a two-flop
-# synchronizer, so only a bound on the assertion path is kept.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# Each reset is referred to its own clock at the edge, so that it counts as
-# constrained; the bound above is what times it.
-set_input_delay {*}$outside_clk 0.0 [get_ports rst_n]
-set_input_delay {*}$outside_reg_clk 0.0 [get_ports reg_rst_n]
-# The synchronizers take a release at any time, so there is no hold check.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# Resets
+# Shift: the tester holds both reset pins high, and in test mode the
+# synchronizers pass the pins straight through, so no reset edge occurs
+# while chains shift and the assertion paths carry no timing in this mode.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # Bin streams
 set bin_inputs [get_ports {bin*_valid bin*_magnitude* bin*_first bin*_context* bin*_sf* bin*_rate* bin*_header}]

@@ -233,5 +233,6 @@ Scan
 
 In scan shift (``test_mode`` and ``scan_en`` high) both clocks run at
 25 MHz and each chain shifts one bit a cycle from ``scan_in`` to
-``scan_out``. Resets are held inactive by the synchronizer bypass, so shift
-data never resets the design.
+``scan_out``. ``rst_n`` and ``reg_rst_n`` are held high, and in test mode
+the reset synchronizers pass the pins straight through, so shift data in
+their flip-flops never resets the design.
