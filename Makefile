@@ -203,8 +203,8 @@ $(BUILD)/%_routed.png: $(BUILD)/%/5_route.odb flow/picture.tcl
 
 # Flat timing of the top across both levels, on the netlists and parasitics
 # that each level's sign-off wrote, one corner a session
-SIGNOFF_LANE := build/signoff/decoder_lane_full
-SIGNOFF_POOL := build/signoff/decoder_pool_full
+SIGNOFF_LANE := build/signoff/decoder_lane
+SIGNOFF_POOL := build/signoff/decoder_pool
 FLAT_LIBS_slow = $(CELL_LIB) $(SRAM_LIBS)
 FLAT_LIBS_fast = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lib/$(ram)_fast_1p32V_m55C.lib)
 FLAT_SPEF_slow := slow_1p08V_125C.spef

@@ -35,9 +35,9 @@ model:
 	$(MAKE) -C murphi
 
 # Whole sign-off of both levels, the lane first since the top's checks read
-# its run, then the project's own checks
+# its run, then flat timing across both levels and the project's own checks
 .PHONY: signoff
 signoff: all
 	$(SIGNOFF) run signoff/decoder_lane.toml
 	$(SIGNOFF) run signoff/decoder_pool.toml
-	$(MAKE) checks
+	$(MAKE) pool-flat checks
