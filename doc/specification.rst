@@ -557,7 +557,17 @@ on the edge that faces the middle band. Each mirror maps the inner corner
 onto the hub, so one pin plan and one set of port budgets serve all four
 placements.
 
-The measured sizes and the die outline are recorded at RTL freeze.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that declares it in the README. The outline
+follows from the measured lane: the lane is 588.96 by 593.46 um, which its
+cells fill to 61.6% after the clock tree and repair, and the top is
+2,426.88 by 2,022.30 um (aspect 1.20, 4.91 mm2). The height is two bank
+lengths (784.48 um each) and the hub band, and the width is set by the
+aspect, which widens the gap between the bank pairs. A lane stands 20 um
+from its bank column. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
 
 Clocks and test
 ---------------
