@@ -77,13 +77,13 @@ stage_env_of = DESIGN=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/net
                FAST_LIBS="$(FAST_LIBS_$(1))" TYPICAL_LIBS="$(TYPICAL_LIBS_$(1))"
 stage_env = $(call stage_env_of,$*)
 
-.PHONY: all lane-synth lane-place lane-cts lane-route lane-final lane-views lane-check pool-synth pool-place pool-cts pool-route pool-final pool-flat pool-check \
+.PHONY: all lane-synth lane-place lane-cts lane-route lane-final lane-views lane-check pool-synth pool-place pool-cts pool-route pool-final pool-eco pool-flat pool-check \
         ci-flow lane-equivalence pictures FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
-all: lane-final lane-views pool-final
+all: lane-final lane-views pool-final pool-eco
 
 lane-synth: $(LANE)/synth/netlist.v
 lane-place: $(LANE)/3_place.odb $(BUILD)/decoder_lane.png
@@ -168,6 +168,35 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sha
 	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(BUILD)/$*/6_final.def -rd top=$* -rd map=$(LAYER_MAP) \
 	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*))" -rd gds="$(CELL_GDS) $(MACRO_GDS_$*)" -rd out=$@ \
 	    > $(BUILD)/$*/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
+
+# ECO on the routed top: OpenROAD's antenna check on the final DEF lists the
+# gate pins over the ratio, the ECO stage puts a diode beside each, and the
+# check runs again on the result and must find none
+OPENROAD := openroad
+antenna_check = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_decoder_pool)" DEF=$(1) \
+                ANTENNA_REPORT=$(2) ANTENNA_PINS=$(3) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+                scripts/antenna_pins.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+pool-eco: $(POOL)/7_eco.odb $(POOL)/7_eco.gds
+
+$(POOL)/eco.sha: $(POOL)/6_final.odb FORCE
+	@$(call stamp,$(POOL)/6_final.def flow/decoder_pool_eco.tcl scripts/antenna_pins.tcl flow/decoder_pool.tcl $(FLOW_COMMON),$(THREADS))
+
+$(POOL)/7_eco.odb: $(POOL)/eco.sha
+	$(call antenna_check,$(POOL)/6_final.def,$(POOL)/reports/6_final_antenna_open.rpt,$(POOL)/eco_antenna_pins.txt,$(POOL)/logs/7_antenna_before.log)
+	$(call stage_env_of,decoder_pool) CORNERS="slow fast" ANTENNA_PINS=$(POOL)/eco_antenna_pins.txt \
+	$(PNR) $(PNR_FLAGS) -log $(POOL)/logs/7_eco.log flow/decoder_pool_eco.tcl
+	$(PNR_LOG_CHECK) $(POOL)/logs/7_eco.log
+	$(call antenna_check,$(POOL)/7_eco.def,$(POOL)/reports/7_eco_antenna_open.rpt,$(POOL)/eco_antenna_left.txt,$(POOL)/logs/7_antenna_after.log)
+	@test ! -s $(POOL)/eco_antenna_left.txt || { echo "eco: antenna faults left:"; cat $(POOL)/eco_antenna_left.txt; exit 1; }
+
+$(POOL)/eco_gds.sha: $(POOL)/7_eco.odb FORCE
+	@$(call stamp,$(POOL)/7_eco.def scripts/stream_gds.py $(CELL_GDS) $(MACRO_GDS_decoder_pool) $(LAYER_MAP),$(MACRO_LEFS_decoder_pool))
+
+$(POOL)/7_eco.gds: $(POOL)/eco_gds.sha
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(POOL)/7_eco.def -rd top=decoder_pool -rd map=$(LAYER_MAP) \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_decoder_pool))" -rd gds="$(CELL_GDS) $(MACRO_GDS_decoder_pool)" \
+	    -rd out=$@ > $(POOL)/logs/7_gds.log 2>&1 || { tail -20 $(POOL)/logs/7_gds.log; exit 1; }
 
 # Views of the final lane for the top: the abstract, and a timing model for
 # each corner, each in a session of its own with that corner alone loaded

@@ -3,7 +3,7 @@
 CHECKS ?= build/checks
 CHECK_RTL_DIR ?= rtl
 CHECK_RTL = $(CHECK_RTL_DIR)/decoder_pkg.sv $(filter-out %/decoder_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
-SCAN_STAGE ?= 6_final
+SCAN_STAGE ?= 7_eco
 SCAN_POOL_NETLIST ?= $(POOL)/$(SCAN_STAGE).v
 SCAN_LANE_NETLIST ?= $(LANE)/6_final.v
 SCAN_POOL_LOG ?= $(POOL)/logs/3_place.log

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/decoder_pool/synth/netlist.v"
-def = "build/flow/decoder_pool/6_final.def"
-gds = "build/flow/decoder_pool/6_final.gds"
+def = "build/flow/decoder_pool/7_eco.def"
+gds = "build/flow/decoder_pool/7_eco.gds"
 
 # The layout is made with the kit's own technology and cell LEFs. The
 # flow platform's copy names the TopVia1 and TopVia2 generate rules of the
@@ -82,12 +82,6 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through their own domain's two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizers pass the reset pins straight through, so shift data never resets a domain"
 
 [[crossing]]
 scheme = "synchroniser"
