@@ -239,14 +239,22 @@ FLAT_LIBS_fast = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_s
 FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
 
-pool-flat: $(POOL)/reports/flat_slow.rpt $(POOL)/reports/flat_fast.rpt
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(POOL)/reports/flat_$(mode)_$(corner).rpt))
+pool-flat: $(FLAT_REPORTS)
 
-$(POOL)/reports/flat_%.rpt: scripts/flat_timing.tcl constraints/decoder_pool_func.sdc \
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(lastword $(subst _, ,$(1)))
+
+$(POOL)/reports/flat_%.rpt: scripts/flat_timing.tcl constraints/decoder_pool_func.sdc constraints/decoder_pool_shift.sdc \
                             $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
-	LIBS="$(FLAT_LIBS_$*)" LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v POOL_NETLIST=$(SIGNOFF_POOL)/layout/final.v \
-	LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(FLAT_SPEF_$*) POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$*) REPORT=$@ \
+	MODE=$(call flat_mode,$*) LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
+	LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v POOL_NETLIST=$(SIGNOFF_POOL)/layout/final.v \
+	LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) \
+	POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) REPORT=$@ \
 	$(PNR) $(PNR_FLAGS) -log $(POOL)/logs/flat_$*.log scripts/flat_timing.tcl
 	$(PNR_LOG_CHECK) $(POOL)/logs/flat_$*.log
+	@awk '/^worst slack (max|min)/ { n++; if ($$4 < 0) bad++ } END { exit (n == 2 && !bad) ? 0 : 1 }' $(POOL)/logs/flat_$*.log || \
+	    { echo "flat timing $*: negative slack, or a slack line missing"; rm -f $@; exit 1; }
 
 # Floorplan and scan checks
 CHECK_LEFS_decoder_lane := $(CELL_LEF)

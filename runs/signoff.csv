@@ -13,3 +13,18 @@ decoder_lane,setup_slack_ns,1.32082
 decoder_lane,synth_cells,10058
 decoder_lane,timed_endpoints,8344
 decoder_lane,wire_length_um,488161
+decoder_pool,bench_dropped_symbols,0
+decoder_pool,bench_sustained_cycles,44598
+decoder_pool,cell_area_um2,722962
+decoder_pool,core_area_um2,4.90788e+06
+decoder_pool,die_area_um2,4.90788e+06
+decoder_pool,excepted_endpoints,216
+decoder_pool,exceptions,15
+decoder_pool,hold_slack_ns,0.106376
+decoder_pool,max_delays_ns,7
+decoder_pool,period_ns,7.142
+decoder_pool,power_mw,97.7351
+decoder_pool,setup_slack_ns,0.329723
+decoder_pool,synth_cells,32414
+decoder_pool,timed_endpoints,28898
+decoder_pool,wire_length_um,4.71418e+06

@@ -10,7 +10,7 @@ link_design decoder_pool
 # The port budgets count from the mean arrival at the registers, which now
 # include the lanes' own.
 set ::clock_tree_built 1
-read_sdc constraints/decoder_pool_func.sdc
+read_sdc constraints/decoder_pool_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics, each lane's under its instance
