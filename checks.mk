@@ -51,3 +51,10 @@ check-scan:
 	$(SIM_RUN) $(CHECKS)/scan/simulation.log scan_shift_tb $(CHECKS)/scan/files.f; status=$$?; \
 	python3 scripts/check_scan.py $(CHECKS)/scan/simulation.log --pool-log $(SCAN_POOL_LOG) --lane-log $(SCAN_LANE_LOG) \
 	    --pool-netlist $(SCAN_POOL_NETLIST) --lane-netlist $(SCAN_LANE_NETLIST) && test $$status -eq 0
+
+# Static IR drop of both levels added up, from their whole sign-off runs
+.PHONY: check-ir-sum
+checks: check-ir-sum
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py build/signoff/decoder_lane/report.json build/signoff/decoder_pool/report.json

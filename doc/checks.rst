@@ -228,3 +228,40 @@ SCAN_LANE_NETLIST=build/checks/broken_scan/decoder_lane.v
 CHECKS=build/checks/broken_scan``. The pattern still came out intact, and the
 check failed on the length, with ``chain 1: 495 flip-flops shifted, the flow
 stitched 496`` and the same for chains 5, 9 and 13.
+
+Flat timing and IR-drop sum
+---------------------------
+
+``make pool-flat`` times the whole design flat: the top's and the lane's
+final netlists from their sign-off runs, the top linked, and each lane's
+parasitics read under its instance path, in both modes at the slow and the
+fast corner, one corner a session. It fails when a slack is negative or a
+slack line is missing (seen on a copy of the log with the setup slack set
+to -0.120 ns, and on one with the hold line removed). On the signed-off
+layouts (lane-r2 and pool-r6 with its ECO):
+
+=====  ======  ==============  =============
+mode   corner  setup (ns)      hold (ns)
+=====  ======  ==============  =============
+func   slow    +0.271          +0.304
+func   fast    +2.364          +0.095
+shift  slow    +5.441          +0.304
+shift  fast    +6.392          +0.095
+=====  ======  ==============  =============
+
+``make check-ir-sum`` adds the static IR drop of the two whole sign-off
+runs and holds the sum to 3% per rail, and fails when either run did not
+pass or has no drop figure (seen on a copy of the top's report with its
+drop set to 2.95%). Last result: lane 0.117% + top 0.086% = 0.203%. Both
+drops are taken with the supplies fed over every pin shape of the grid's
+top layer, so they leave out the drop in the chip's grid above.
+
+Checks in CI
+------------
+
+CI compares the committed cases with the generator's output (``diff -r``,
+seen failing on a copy with one digit of ``sustained/expected.hex``
+changed), and holds the placed lane to the floorplan targets with
+``scripts/check_floorplan.py``, which was seen failing on a DEF with
+``bin_valid`` moved to the west edge and on the top's pool-r5 DEF, whose
+aspect was 1.198.
