@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline fixed at RTL freeze: the side that the lane's cells fill to 62%
+# after the clock tree and repair (588.96 x 593.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 349600

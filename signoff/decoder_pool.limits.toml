@@ -69,3 +69,9 @@ max = 50000
 [[goal]]
 figure = "bench_dropped_symbols"
 max = 0
+
+# Outline fixed at RTL freeze: two bank lengths and the hub band high, at
+# aspect 1.2 (2,426.88 x 2,022.30 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4908000
