@@ -1,4 +1,4 @@
-# Project checks: read latency, four-state reset and scan shift
+# Project checks of what the sign-off does not measure
 
 CHECKS ?= build/checks
 CHECK_RTL_DIR ?= rtl
@@ -58,3 +58,15 @@ checks: check-ir-sum
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py build/signoff/decoder_lane/report.json build/signoff/decoder_pool/report.json
+
+# Cycles from a lane's block descriptor to its last decoded nibble, every SF and rate, on the RTL
+BLOCK_TIME_BOUND ?= 32
+
+.PHONY: check-block-time
+checks: check-block-time
+
+check-block-time:
+	@$(call file_list,$(CHECKS)/block_time/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/block_time_tb.sv)
+	$(SIM_RUN) $(CHECKS)/block_time/simulation.log block_time_tb $(CHECKS)/block_time/files.f; status=$$?; \
+	python3 scripts/check_block_time.py $(CHECKS)/block_time/simulation.log --bound $(BLOCK_TIME_BOUND) \
+	    --table $(CHECKS)/block_time/table.rst && test $$status -eq 0
