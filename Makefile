@@ -239,22 +239,34 @@ FLAT_LIBS_fast = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_s
 FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
 
-FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(POOL)/reports/flat_$(mode)_$(corner).rpt))
-pool-flat: $(FLAT_REPORTS)
+FLAT_DIR := $(POOL)
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_$(run).rpt)
+FLAT_BUDGETS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_budgets_$(run).csv)
+pool-flat: $(FLAT_REPORTS) $(FLAT_DIR)/reports/flat_budgets.rst
 
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
 
-$(POOL)/reports/flat_%.rpt: scripts/flat_timing.tcl constraints/decoder_pool_func.sdc constraints/decoder_pool_shift.sdc \
-                            $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
-	MODE=$(call flat_mode,$*) LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
+$(FLAT_DIR)/reports/flat_%.rpt $(FLAT_DIR)/reports/flat_budgets_%.csv: scripts/flat_timing.tcl \
+        constraints/decoder_pool_func.sdc constraints/decoder_pool_shift.sdc constraints/decoder_lane_func.sdc \
+        constraints/decoder_lane_shift.sdc $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
+	@mkdir -p $(FLAT_DIR)/reports $(FLAT_DIR)/logs
+	MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v POOL_NETLIST=$(SIGNOFF_POOL)/layout/final.v \
 	LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) \
-	POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) REPORT=$@ \
-	$(PNR) $(PNR_FLAGS) -log $(POOL)/logs/flat_$*.log scripts/flat_timing.tcl
-	$(PNR_LOG_CHECK) $(POOL)/logs/flat_$*.log
-	@awk '/^worst slack (max|min)/ { n++; if ($$4 < 0) bad++ } END { exit (n == 2 && !bad) ? 0 : 1 }' $(POOL)/logs/flat_$*.log || \
-	    { echo "flat timing $*: negative slack, or a slack line missing"; rm -f $@; exit 1; }
+	POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) \
+	REPORT=$(FLAT_DIR)/reports/flat_$*.rpt BUDGETS=$(FLAT_DIR)/reports/flat_budgets_$*.csv \
+	$(PNR) $(PNR_FLAGS) -log $(FLAT_DIR)/logs/flat_$*.log scripts/flat_timing.tcl
+	$(PNR_LOG_CHECK) $(FLAT_DIR)/logs/flat_$*.log
+	@awk '/^worst slack (max|min)/ { n++; if ($$4 < 0) bad++ } END { exit (n == 2 && !bad) ? 0 : 1 }' $(FLAT_DIR)/logs/flat_$*.log || \
+	    { echo "flat timing $*: negative slack, or a slack line missing"; \
+	      rm -f $(FLAT_DIR)/reports/flat_$*.rpt $(FLAT_DIR)/reports/flat_budgets_$*.csv; exit 1; }
+
+# Both sides' margins against the lane's port budgets, all four runs in one
+# table; fails on a missing lane, port group or run and on any line it can't read
+$(FLAT_DIR)/reports/flat_budgets.rst: scripts/budget_table.py $(FLAT_BUDGETS)
+	python3 scripts/budget_table.py --out $@ $(FLAT_BUDGETS)
 
 # Floorplan and scan checks
 CHECK_LEFS_decoder_lane := $(CELL_LEF)

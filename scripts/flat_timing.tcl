@@ -34,3 +34,173 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+
+# Partition budgets
+# The lane's port delays, period and uncertainty come from its own SDC for
+# this mode, read in a safe interpreter whose timing commands only record
+# their arguments, so the table follows any change of the lane's budgets.
+array set lane_sdc {}
+proc record_lane_sdc {command args} {
+    set side ""
+    set values {}
+    while {[llength $args]} {
+        set args [lassign $args word]
+        switch -- $word {
+            -max - -min - -setup - -hold { set side [string range $word 1 end] }
+            -name - -clock - -reference_pin { set args [lrange $args 1 end] }
+            -period - -add_delay {}
+            default { lappend values $word }
+        }
+    }
+    lappend ::lane_sdc($command) [list $side {*}$values]
+}
+set reader [interp create -safe]
+foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay} {
+    interp alias $reader $command {} record_lane_sdc $command
+}
+foreach command {set_timing_derate set_case_analysis set_driving_cell set_load source} {
+    interp alias $reader $command {} list
+}
+$reader eval {
+    proc at_mean_arrival {clock} {}
+    proc get_ports {patterns} { return $patterns }
+    proc get_clocks {names} { return $names }
+    proc all_inputs {} { return * }
+    proc all_outputs {} { return * }
+}
+set sdc_file [open constraints/decoder_lane_$::env(MODE).sdc]
+$reader eval [read $sdc_file]
+close $sdc_file
+interp delete $reader
+
+set period [lindex $lane_sdc(create_clock) 0 1]
+foreach entry $lane_sdc(set_clock_uncertainty) {
+    lassign $entry side value
+    set uncertainty($side) $value
+}
+
+# The last delay of the lane's SDC that names the port, as the SDC itself
+# would apply it
+proc lane_budget {command port side} {
+    set found ""
+    foreach entry $::lane_sdc($command) {
+        lassign $entry entry_side value patterns
+        if {$entry_side ne "" && $entry_side ne $side} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} { set found $value }
+        }
+    }
+    return $found
+}
+
+proc port_group {port} {
+    if {[regexp {^(bin|wr|blk|rd|done|pkt)_} $port -> group]} { return $group }
+    if {[regexp {^scan_(in|out)\y} $port]} { return scan }
+    if {$port eq "rst_n"} { return rst_n }
+    return ""
+}
+
+proc finite {value} {
+    expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}
+}
+
+# Mean clock arrival at each lane's registers, midway between early and late
+# as the sign-off counts it. Clock gates are no sinks of the tree.
+array set clock_times {}
+set lane_names [lmap lane $lanes { get_full_name $lane }]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set lane [lindex [split $name /] 0]
+    if {$lane ni $lane_names} continue
+    set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+    if {1 in [lmap out $outputs { sta::is_clock $out }]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    lappend clock_times($lane) [expr {($early + $late) / 2}]
+}
+
+# Each side's margin at every pin and edge. An input's top share runs from
+# the launching register to the lane pin, and an output's from the pin to
+# the capturing register. The lane's side is what the lane's own constraints
+# would give it. The crossing wire counts to the top, since the timer puts a
+# lane pin at the lane's first load or last driver. Uncertainty is charged to
+# the lane's side only, so that the two margins add up to the flat slack.
+set budgets [open $::env(BUDGETS) w]
+puts $budgets "mode,corner,lane,group,direction,check,flat_ns,flat_pin,top_ns,top_pin,lane_ns,lane_pin,clock_ns,clock_pin_ns"
+foreach lane $lane_names {
+    if {![info exists clock_times($lane)]} {
+        error "flat timing: no clocked register found in $lane"
+    }
+    set registers [llength $clock_times($lane)]
+    set mean [expr {[tcl::mathop::+ {*}$clock_times($lane)] / $registers}]
+    set clock_pin [get_pins $lane/clk]
+    set clock_at_pin [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
+    puts [format "lane %s: %d registers, mean clock arrival %.3f ns, %.3f ns at its clk pin" \
+              $lane $registers $mean $clock_at_pin]
+
+    array unset worst
+    array unset seen
+    set apart 0
+    foreach pin [get_pins $lane/*] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        set group [port_group $port]
+        if {$group eq ""} continue
+        set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+        set command [expr {$direction eq "in" ? "set_input_delay" : "set_output_delay"}]
+        set budget_max [lane_budget $command $port max]
+        set budget_min [lane_budget $command $port min]
+        if {$budget_max eq "" || $budget_min eq ""} {
+            error "flat timing: $port has no port delay in the lane's $::env(MODE) constraints"
+        }
+        set seen($group,$direction) 1
+        foreach edge {rise fall} {
+            foreach check {setup hold} side {max min} {
+                set arrival [get_property $pin arrival_${side}_$edge]
+                set required [get_property $pin required_${side}_$edge]
+                set flat [get_property $pin slack_${side}_$edge]
+                if {![finite $arrival] || ![finite $required] || ![finite $flat]} continue
+                set at [expr {$arrival - $mean}]
+                set need [expr {$required - $mean}]
+                switch $direction,$check {
+                    in,setup  { set top [expr {$budget_max - $at}]; set inside [expr {$need - $budget_max}] }
+                    in,hold   { set top [expr {$at - $budget_min}]; set inside [expr {$budget_min - $need}] }
+                    out,setup { set inside [expr {$period - $uncertainty(setup) - $budget_max - $at}]
+                                set top [expr {$need - ($period - $uncertainty(setup) - $budget_max)}] }
+                    out,hold  { set inside [expr {$at + $budget_min - $uncertainty(hold)}]
+                                set top [expr {$uncertainty(hold) - $budget_min - $need}] }
+                }
+                if {abs($flat - $top - $inside) > 0.001} { incr apart }
+                set key $group,$direction,$check
+                foreach kind {flat top inside} {
+                    set value [set $kind]
+                    if {![info exists worst($key,$kind)] || $value < [lindex $worst($key,$kind) 0]} {
+                        set worst($key,$kind) [list $value $port]
+                    }
+                }
+            }
+        }
+    }
+
+    # The halves add up to the pin's slack unless paths of several clocks or
+    # launch points meet at the pin
+    puts "lane $lane: $apart pin edges where the two margins do not add up to the flat slack"
+
+    foreach key [lsort [array names seen]] {
+        lassign [split $key ,] group direction
+        foreach check {setup hold} {
+            set row [list $::env(MODE) $::env(CORNER) $lane $group $direction $check]
+            foreach kind {flat top inside} {
+                if {[info exists worst($group,$direction,$check,$kind)]} {
+                    lassign $worst($group,$direction,$check,$kind) value port
+                    lappend row [format %.3f $value] $port
+                } else {
+                    lappend row none none
+                }
+            }
+            lappend row [format %.3f $mean] [format %.3f $clock_at_pin]
+            puts $budgets [join $row ,]
+        }
+    }
+}
+close $budgets
