@@ -70,3 +70,13 @@ check-block-time:
 	$(SIM_RUN) $(CHECKS)/block_time/simulation.log block_time_tb $(CHECKS)/block_time/files.f; status=$$?; \
 	python3 scripts/check_block_time.py $(CHECKS)/block_time/simulation.log --bound $(BLOCK_TIME_BOUND) \
 	    --table $(CHECKS)/block_time/table.rst && test $$status -eq 0
+
+# Spare cell groups of both final layouts: names, mix, ties and area
+SPARE_LEF := $(CELL_LEF)
+
+.PHONY: check-spares
+checks: check-spares
+
+check-spares:
+	python3 scripts/spare_cells.py $(LANE)/6_final.def --lef $(SPARE_LEF) --expect-groups 4 --expect-per-group 25
+	python3 scripts/spare_cells.py $(POOL)/7_eco.def --lef $(SPARE_LEF) --expect-groups 14 --expect-per-group 25

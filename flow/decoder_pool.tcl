@@ -39,6 +39,15 @@ set scan_not_last {*first_stage*}
 set placement_density 0.65
 set dont_use_cells {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
 
+# Spare cells
+# About 1% of the cells as spare gates, fourteen groups of 25 gates
+set spare_plan flow/decoder_pool_spares.tcl
+set spare_mix {nand2 sg13g2_nand2_1 6 nor2 sg13g2_nor2_1 6 inv sg13g2_inv_1 6 mux2 sg13g2_mux2_1 4 flop sg13g2_sdfrbp_1 3}
+set spare_tie_cell sg13g2_tielo
+set spare_clock_port clk
+set spare_clock_pins {CLK}
+set spare_pitch 6.0
+
 # Floorplan checks
 set pin_edges {west east}
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}

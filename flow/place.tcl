@@ -14,6 +14,9 @@ global_placement -incremental -density $placement_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Spare cells, before the detailed placer legalizes them
+source $spare_plan
 global_connect
 
 detailed_placement

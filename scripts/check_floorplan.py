@@ -327,7 +327,12 @@ def check_chains(design, settings, faults, notes):
             if net is None:
                 faults.append(f'chains: chain {chain} ends at {inst}, whose output is open')
                 break
-    unstitched = [n for n, m in masters.items() if m.startswith('sg13g2_sdf') and (n, 'SCD') not in seen]
+    # Spare flip-flops stay off the chains until an ECO takes them
+    spares = [n for n, m in masters.items() if m.startswith('sg13g2_sdf') and n.startswith('spare_')]
+    if spares:
+        notes.append(f'chains: {len(spares)} spare flip-flops kept off the chains')
+    unstitched = [n for n, m in masters.items()
+                  if m.startswith('sg13g2_sdf') and (n, 'SCD') not in seen and not n.startswith('spare_')]
     if unstitched:
         faults.append(f'chains: {len(unstitched)} scan flip-flops on no chain, such as {unstitched[:3]}')
 
