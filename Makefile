@@ -198,13 +198,36 @@ $(POOL)/7_eco.gds: $(POOL)/eco_gds.sha
 	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_decoder_pool))" -rd gds="$(CELL_GDS) $(MACRO_GDS_decoder_pool)" \
 	    -rd out=$@ > $(POOL)/logs/7_gds.log 2>&1 || { tail -20 $(POOL)/logs/7_gds.log; exit 1; }
 
+# Parasitics of each level's final layout, one SPEF a corner
+PARASITIC_LAYOUT_decoder_lane := $(LANE)/6_final.odb
+PARASITIC_LAYOUT_decoder_pool := $(POOL)/7_eco.odb
+parasitic_files = $(foreach corner,slow typical fast,$(BUILD)/$(1)/parasitics/$(1)_$(corner).spef)
+
+.PHONY: lane-parasitics pool-parasitics
+lane-parasitics: $(call parasitic_files,decoder_lane)
+pool-parasitics: $(call parasitic_files,decoder_pool)
+
+$(BUILD)/%/parasitics.sha: $$(PARASITIC_LAYOUT_$$*) FORCE
+	@$(call stamp,$(PARASITIC_LAYOUT_$*) flow/extract.tcl $(FLOW_COMMON) $(KIT_RCX) $(TECH_LEF),$(THREADS))
+
+$(call parasitic_files,decoder_lane) &: $(LANE)/parasitics.sha
+	$(call stage_env_of,decoder_lane) LAYOUT=$(LANE)/6_final.odb PARASITICS=$(LANE)/parasitics \
+	$(PNR) $(PNR_FLAGS) -log $(LANE)/logs/extract.log flow/extract.tcl
+	$(PNR_LOG_CHECK) $(LANE)/logs/extract.log
+
+$(call parasitic_files,decoder_pool) &: $(POOL)/parasitics.sha
+	$(call stage_env_of,decoder_pool) LAYOUT=$(POOL)/7_eco.odb PARASITICS=$(POOL)/parasitics \
+	$(PNR) $(PNR_FLAGS) -log $(POOL)/logs/extract.log flow/extract.tcl
+	$(PNR_LOG_CHECK) $(POOL)/logs/extract.log
+
 # Views of the final lane for the top: the abstract, and a timing model for
 # each corner, each in a session of its own with that corner alone loaded
+# and the lane's parasitics of that corner
 VIEW_SDC := $(LANE)/views/decoder_lane_views.sdc
 
-$(LANE)/views.sha: $(LANE)/6_final.odb FORCE
-	@$(call stamp,$(LANE)/6_final.odb flow/views.tcl flow/abstract.tcl $(FLOW_COMMON) constraints/decoder_lane_func.sdc \
-	    $(CELL_LIB) $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL),$(THREADS))
+$(LANE)/views.sha: $(LANE)/6_final.odb $(call parasitic_files,decoder_lane) FORCE
+	@$(call stamp,$(LANE)/6_final.odb $(call parasitic_files,decoder_lane) flow/views.tcl flow/abstract.tcl $(FLOW_COMMON) \
+	    constraints/decoder_lane_func.sdc $(CELL_LIB) $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL),$(THREADS))
 
 # The timing model would count the port driver into every arc
 $(VIEW_SDC): $(LANE)/views.sha
@@ -217,7 +240,7 @@ $(LANE)/views/decoder_lane.lef: $(LANE)/views.sha
 	$(PNR_LOG_CHECK) $(LANE)/logs/abstract.log
 
 $(LANE)/views/decoder_lane_%.lib: $(LANE)/views.sha $(VIEW_SDC)
-	$(call stage_env_of,decoder_lane) SDC=$(VIEW_SDC) CORNERS=$* \
+	$(call stage_env_of,decoder_lane) SDC=$(VIEW_SDC) CORNERS=$* SPEF=$(LANE)/parasitics/decoder_lane_$*.spef \
 	$(PNR) $(PNR_FLAGS) -log $(LANE)/logs/views_$*.log flow/views.tcl
 	$(PNR_LOG_CHECK) $(LANE)/logs/views_$*.log
 
