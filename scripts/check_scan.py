@@ -3,39 +3,45 @@
 
 import argparse
 import hashlib
-import os
 import re
 import sys
-import time
+
+import scan_chains
 
 FLOW_CHAIN = re.compile(r"^scan: chain scan_in\[(\d+)\] -> scan_out\[(\d+)\], (\d+) cells$")
 SHIFTED = re.compile(r"^chain (\d+) length (\d+) (intact|broken.*)$")
-FLIP_FLOP = re.compile(r"^\s*(sg13g2_s?df\w*)\s")
+FLIP_FLOP = re.compile(r"^\s*(sg13g2_s?df\w*)\s+(\S+)")
+PLACEMENT_NETLIST = re.compile(r"^wrote (\S+/3_place\.v) sha256=([0-9a-f]{64})\b")
 LANES = 4
 LANE_CHAINS = 4
 CHAINS = 20
-PLACEMENT_LOG_DELAY_S = 600
 
 
 def flow_chains(path):
+    """Chain lengths that the placement printed, and the placement netlist it wrote with its checksum."""
     chains = {}
+    written = None
     with open(path) as log:
         for line in log:
+            placed = PLACEMENT_NETLIST.match(line.strip())
+            if placed:
+                written = placed.groups()
             match = FLOW_CHAIN.match(line.strip())
             if match:
                 chain_in, chain_out, cells = map(int, match.groups())
                 if chain_in != chain_out:
                     raise SystemExit(f"check-scan: FAIL, {path} joins scan_in[{chain_in}] to scan_out[{chain_out}]")
                 chains[chain_in] = cells
-    return chains
+    return chains, written
 
 
 def flip_flops(path):
+    """Scan and plain flip-flops, leaving out the spare cells, which stay off the chains."""
     scan = plain = 0
     with open(path) as netlist:
         for line in netlist:
             match = FLIP_FLOP.match(line)
-            if match:
+            if match and not match.group(2).startswith("spare_"):
                 if match.group(1).startswith("sg13g2_sdf"):
                     scan += 1
                 else:
@@ -43,13 +49,12 @@ def flip_flops(path):
     return scan, plain
 
 
-def describe(path):
+def checksum(path):
     digest = hashlib.sha256()
     with open(path, "rb") as data:
         for block in iter(lambda: data.read(1 << 20), b""):
             digest.update(block)
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
-    return f"{path} written {stamp} UTC, sha256 {digest.hexdigest()[:12]}"
+    return digest.hexdigest()
 
 
 def main():
@@ -63,17 +68,15 @@ def main():
 
     failures = []
 
-    # The chains are stitched at placement. A later stage's netlist must be newer than the placement log, and the
-    # placement's own netlist is written a few minutes at most before its log closes.
-    for log_path, netlist_path in ((args.lane_log, args.lane_netlist), (args.pool_log, args.pool_netlist)):
-        lead = os.path.getmtime(log_path) - os.path.getmtime(netlist_path)
-        allowed = PLACEMENT_LOG_DELAY_S if os.path.basename(netlist_path) == "3_place.v" else 0
-        if lead > allowed:
-            failures.append(f"{log_path} is newer than {netlist_path}, so its chains may not be the netlist's")
-
-    # Lengths the flow printed when it stitched the chains
-    lane = flow_chains(args.lane_log)
-    pool = flow_chains(args.pool_log)
+    # The chains are stitched at placement, and no later stage changes them. The placement log belongs to the
+    # placement netlist whose checksum it printed, and the netlists under test must hold the chains that it lists.
+    lane, lane_written = flow_chains(args.lane_log)
+    pool, pool_written = flow_chains(args.pool_log)
+    for log_path, written in ((args.lane_log, lane_written), (args.pool_log, pool_written)):
+        if written is None:
+            failures.append(f"{log_path} names no placement netlist with its checksum")
+        elif checksum(written[0]) != written[1]:
+            failures.append(f"{written[0]} is not the netlist that {log_path} wrote")
     if sorted(lane) != list(range(LANE_CHAINS)):
         failures.append(f"lane log lists chains {sorted(lane)}, not 0 to {LANE_CHAINS - 1}")
     if sorted(pool) != list(range(LANES * LANE_CHAINS, CHAINS)):
@@ -84,6 +87,14 @@ def main():
             expected[chain] = lane[chain % LANE_CHAINS]
     expected.update(pool)
 
+    lane_traced = scan_chains.trace(args.lane_netlist, "decoder_lane", range(LANE_CHAINS))
+    pool_traced = scan_chains.trace(args.pool_netlist, "decoder_pool", range(CHAINS), lane_traced, "decoder_lane",
+                                    LANE_CHAINS)
+    for name, path, traced, listed in (("lane", args.lane_netlist, lane_traced, lane),
+                                       ("top", args.pool_netlist, pool_traced, expected)):
+        if traced != listed:
+            failures.append(f"{path} holds chains {traced}, the placement log lists {listed}")
+
     # Every flip-flop must be a scan flip-flop on one of the chains
     for name, path, chains in (("lane", args.lane_netlist, lane), ("top", args.pool_netlist, pool)):
         scan, plain = flip_flops(path)
@@ -91,7 +102,7 @@ def main():
             failures.append(f"{name} netlist has {plain} flip-flops without scan")
         if scan != sum(chains.values()):
             failures.append(f"{name} netlist has {scan} scan flip-flops, its chains {sum(chains.values())}")
-        print(f"{name}: {scan} scan flip-flops, {describe(path)}")
+        print(f"{name}: {scan} scan flip-flops, {path} sha256 {checksum(path)[:12]}")
 
     # What came out of the shift
     seen = {}
