@@ -41,3 +41,24 @@ signoff: all
 	$(SIGNOFF) run signoff/decoder_lane.toml
 	$(SIGNOFF) run signoff/decoder_pool.toml
 	$(MAKE) pool-flat checks
+
+# The top's DRC with the kit's extra rules, which the release setting leaves
+# out above 10,000 cells: a copy of the top's configuration with them on and
+# a patience that lets the deck finish, in a folder of its own. DRC_EXTRA_LAYOUT
+# names a copy of the top's final DEF and GDS (without extension) to check
+# instead, so that the flow can go on meanwhile.
+DRC_EXTRA_OUT := $(SIGNOFF_OUT)/decoder_pool_drc_extra
+DRC_EXTRA_PATIENCE ?= 24
+DRC_EXTRA_LAYOUT ?= $(POOL)/7_eco
+DRC_JOBS ?= 6
+.PHONY: pool-drc-extra
+pool-drc-extra: $(DRC_EXTRA_LAYOUT).gds
+	mkdir -p build/config
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+	    -e 's|^def = "$(POOL)/7_eco.def"$$|def = "$(DRC_EXTRA_LAYOUT).def"|' \
+	    -e 's|^gds = "$(POOL)/7_eco.gds"$$|gds = "$(DRC_EXTRA_LAYOUT).gds"|' \
+	    signoff/decoder_pool.toml > build/config/decoder_pool.toml
+	grep -qx 'extra_rules = true' build/config/decoder_pool.toml
+	grep -qx 'patience = $(DRC_EXTRA_PATIENCE)' build/config/decoder_pool.toml
+	grep -qx 'gds = "$(DRC_EXTRA_LAYOUT).gds"' build/config/decoder_pool.toml
+	$(SIGNOFF) run build/config/decoder_pool.toml --only drc --out $(DRC_EXTRA_OUT) -j $(DRC_JOBS)
