@@ -308,3 +308,4 @@ ci-flow: lane-check lane-equivalence
 include ci.mk
 include checks.mk
 include handoff.mk
+include eco.mk
