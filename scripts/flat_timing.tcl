@@ -35,6 +35,17 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Worst slack of each clock's own paths, by capturing clock
+foreach clock {clk reg_clk} {
+    foreach delay {max min} {
+        set paths [find_timing_paths -path_group $clock -path_delay $delay]
+        if {![llength $paths]} {
+            error "flat timing: no $delay path captured by $clock"
+        }
+        puts [format "clock %s worst slack %s %.3f" $clock $delay [get_property [lindex $paths 0] slack]]
+    }
+}
+
 # Partition budgets
 # The lane's port delays, period and uncertainty come from its own SDC for
 # this mode, read in a safe interpreter whose timing commands only record
