@@ -5,8 +5,7 @@ The plan was read by reviewers who had no part in it and who had only the
 requirements and the plan. Each finding gives a failing case worked through
 the plan. The table keeps each finding, the change made, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=...``),
-and the protocol models are described in the protocol model notes
-(doc/protocol_model.rst).
+and the protocol models are described in "Block-ownership protocol models".
 
 First review
 ------------

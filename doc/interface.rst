@@ -4,7 +4,8 @@ Decoder pool interface
 This is what the decoder pool shows at its ports and registers. A testbench
 or an integrator can check the pool against it without reading the RTL.
 The function behind the ports (demapping, decoding, packet outcomes) is in
-the specification.
+the specification. The lane partition, handed off on its own, is described
+the same way in the last section.
 
 Every stream below is valid/ready: a beat moves on a rising edge of ``clk``
 at which both ``valid`` and ``ready`` are high. The pool's own outputs keep
@@ -236,3 +237,302 @@ In scan shift (``test_mode`` and ``scan_en`` high) both clocks run at
 ``scan_out``. ``rst_n`` and ``reg_rst_n`` are held high, and in test mode
 the reset synchronizers pass the pins straight through, so shift data in
 their flip-flops never resets the design.
+
+Lane partition
+--------------
+
+The lane ``decoder_lane`` is hardened once, placed four times and handed off
+on its own. This section gives what it shows at its own ports, so that a
+testbench can play the top's side of every port and check the lane without
+reading the RTL. What the lane computes is in the specification, section
+Lane. In the pool the station of ``bin<l>`` drives lane l's bin stream and
+the hub holds the other end of every other port.
+
+Figures count rising edges of ``clk``. An output that rises at edge E is
+high in the cycle after E, so a beat presented at E can move at E + 1 at
+the earliest.
+
+Handshake
+~~~~~~~~~
+
+Every lane stream is valid/ready: a beat moves at a rising edge of ``clk``
+at which both ``valid`` and ``ready`` are high. The read data has no ready
+and is described with the reads. These rules hold for every stream:
+
+- An output beat keeps its ``valid`` and every field unchanged until it
+  moves. Only a reset takes it back.
+- No output depends on an input in the same cycle, and a ready output does
+  not wait for the input's ``valid``.
+- The lane reads an input beat's fields only at its transfer, so the source
+  may change or withdraw a beat that has not moved.
+- The fields of a stream are undefined while its ``valid`` is low. The lane
+  lets its own output fields change then (``pkt_context``, ``done_context``
+  and ``rd_row`` follow ``blk_context`` and ``blk_half`` while the lane
+  holds no block, for example), so a checker must look at them only while
+  ``valid`` is high.
+
+The top may hold any ready low for as long as it likes. The lane waits
+without limit, and only the bin stream backs up behind ``wr_ready`` as
+given below.
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===  =====  ==================================================
+port            dir  width  meaning
+==============  ===  =====  ==================================================
+``clk``         in   1      main clock, 140 MHz, 25 MHz in scan shift
+``rst_n``       in   1      reset, active low, sampled at each rising edge of
+                            ``clk``
+``scan_en``     in   1      scan shift enable
+``test_mode``   in   1      test mode, opens the block buffer's clock gates
+``scan_in``     in   4      scan chain inputs, chain c on bit c
+``scan_out``    out  4      scan chain outputs, chain c on bit c
+==============  ===  =====  ==================================================
+
+``scan_en`` and ``test_mode`` are low in functional operation. The chains
+are stitched in the layout. In the RTL ``scan_out`` is tied to zero and
+``scan_in`` and ``scan_en`` are not connected, so a testbench of the RTL
+sees zero on ``scan_out``.
+
+Bin stream
+~~~~~~~~~~
+
+==================  ===  =====  ==============================================
+port                dir  width  meaning
+==================  ===  =====  ==============================================
+``bin_valid``       in   1      beat valid
+``bin_ready``       out  1      beat accepted
+``bin_magnitude``   in   32     P = 2 magnitudes of 16 bits, unsigned, the
+                                lower bin index in bits 15 to 0
+``bin_first``       in   1      first beat of a symbol
+``bin_sf``          in   4      spreading factor, 7 to 12, read on the first
+                                beat
+``bin_header``      in   1      header symbol, read on the first beat
+==================  ===  =====  ==============================================
+
+A symbol of spreading factor SF is 2^SF / 2 beats, and beat j carries bins
+2j and 2j + 1. A beat with ``bin_first`` starts a symbol and gives its tag
+(``bin_sf`` and ``bin_header``). The lane counts the symbol's beats itself
+and ignores ``bin_first``, ``bin_sf`` and ``bin_header`` on its other beats.
+Where a symbol should start (after reset, or after a symbol's last beat) a
+beat without ``bin_first`` is accepted and dropped. Symbols may follow one
+another with no idle cycle, and any gap between beats is allowed.
+
+The top sends only whole symbols with a legal tag, because its station
+drops the rest. The lane's behaviour for ``bin_sf`` outside 7 to 12 is not
+defined.
+
+Symbol words
+~~~~~~~~~~~~
+
+==============  ===  =====  ==================================================
+port            dir  width  meaning
+==============  ===  =====  ==================================================
+``wr_valid``    out  1      symbol word valid
+``wr_ready``    in   1      symbol word accepted
+``wr_data``     out  64     the symbol's word of LLRs
+==============  ===  =====  ==================================================
+
+The lane sends one word for every symbol whose beats it accepted, in symbol
+order. Kept LLR i is in bits 5i + 4 to 5i as a 5-bit two's complement
+value. A payload symbol keeps SF LLRs, LLR i being that of bit i of g. A
+header symbol keeps SF - 2, LLR i being that of bit i + 2 of g. The bits
+above the kept LLRs are zero, bits 63 to 60 included. The LLRs and g
+are defined in the specification, sections Soft demapping and Symbol offset
+and Gray mapping.
+
+Let L be the edge at which a symbol's last beat moves, and W the edge at
+which the previous symbol's word moves on ``wr_``. The demapper must find
+the word register empty in the cycle after L + 2, or it stops.
+
+- If W is at or before L + 2, or there is no previous word, ``wr_valid``
+  rises at L + 4 and ``bin_ready`` stays high.
+- Otherwise the demapper stops from the cycle after L + 2 until W. Beats
+  that move at edges L + 2 to W wait in its two-entry input buffer.
+  ``bin_ready`` falls at the edge that accepts the second of them (L + 3 at
+  the earliest) and rises at W + 1. ``wr_valid`` rises at W + 2.
+
+The word therefore rises at the later of L + 4 and W + 2, and ``bin_ready``
+is low for at most W - L - 2 cycles. Outside such a stall ``bin_ready`` is
+low only in reset and in the cycle after it.
+
+Block descriptors
+~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ================================================
+port              dir  width  meaning
+================  ===  =====  ================================================
+``blk_valid``     in   1      descriptor valid
+``blk_ready``     out  1      descriptor accepted
+``blk_context``   in   7      the block's context
+``blk_half``      in   1      the half of the context's rows that holds the
+                              block
+``blk_sf``        in   4      spreading factor, 7 to 12
+``blk_rate``      in   2      coding rate 4/(5 + rate) of a payload block,
+                              ignored for a header block
+``blk_header``    in   1      header block
+``blk_state``     in   64     the context's decoder state
+================  ===  =====  ================================================
+
+A header block has SF - 2 rows and 8 columns at rate 4/8, whatever
+``blk_rate`` says. A payload block has SF rows and 5 + ``blk_rate`` columns.
+The state is laid out as in the specification, section Decoder state.
+
+``blk_ready`` is high whenever the lane holds no block. It falls at the
+descriptor's transfer and rises at the edge at which the later of the
+block's block-done beat and block-end beat moves, so the next descriptor can
+move at the edge after that.
+
+Reads
+~~~~~
+
+===================  ===  =====  =============================================
+port                 dir  width  meaning
+===================  ===  =====  =============================================
+``rd_valid``         out  1      read request valid
+``rd_ready``         in   1      read request accepted
+``rd_bank``          out  3      bank, ``context[2:0]``
+``rd_row``           out  8      row, ``{context[6:3], half, column}``
+``rd_data_valid``    in   1      returned word valid, one cycle a word, no
+                                 ready
+``rd_data``          in   64     returned word, read with ``rd_data_valid``
+===================  ===  =====  =============================================
+
+When a descriptor moves at edge E, ``rd_valid`` rises at E. The lane then
+requests columns 0 to cols - 1 of the block in order, one at each transfer,
+without waiting for the words, and ``rd_valid`` falls at the transfer of the
+last column. A block therefore makes exactly cols requests, at most 8 of
+them outstanding.
+
+The top returns the words to the lane in the order of the requests, each
+with ``rd_data_valid`` high for one cycle and ``rd_data`` valid in that
+cycle. Words may come in consecutive cycles. The word of a request that
+moved at edge T may be presented from the cycle after T, so the lane takes
+it at T + 1 at the earliest, and any later edge is allowed, because the lane
+waits for every word. The lane puts the nth word returned after a
+descriptor into column n and does not check the words. A missing word stops
+the lane, and an extra or reordered one can corrupt a block, so
+``rd_data_valid`` must be high only for words of requests that moved after
+the last reset.
+
+In the pool the ingress register takes the request at the transfer, which
+is edge 1 of the table in the specification, section Read pipeline, when
+the request does not wait. Without contention ``rd_data_valid`` is then
+high in the cycle after T + 4 and the lane takes the word at T + 5, six
+edges after its request register. The pool's latency check bounds that
+figure at 7, and contention for a bank adds more. The lane depends on none
+of these figures.
+
+Done beats
+~~~~~~~~~~
+
+=================  ===  =====  ===============================================
+port               dir  width  meaning
+=================  ===  =====  ===============================================
+``done_valid``     out  1      done beat valid
+``done_ready``     in   1      done beat accepted
+``done_block``     out  1      low for the fetch-done beat, high for the
+                               block-done beat
+``done_context``   out  7      the block's context
+``done_half``      out  1      the block's half
+``done_state``     out  64     with ``done_block`` high, the context's new
+                               decoder state
+=================  ===  =====  ===============================================
+
+Each block gives exactly two done beats, in this order:
+
+#. The fetch-done beat rises at the edge after the one at which the lane
+   takes the block's last word on ``rd_``. It frees the half at the top.
+   Its ``done_state`` repeats the descriptor's ``blk_state`` and has no
+   other meaning.
+#. The block-done beat carries the state after the block, which the top
+   writes to its context table. It rises when decoding ends, and never
+   before the edge after the fetch-done beat moved.
+
+While ``done_ready`` holds the fetch-done beat back, decoding and the
+``pkt_`` beats go on, and only the block-done beat waits.
+
+Payload beats
+~~~~~~~~~~~~~
+
+===================  ===  =====  =============================================
+port                 dir  width  meaning
+===================  ===  =====  =============================================
+``pkt_valid``        out  1      payload beat valid
+``pkt_ready``        in   1      payload beat accepted
+``pkt_data``         out  32     payload word, byte j in bits 8j + 7 to 8j
+``pkt_context``      out  7      the block's context
+``pkt_word``         out  1      the beat carries a payload word
+``pkt_last``         out  1      last word of the packet
+``pkt_crc_ok``       out  1      with ``pkt_last``, the packet passed its
+                                 checks
+``pkt_block_end``    out  1      last beat of the block
+===================  ===  =====  =============================================
+
+A block's beats carry its words in order and end with exactly one block-end
+beat:
+
+============  =================  =============================================
+``pkt_word``  ``pkt_block_end``  beat
+============  =================  =============================================
+1             0                  a payload word that is not the block's last
+                                 beat
+1             1                  the block's last word, which ends the block
+0             1                  the end of a block that gave no word, with
+                                 ``pkt_data``, ``pkt_last`` and
+                                 ``pkt_crc_ok`` zero
+0             0                  never sent
+============  =================  =============================================
+
+``pkt_last`` comes only on a beat with a word, and ``pkt_crc_ok`` is low on
+every beat without ``pkt_last``. Which words a packet gives, and the zero
+last words of failed or cut packets, are as in the specification, section
+Packet outcomes, and as on the pool's output. A packet's words come from
+several blocks in general, and its last word can wait in the decoder state
+for the CRC nibbles of a later block.
+
+Order between the interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bin and symbol-word streams run apart from the other four, so the lane
+demaps symbols while it fetches or decodes a block. For one block:
+
+- The descriptor moves first, and the first request can move at the edge
+  after it.
+- The fetch-done beat and every ``pkt_`` beat of the block come after the
+  lane has taken the block's last read word.
+- The block-done beat comes after the fetch-done beat has moved.
+- The block-done beat and the block-end beat are independent, and either
+  may move first.
+- The next descriptor moves only after both the block-done beat and the
+  block-end beat have moved.
+
+Reset
+~~~~~
+
+``rst_n`` is a synchronous reset inside the lane. In the pool it comes from
+a register of the top's reset station, which releases it at an edge. A
+single edge with ``rst_n`` low resets the lane.
+
+=============================  ===============================================
+event                          outcome
+=============================  ===============================================
+an edge with ``rst_n`` low     no beat moves on any port, whatever ``valid``
+                               and ``ready`` are. An output beat still
+                               presented is dropped and an input beat is
+                               ignored. After the edge every output ``valid``
+                               and both ``bin_ready`` and ``blk_ready`` are
+                               low.
+the first edge with ``rst_n``  ``bin_ready`` and ``blk_ready`` rise, so they
+high (R)                       are low in the cycle before R and a beat
+                               presented then moves at R + 1 at the earliest.
+                               The output ``valid`` signals stay low until
+                               the lane has something to send.
+=============================  ===============================================
+
+A reset drops the block in the lane with its outstanding reads and unsent
+beats, the symbol being received and a word that waits on ``wr_``. After it
+the lane waits for a ``bin_first`` beat and for a descriptor. The top must
+forget the reads too, and return no word for a request made before the
+reset. Output fields are undefined until their ``valid`` first rises.

@@ -17,7 +17,7 @@ merge and the register port. Both run on ``clk`` at 140 MHz (7.142 ns). The
 register port runs on ``reg_clk`` at 25 MHz, asynchronous to ``clk``.
 
 The ports and registers, with every ordering rule seen from outside, are
-given in the interface description (doc/interface.rst). This document gives
+given in the interface description, "Decoder pool interface". This document gives
 the function, the formats and the structure.
 
 Sizing
@@ -211,9 +211,14 @@ context's symbols while it decodes another context's block.
 Lane ports
 ~~~~~~~~~~
 
-Every lane output comes straight from a flip-flop and every lane input goes
-straight into one, so the partition's budgets are plain register-to-port
-figures. Every stream is valid/ready as at the top.
+Every lane output comes straight from a flip-flop, except the four unused
+word bits and the scan outputs, which are tied low in the RTL. The data
+inputs go straight into registers, while the valid and ready inputs pass
+through the accept and enable logic of their interface first (for example
+``pkt_ready`` enables the packet queue's port register and moves its ring
+pointers), so the lane's share of an input budget holds a few gates. Every
+stream is valid/ready as at the top. The rules and timing of every lane port
+are given in the interface description, section Lane partition.
 
 =====================  ===  =====  ==================================================
 port                   dir  width  meaning
@@ -263,9 +268,9 @@ port                   dir  width  meaning
 ``pkt_block_end``      out  1      last beat of the block
 =====================  ===  =====  ==================================================
 
-The lane returns read words in the order of its requests. It takes a new
-descriptor only after the previous block's done beat and block-end beat
-have been sent.
+The top returns read words to the lane in the order of the lane's
+requests. The lane takes a new descriptor only after the previous block's
+block-done beat and block-end beat have both been accepted at its ports.
 
 Demapper
 ~~~~~~~~
@@ -281,7 +286,8 @@ straight into the word register, while the next symbol's first candidate
 loads each maximum without a compare. The word register is the second
 buffer. It leaves on the ``wr_`` port, and if it has not left when the next
 symbol ends (at least 64 cycles later) the bin input stalls, so no word is
-lost.
+lost. The interface description, section Lane partition, gives the stall's
+timing.
 
 The lane only sees legal symbols: the top's station drops beats that do not
 belong to a symbol with a legal tag.
@@ -421,7 +427,8 @@ its block's context, rather than one bit for each context.
 
 A reservation for context c with tag (SF, rate, header) is granted when:
 
-- c has no write pending, so that c's words are written in symbol order;
+- c has no write pending, so that c's words are written in symbol order
+  and rule 3 never frees a half that a write still goes to;
 - the fill column is not 0, or the fill half is free;
 - for the block's last column, a ready-queue entry can be reserved, so that
   a completing write never waits for the queue and blocks are pushed in
@@ -446,13 +453,15 @@ registers its tag, looks the context up in the next cycle, and decides the
 grant in the third. It makes at most one grant a cycle, so two last-column
 grants never compete for one queue entry, and a station whose request is in
 the pipeline is not picked again. ``half_busy`` is set
-by the grant of column 0. A discarded symbol sets no write pending and needs
-no queue entry. A discarded symbol still gets a grant, flagged, so the
-station releases its last beat. Under rule 3 the grant also waits until the context has no write
-pending, because it frees the half that those writes go to. Its word is dropped at the ingress and it counts as a discarded
+by the grant of column 0. The grant of a block's last column moves the fill
+to column 0 of the other half, and no other grant changes ``fill_half``. A
+discarded symbol sets no write pending and needs no queue entry. A
+discarded symbol still gets a grant, flagged, so the station releases its
+last beat. Its word is dropped at the ingress and it counts as a discarded
 symbol. The block's format (rows and cols) comes from the tag of its last
-symbol. Every symbol of a block must carry the same SF and rate; the pool
-does not check this.
+symbol. A header block always has 8 columns at rate 4/8, so the rate that
+its tags and descriptor carry has no meaning. Every symbol of a block must
+carry the same SF and rate; the pool does not check this.
 
 When a block's last column is written the block is pushed into the ready
 queue with its context, half, SF, rate and header flag.
@@ -506,9 +515,13 @@ edge  register                                    place
 6     lane read-data input register               lane, inner corner
 ====  ==========================================  ===============================
 
-The bound is 7. Each bank's arbiter serves the four lanes' reads and writes
-round robin. Each lane's ingress keeps reads in an eight-entry queue apart
-from its write register, so a read never waits behind a write.
+Edge 1 is the transfer on the lane's ``rd_`` port when the request does not
+wait, so the word reaches the lane five edges after the transfer. The bound
+is 7 cycles from the request register. It is the pool's own figure, since
+the lane waits for a word as long as it takes (the interface description,
+section Lane partition). Each bank's arbiter serves the four lanes' reads
+and writes round robin. Each lane's ingress keeps reads in an eight-entry
+queue apart from its write register, so a read never waits behind a write.
 
 Output merge
 ~~~~~~~~~~~~
