@@ -80,3 +80,31 @@ checks: check-spares
 check-spares:
 	python3 scripts/spare_cells.py $(LANE)/6_final.def --lef $(SPARE_LEF) --expect-groups 4 --expect-per-group 25
 	python3 scripts/spare_cells.py $(POOL)/7_eco.def --lef $(SPARE_LEF) --expect-groups 14 --expect-per-group 25
+
+# Antenna ratios on the top's GDS by a stricter copy of the kit's deck, which
+# sees faults at the lanes' pins that the kit's deck and the sign-off pass: a
+# diode protects a gate only on the layers that already join it, and every
+# net is judged by the rule without a diode. A metal ratio up to 220 against
+# the kit's 200 may stand; vias keep the kit's limit of 20. The copy is made
+# from the kit's deck at each run and never kept in the project.
+ANTENNA_GDS ?= $(POOL)/7_eco.gds
+ANTENNA_TOP ?= decoder_pool
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TIMEOUT_S ?= 5400
+
+.PHONY: check-antenna
+checks: check-antenna
+
+check-antenna: $(ANTENNA_GDS)
+	@mkdir -p $(CHECKS)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(CHECKS)/antenna/strict.drc
+	@test "$$(diff $(ANTENNA_DECKS)/antenna.drc $(CHECKS)/antenna/strict.drc | grep -c '^>')" -eq 4 || \
+	    { echo "check-antenna: the kit's deck has changed, and the stricter copy is not as intended"; exit 1; }
+	rm -f $(CHECKS)/antenna/report.lyrdb
+	timeout $(ANTENNA_TIMEOUT_S) $(KLAYOUT) -b -r $(CHECKS)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(CHECKS)/antenna/report.lyrdb) -rd threads=1 \
+	    > $(CHECKS)/antenna/deck.log 2>&1 || { tail -5 $(CHECKS)/antenna/deck.log; echo "check-antenna: the deck failed"; exit 1; }
+	python3 scripts/check_antenna.py $(CHECKS)/antenna/report.lyrdb --log $(CHECKS)/antenna/deck.log \
+	    --metal-limit 220 --via-limit 20
