@@ -190,7 +190,7 @@ HANDOFF_CHECK := $(HANDOFF_WORK)/check
 handoff-check: $(HANDOFF_FILES)
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_pins,$(level),$(HANDOFF)/$(level)/$(level).lef,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib)) || status=1;) \
-	$(call handoff_model,decoder_pool,$(HANDOFF)/decoder_pool/decoder_pool_slow.lib,$(HANDOFF_CHECK)/decoder_pool) || status=1; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_model,$(level),$(HANDOFF)/$(level)/$(level)_slow.lib,$(HANDOFF_CHECK)/$(level)) || status=1;) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_read,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK)/sdc_$(level)_$(mode)_$(corner).log) || status=1;))) \
 	exit $$status
