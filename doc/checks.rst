@@ -171,8 +171,9 @@ Scan shift
 
 ``make check-scan`` runs ``tests/scan_shift_tb.sv`` on the top's netlist with
 the lane's netlist in all four places, the kit's cell and SRAM models, and no
-timing. By default it takes ``build/flow/decoder_pool/6_final.v``, and
-``SCAN_STAGE`` names another stage (``3_place``, ``5_route``). The lane's netlist
+timing. By default it takes the top's ECO-stage netlist
+``build/flow/decoder_pool/7_eco.v``, and ``SCAN_STAGE`` names another stage
+(``3_place``, ``5_route``). The lane's netlist
 is ``build/flow/decoder_lane/6_final.v`` unless ``SCAN_LANE_NETLIST`` names
 another.
 
@@ -185,18 +186,23 @@ output must equal its input that many cycles earlier, with no X. A reset fired
 by shift data would clear the flip-flops of its domain and break the pattern,
 so this covers finding R7 of the design review.
 
-``scripts/check_scan.py`` then compares each length with the one that the
-flow printed when it stitched the chains (``scan: chain ...`` in each level's
-placement log). Chain 4l + c must have the length of the lane's chain c. The
+``scripts/check_scan.py`` then traces every chain through the two netlists
+under test (``scripts/scan_chains.py``), from each ``scan_in`` port through
+the scan flip-flops, buffers, inverters and lane instances to its
+``scan_out`` port, and compares three lengths for each chain: the traced
+one, the one that the flow printed when it stitched the chains (``scan:
+chain ...`` in each level's placement log) and the shifted one. Chain 4l + c
+must have the length of the lane's chain c. The placement log must belong to
+the placement netlist beside it, which the check confirms by the checksum
+that the log printed when it wrote that netlist. All of this is judged by
+content, so a copied or restored build folder gives the same verdict. The
 script also counts the flip-flops in each netlist, which must all be scan
-flip-flops and must add up to the chains' lengths. A placement log that is
-newer than a later stage's netlist, or more than 10 minutes newer than the
-placed netlist, belongs to another run and fails the check.
+flip-flops and must add up to the chains' lengths. The spare flip-flops
+(``spare_*``) stay off the chains and are left out of that count.
 
-The last runs passed on the top's routed netlist (``SCAN_STAGE=5_route``,
-written at 13:27 UTC, sha256 f9a42a47cddb) and on its placed netlist of the
-same run (13:22 UTC, sha256 722f4fbf79ef), each with the lane's final
-netlist (11:42 UTC, sha256 35d1c1799d06). Both gave the same table:
+The last run was ``make check-scan`` on the final netlists of runs lane-r3
+(sha256 e5f7159c5875) and pool-r7 with its ECO stage (``7_eco.v``, sha256
+9388185a53e2), and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -208,13 +214,8 @@ chain    through           stitched  shifted   pattern
 19       top, ``reg_clk``  55        55        intact
 =======  ================  ========  ========  =======
 
-The lane has 1,984 scan flip-flops and the top 5,901, and neither has a
-flip-flop without scan. The simulation took about 10 seconds.
-
-The top's final netlist on disk at that time (12:52 UTC) came from an earlier
-placement. It also shifted all 20 chains intact with the same lengths, but the
-check refused it, because its placement log had been overwritten. The default
-target must be run again once the top's flow has written its final netlist.
+The lane has 1,984 scan flip-flops and the top 5,901 (spares left out), and
+neither has a flip-flop without scan. The simulation took about 10 seconds.
 
 The kit's cell models ran the netlists correctly in our simulator, clock
 trees and clock gates included, so we did not need models written from
@@ -228,6 +229,13 @@ SCAN_LANE_NETLIST=build/checks/broken_scan/decoder_lane.v
 CHECKS=build/checks/broken_scan``. The pattern still came out intact, and the
 check failed on the length, with ``chain 1: 495 flip-flops shifted, the flow
 stitched 496`` and the same for chains 5, 9 and 13.
+
+The content judgement was seen to fail on two doctored copies of the lane's
+placement log: one whose printed checksum of ``3_place.v`` had one digit
+changed failed with ``build/flow/decoder_lane/3_place.v is not the netlist
+that ... wrote``, and one that listed chain 1 with 495 cells failed with the
+traced chains differing from the log's and ``chain 1: 496 flip-flops
+shifted, the flow stitched 495`` for chains 1, 5, 9 and 13.
 
 Block time
 ----------
@@ -371,6 +379,66 @@ before it requests the next::
 
 It failed on all 30 formats, from 46 cycles at SF7 4/5 to 72 at SF12 4/8,
 while every decoded nibble was still right.
+
+Antenna ratios at the lanes' pins
+---------------------------------
+
+The sign-off's antenna check and the kit's deck both count a net as
+protected when any diffusion joins it, even one that only a higher metal
+reaches. A lane's input gate is then judged with the top's whole route to
+the lane pin while the diode that the top placed beside the pin may join
+that route only above the layer being judged. ``make check-antenna`` runs a
+stricter copy of the kit's antenna deck on the top's ECO-stage GDS, which
+sees such faults. The copy is made from the kit's deck at every run with
+three edits: at each layer a diode counts only if the metal up to that
+layer already joins it to the gate, no net is marked as diode-protected
+as a whole, and the script folder is set to the kit's. The target checks
+that exactly those lines changed, so a new release of the kit's deck stops
+it instead of passing unnoticed.
+
+``scripts/check_antenna.py`` reads the deck's report. Each marker carries
+the cumulative ratios of its gate, and the check judges the one that the
+marker's rule names. A metal ratio up to 220 against the kit's 200 may stand,
+and a via ratio must stay within the kit's 20. It fails on any ratio over
+that, on a marker that carries no ratio, on a rule missing from the report,
+and when the deck's log does not show its last rule or the deck does not end
+within 90 minutes.
+
+The last run was ``make check-antenna`` on the top's GDS of run pool-r7 with
+its ECO stage (``build/flow/decoder_pool/7_eco.gds``, a copy of it while
+the flow went on), and passed with no marker at all. It took 28 minutes on
+one core:
+
+.. code-block:: text
+
+   0 markers at or over the deck's limits
+   check-antenna: PASS
+
+To see it fail we gave it a copy of the lane's final GDS with a
+100 x 100 um Metal4 plate outside the die, joined to the ``bin_valid`` pin by
+a neck of the pin's width, and ran ``make check-antenna
+ANTENNA_GDS=lane_plate.gds ANTENNA_TOP=decoder_lane
+CHECKS=build/checks_bad``. It failed on the input buffer's gate::
+
+    antenna: Ant.b_Metal4 at 464.6 4.5: ratio 46920.5 over 220
+    check-antenna: FAIL
+
+A first plate, 12 um wide and joined to the pin directly, touched the
+neighbouring nets' Metal4 as well, and one of them has a driver, so the
+deck took the joined net as protected and the check passed. That is the
+rule working as intended.
+
+Spare cells
+-----------
+
+``make check-spares`` lists the spare cell groups of both final layouts
+from their DEF (``scripts/spare_cells.py``): each group's cells by kind,
+its tie cells, the box that the group covers and its area from the cell
+LEF. It fails when a level has another number of groups, when a group has
+another number of spares or not one tie cell for each, and when a cell
+named ``spare_`` does not follow the naming rule. Seen to fail when asked
+for five groups in the lane. The groups themselves are given in the
+integration notes.
 
 Flat timing and IR-drop sum
 ---------------------------

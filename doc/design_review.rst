@@ -267,3 +267,123 @@ case as above.
        checks that no lookup meets a grant of its own context. Grants stay
        at one a cycle.
      - block manager assertions, ``test=lane_rotation``
+
+Closure review
+--------------
+
+Findings from a reading of the first signed-off layouts, constraints and
+records, and from building the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The top's DRC ran without the kit's extra rules, which a release of
+       over 10,000 cells leaves out. Case: a fault that only the extra
+       rules flag reaches the chip in the top's merged GDS unseen.
+     - medium
+     - ``make pool-drc-extra`` runs the top's DRC with the extra rules on
+       a copy of its configuration, in a folder of its own. On the
+       signed-off layout it ran 862 rules in 75 minutes on 6 cores and found
+       no marker.
+     - ``make pool-drc-extra``, record pool-drc-extra
+   * - C2
+     - The kit's antenna deck and the sign-off take a net as protected when
+       any diffusion joins it, even through a higher metal. Case: a lane's
+       input buffer gate under the top's route to the lane pin on Metal3
+       to Metal5, with the top's diode beside the pin joined only on
+       Metal5, passes both.
+     - medium
+     - ``make check-antenna`` runs a stricter copy of the kit's deck on the
+       top's ECO-stage GDS and fails over a ratio of 220. It found no
+       marker, since the flow's diodes beside each lane input join those
+       nets below the layers that cross the lane's edge.
+     - ``make check-antenna``, record pool-r7
+   * - C3
+     - No spare gates in either level. Case: a logic fix after release
+       needs new base layers.
+     - medium
+     - Spare groups of 25 gates with their own tie cells, about 1% of the
+       cells of each level (integration notes, "Spare cells"), and a
+       metal-only ECO stage on a copy of the routed database.
+     - ``make check-spares``, record eco-metal-proof
+   * - C4
+     - The lane was tested only inside the pool's bench, which never holds
+       ``wr_ready`` low, never fills the packet queue past its register
+       stage and never finds the done register full. Case: the lane
+       mutants in the demapper's skid buffer, the packet queue's ring and
+       the done register survived, and LLR bit 9 stuck at 1 changed no
+       output.
+     - medium
+     - A bench of the lane's own at its ports, with stalls on every ready
+       that the lane sees, is now the lane's sign-off bench. Bit 9 feeds
+       only LLR 11, which only SF12 has, and the case ``lane_llr`` holds a
+       codeword won by a margin of 2, which that mutant turns. The one
+       lane survivor left changes ``pkt_*`` only while ``pkt_valid`` is
+       low.
+     - lane sign-off: mutants 100% and 95% (control), lines and branches
+       100%
+   * - C5
+     - No check measured the block time that the requirements bound at 32
+       cycles. Case: an SF12 block at 4/8, 8 reads of 6 cycles and 12
+       codewords.
+     - low
+     - ``make check-block-time`` measures every SF and rate and the header
+       block on the RTL: 30 cycles at most to the last decoded nibble. The
+       block-done beat follows 3 cycles later (33 at SF12 4/8) and is
+       reported, not bound.
+     - ``make check-block-time``
+   * - C6
+     - The lane's budgets were never measured in its four placements.
+       Case: ``done_valid`` of ``u_lane2`` reaches its top register 4.7 ns
+       after the lane's mean clock, against the top's share of 2.86 ns.
+     - medium
+     - The flat run now reports, for each lane instance and port group,
+       the worst slack and each side's margin against the lane's budgets.
+       The lane keeps its share in all four placements, by at least
+       1.67 ns for setup and 0.08 ns for hold. The top does not: in
+       functional mode at the slow corner its side overruns 2.86 ns by up
+       to 2.57 ns, where the station logic behind a lane output lies far
+       from that lane's corner. The assembled design closes flat on the
+       lane's margin. Not fixed; open in the README.
+     - ``make pool-flat`` (budget table, integration notes)
+   * - C7
+     - The lane's timing views came from an extraction at typical
+       capacitance with the 2 ohm vias of the placement estimates. Case:
+       ``bin_magnitude[0]`` setup 29.6 ps more optimistic in the slow view
+       than in flat timing, so the top was timed against a faster lane.
+     - medium
+     - An extraction stage sets the kit's cut resistances again and writes
+       one SPEF a corner, and each view reads its corner's SPEF. The lane's
+       slow view now agrees with flat timing within 1.2 ps.
+     - ``make handoff-check`` (timing model, both levels)
+   * - C8
+     - The constraints for the chip team sourced a procedure from the
+       sign-off install. Case: the chip's timing session has no such file.
+     - low
+     - The hand-off writes each level's constraints for each mode and
+       corner with the port delays as numbers.
+     - ``make handoff-check`` (constraints read with no warning)
+   * - C9
+     - The documents said every lane input goes straight into a flip-flop,
+       and the interface description had nothing on the lane's ports. Case:
+       ``pkt_ready`` enables the packet queue's port register, so the lane's
+       share of that input holds logic.
+     - low
+     - The interface description has a section on the lane partition, and
+       the specification and integration notes say which inputs pass
+       through logic.
+     - the lane's bench, written from that section
+   * - C10
+     - The scan check judged a stale placement log by file dates. Case: a
+       build folder restored from a copy gives every file the same date.
+     - low
+     - The check traces the chains through the netlists and ties the log to
+       its placement netlist by checksum.
+     - ``make check-scan``, with two doctored logs

@@ -11,3 +11,5 @@ pool-r4,2026-12-21,decoder_pool,final,0.686,0.000,0.047,1134,0,2966511,"Buffer-o
 pool-r5,2026-12-21,decoder_pool,final,0.469,0.000,0.059,835,0,2971613,"Rebuilt on the reset stream register. Partial sign-off passes but levels; shift recovery +0.009 ns; flat fast hold -0.019 ns on two scan inputs."
 pool-r6,2026-12-21,decoder_pool,final,0.532,0.000,0.120,248,0,2991851,"Outline rows rounded before the width: aspect 1.200. Placed WNS -2.22 before repair and +0.54 after a setup repair on the placed database."
 pool-e1,2026-12-21,decoder_pool,eco,0.330,0.000,0.106,0,0,2991851,"One antenna diode at u_bank6 A_ADDR[3] by ECO on the routed database; whole sign-off PASS (sign-off slacks)."
+lane-r3,2026-12-21,decoder_lane,final,1.230,0.000,0.062,2,0,213684,"Spare cells, one group in each quadrant; timing views from the new extraction stage; 62.2% full after repair."
+pool-r7,2026-12-21,decoder_pool,eco,0.638,0.000,0.097,1062,0,2972963,"Spare cells in 14 groups, on lane-r3's views; no antenna fault for the ECO stage; the stricter antenna deck and the kit's extra DRC rules find no marker."
