@@ -29,52 +29,42 @@
     "sync": true
   },
   "bench": {
-    "top": "decoder_pool_tb",
+    "top": "decoder_lane_tb",
     "files": [
-      "rtl/bank_arbiter.sv",
-      "rtl/bank_ram.sv",
-      "rtl/bin_skid_station.sv",
-      "rtl/bin_station.sv",
-      "rtl/block_dispatch.sv",
-      "rtl/block_manager.sv",
-      "rtl/context_engine.sv",
-      "rtl/context_ram.sv",
-      "rtl/crossbar_ingress.sv",
-      "rtl/decoder_pool.sv",
-      "rtl/manager_table_port.sv",
-      "rtl/output_merge.sv",
-      "rtl/read_return.sv",
-      "rtl/ready_queue.sv",
-      "rtl/register_file.sv",
-      "rtl/register_port.sv",
-      "rtl/reset_synchronizer.sv",
-      "rtl/shift_queue.sv",
-      "rtl/skid_buffer.sv",
-      "rtl/stream_register.sv",
-      "rtl/sync_two_flop.sv",
-      "rtl/write_select.sv",
-      "tb/decoder_pool_tb.sv"
+      "rtl/decoder_pkg.sv",
+      "rtl/clock_gate.sv",
+      "rtl/demap_pair_stage.sv",
+      "rtl/demap_running_maximum.sv",
+      "rtl/demap_skid_buffer.sv",
+      "rtl/decode_block_buffer.sv",
+      "rtl/decode_deinterleaver.sv",
+      "rtl/decode_nibble_assembler.sv",
+      "rtl/decode_packet_queue.sv",
+      "rtl/decode_soft_decoder.sv",
+      "rtl/lane_demapper.sv",
+      "rtl/lane_decoder.sv",
+      "rtl/decoder_lane.sv",
+      "tb/decoder_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=sustained",
-      "+test=sf_rate_sweep",
-      "+test=lane_hop",
-      "+test=backpressure",
-      "+test=bank_contention",
+      "+test=sf_rate",
+      "+test=stall_write",
+      "+test=stall_read",
+      "+test=stall_done",
+      "+test=stall_packet",
+      "+test=stall_all",
+      "+test=reset",
       "+test=errors",
-      "+test=reset_clk",
-      "+test=reset_reg",
-      "+test=registers",
-      "+test=bank_hopping",
+      "+test=table_state",
       "+test=lane_rotation",
-      "+test=table_state"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=lane_llr"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pool.py",

@@ -76,14 +76,14 @@
       "+test=sustained",
       "+test=sf_rate_sweep",
       "+test=lane_hop",
-      "+test=backpressure",
+      "+test=backpressure +then=pool_halves +hold",
       "+test=bank_contention",
-      "+test=errors",
+      "+test=errors +then=pool_tags",
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=registers",
       "+test=bank_hopping",
-      "+test=lane_rotation",
+      "+test=lane_rotation +then=pool_contention",
       "+test=table_state"
     ]
   },

@@ -256,7 +256,9 @@ case as above.
      - low
      - The word waits a few cycles at most, against at least 64 cycles to
        the next symbol's end, so the stall never occurs in operation.
-     - ``test=bank_contention``, ``test=bank_hopping``
+     - ``test=bank_contention``, ``test=bank_hopping``, and the lane
+       bench's ``test=stall_write``, which holds ``wr_ready`` long enough
+       for the stall to occur
    * - A3
      - The context engine has a pick stage before its 128-way lookup, and
        the table's port A data is registered beside the SRAM, which adds a

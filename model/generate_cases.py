@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Testbench case generator"""
 
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -18,7 +19,9 @@ from case_format import (  # noqa: E402
     write_expected,
     write_symbols,
 )
-from coding import bin_of_value, header_checksum, value_of_bin  # noqa: E402
+from channel import symbol_magnitudes  # noqa: E402
+from coding import CODEBOOKS, bin_of_value, header_checksum, kept_bit_of, value_of_bin  # noqa: E402
+from demapper import symbol_llrs  # noqa: E402
 from pool import DecoderPool, line_word  # noqa: E402
 from transmitter import Packet, packet_symbols  # noqa: E402
 
@@ -543,8 +546,108 @@ def registers():
     return finish(case, round_robin(streams))
 
 
+def weak_pair(case, context, sf, rate):
+    """Packet whose first payload block holds one codeword decided by a score margin of 2
+
+    In that codeword the bit from column i is received wrong with an LLR of exactly 1 and the bit from column j
+    right with an LLR of exactly 2. The sent codeword and the one with both bits flipped differ in just these two
+    bits, so the sent nibble wins by 2. An LLR of 1 read as 3 (bit 9 of M1 - M0 set) turns the decision. Both
+    columns have a peak of 640 and no noise, and column i has its peak on the wrong value and an interferer of 320
+    on the sent one, so their other bits stay right with LLRs of 2 or -3. At SF12 the weak wrong bit is bit 11 of
+    the value, the LLR that only SF12 symbols have.
+    """
+    while True:
+        packet = case.packet(context, sf, rate, sf - 4)
+        lines = case.lines(packet, 0)
+        block = lines[8:13 + rate]
+        values = [value_of_bin(line.peak_bin, sf) for line in block]
+        pairs = []
+        for k in range(sf):
+            bits = [values[i] >> kept_bit_of(k, i, sf) & 1 for i in range(5 + rate)]
+            for i, j in itertools.permutations(range(5 + rate), 2):
+                flipped = list(bits)
+                flipped[i] ^= 1
+                flipped[j] ^= 1
+                top = sf < 12 or kept_bit_of(k, i, sf) == 11
+                if top and bits[i] == 0 and bits[j] == 1 and flipped in CODEBOOKS[rate]:
+                    pairs.append((k, i, j))
+        if pairs:
+            break
+        case.packets.pop()
+
+    k, i, j = pairs[case.rng.randrange(len(pairs))]
+    wrong, right = block[i], block[j]
+    wrong.peak_bin = bin_of_value(values[i] ^ 1 << kept_bit_of(k, i, sf), sf)
+    wrong.interferer_bin = bin_of_value(values[i], sf)
+    wrong.interferer_shift = 1
+    right.interferer_shift = 0
+    for line in (wrong, right):
+        line.peak, line.noise = 640, 0
+
+    llrs = [symbol_llrs(symbol_magnitudes(line.sf, line.peak_bin, line.peak, line.noise, line.interferer_shift,
+                                          line.interferer_bin, line.seed), sf) for line in (wrong, right)]
+    check(llrs[0][kept_bit_of(k, i, sf)] == 1 and llrs[1][kept_bit_of(k, j, sf)] == 2,
+          f"context {context}: weak LLRs {llrs}")
+    return lines
+
+
+def lane_llr():
+    case = Case("lane_llr", 12)
+
+    # One weak decision at every SF, at the rates whose codes have codewords two bits apart
+    lines = []
+    for number, (sf, rate) in enumerate([(7, 0), (8, 1), (9, 1), (10, 0), (11, 1), (12, 1)]):
+        lines += weak_pair(case, 48 + number, sf, rate)
+    return finish(case, lines)
+
+
+def pool_halves():
+    case = Case("pool_halves", 13)
+
+    # One SF8 packet a lane whose payload block gives a word, so that with the output held low
+    # every decoder ends up holding a block
+    streams = [case.lines(case.packet(100 + lane, 8, 0, 2), lane) for lane in range(LANES)]
+
+    # Contexts 48 to 59, three a lane, each with a header block and two payload blocks sent side
+    # by side. Both halves fill while no decoder is free, and the third block waits.
+    for lane in range(LANES):
+        packets = [case.packet(context, 7, (context >> 2) % 4, 4)
+                   for context in range(48 + lane, 60, LANES)]
+        streams[lane] += round_robin([case.lines(packet, lane) for packet in packets])
+    return finish(case, round_robin(streams))
+
+
+def pool_contention():
+    case = Case("pool_contention", 14)
+
+    # As bank_contention, with every block at rate 4/6, whose code corrects no wrong bit, so that
+    # one word read from a wrong row of the bank changes the decoded payload
+    lanes = [[] for _ in range(LANES)]
+    for i in range(16):
+        context = 5 + 8 * i
+        packets = [case.packet(context, case.rng.choice([7, 8]), 1, case.rng.randrange(2, 9))
+                   for _ in range(2)]
+        lanes[i % LANES].append([line for p in packets for line in case.lines(p, i % LANES)])
+    return finish(case, round_robin(round_robin(streams) for streams in lanes), clean=False)
+
+
+def pool_tags():
+    case = Case("pool_tags", 15)
+
+    # Every SF outside 7 to 12 on every lane, between the symbols of a good packet
+    illegal_sfs = list(range(7)) + [13, 14, 15]
+    streams = []
+    for lane in range(LANES):
+        good = case.lines(case.packet(120 + lane, 7, lane, 3), lane)
+        order = illegal_sfs[lane:] + illegal_sfs[:lane]
+        tags = [case.illegal(lane, 124 + lane, sf, case.rng.randrange(1, 40)) for sf in order]
+        streams.append(round_robin([good, tags]))
+    return finish(case, round_robin(streams))
+
+
 CASES = [sustained, sf_rate_sweep, lane_hop, backpressure, bank_contention, errors, reset_cases,
-         registers, bank_hopping, lane_rotation, table_state]
+         registers, bank_hopping, lane_rotation, table_state, lane_llr, pool_halves, pool_contention,
+         pool_tags]
 
 
 def main():

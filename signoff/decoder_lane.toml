@@ -6,14 +6,6 @@ synth = "build/flow/decoder_lane/synth/netlist.v"
 def = "build/flow/decoder_lane/6_final.def"
 gds = "build/flow/decoder_lane/6_final.gds"
 
-# The lane is tested where it stands, in the pool's bench, which
-# instantiates the banks and the context table
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/decoder_lane_func.sdc"]

@@ -33,6 +33,8 @@ module decoder_pool_tb;
   localparam int REGISTER_TIMEOUT = 200;
   localparam int LONG_STALL_CYCLES = 8000;
   localparam int TABLE_SETTLE_CYCLES = 800;
+  localparam int STOP_CYCLES = 2000;
+  localparam int QUEUE_ENTRIES = 32;
 
   typedef struct packed {
     logic [3:0]  lane;
@@ -169,6 +171,8 @@ module decoder_pool_tb;
   // Run settings
 
   string test_name = "";
+  string then_name = "";
+  bit    hold_second_case = 1'b0;
   int    source_gap_percent = 0;
   int    stall_percent = 0;
   bit    long_stall_enabled = 1'b0;
@@ -193,6 +197,10 @@ module decoder_pool_tb;
   int           table_count = 0;
   int           held_by_check   [MAX_SYMBOLS];
   bit           check_done      [MAX_CHECKS];
+  int           second_case_start = -1;
+  int           first_case_words = 0;
+  int           first_case_total = 0;
+  int           first_case_seen = 0;
 
   // Driver state, set on falling edges and read by the monitors
 
@@ -205,6 +213,9 @@ module decoder_pool_tb;
   bit     reg_reset_released = 1'b0;
   bit     clk_reset_released = 1'b0;
   bit     registers_quiet = 1'b0;
+  bit     lane_at_second_case [LANES] = '{default: 1'b0};
+  bit     second_case_open = 1'b0;
+  bit     output_held = 1'b0;
   realtime clk_release_time = 0.0;
 
   // Monitor state, set on rising edges and read by the drivers
@@ -212,6 +223,7 @@ module decoder_pool_tb;
   bit     lane_accepted   [LANES] = '{default: 1'b0};
   longint cycle = 0;
   longint last_progress_cycle = 0;
+  longint last_beat_cycle = 0;
   longint first_beat_cycle = -1;
   longint last_word_cycle = -1;
   longint lane_beats      [LANES] = '{default: 0};
@@ -243,6 +255,8 @@ module decoder_pool_tb;
   bit     engine_awaiting_header [CONTEXTS];
   bit     engine_fill_header     [CONTEXTS];
   int     engine_fill_column     [CONTEXTS];
+  int     engine_blocks          [CONTEXTS];
+  int     engine_blocks_total = 0;
 
   // Failure
   // Code after $finish still runs until the time step ends, so later messages and the pass line check failed.
@@ -303,7 +317,9 @@ module decoder_pool_tb;
       engine_awaiting_header[c] = 1'b1;
       engine_fill_header[c] = 1'b0;
       engine_fill_column[c] = 0;
+      engine_blocks[c] = 0;
     end
+    engine_blocks_total = 0;
   endfunction
 
   function automatic void engine_grant(input symbol_t symbol);
@@ -333,6 +349,8 @@ module decoder_pool_tb;
     if (engine_fill_column[c] == columns) begin
       engine_fill_column[c] = 0;
       engine_fill_header[c] = 1'b0;
+      engine_blocks[c]++;
+      engine_blocks_total++;
     end
   endfunction
 
@@ -353,26 +371,14 @@ module decoder_pool_tb;
     end
     for (int i = 0; i < MAX_WORDS; i++)
       expected_memory[i] = '0;
-    $readmemh({directory, "/symbols.hex"}, symbol_memory);
-    $readmemh({directory, "/expected.hex"}, expected_memory);
+    read_case(directory, 0, 0, symbol_count, word_count);
 
-    symbol_count = -1;
-    for (int i = 0; i < MAX_SYMBOLS; i++)
-      if (&symbol_memory[i]) begin
-        symbol_count = i;
-        break;
-      end
-    if (symbol_count < 0)
-      fail({directory, "/symbols.hex is missing or has no end marker"});
-
-    word_count = -1;
-    for (int i = 0; i < MAX_WORDS; i++)
-      if (&expected_memory[i]) begin
-        word_count = i;
-        break;
-      end
-    if (word_count < 0)
-      fail({directory, "/expected.hex is missing or has no end marker"});
+    // A second case plays behind the first, once the first has drained
+    if (then_name != "") begin
+      second_case_start = symbol_count;
+      first_case_words = word_count;
+      read_case({"tests/cases/", then_name}, symbol_count, word_count, symbol_count, word_count);
+    end
 
     // Lanes and per-context order
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -408,11 +414,37 @@ module decoder_pool_tb;
       context_words[word.packet_context[6:0]].push_back(i);
       if (word.group == 4'd0)
         group0_total++;
+      if (word.group == 4'd0 && i < first_case_words)
+        first_case_total++;
     end
 
     load_table_checks(directory);
-    $display("test=%s: %0d symbols, %0d expected words (%0d exact), %0d table checks", test_name, symbol_count,
-             word_count, group0_total, table_count);
+    $display("test=%s%s: %0d symbols, %0d expected words (%0d exact), %0d table checks", test_name,
+             then_name == "" ? "" : {" then ", then_name}, symbol_count, word_count, group0_total, table_count);
+  endtask
+
+  task automatic read_case(input string directory, input int symbol_base, input int word_base, output int symbols,
+                           output int words);
+    $readmemh({directory, "/symbols.hex"}, symbol_memory, symbol_base);
+    $readmemh({directory, "/expected.hex"}, expected_memory, word_base);
+
+    symbols = -1;
+    for (int i = symbol_base; i < MAX_SYMBOLS; i++)
+      if (&symbol_memory[i]) begin
+        symbols = i;
+        break;
+      end
+    if (symbols < 0)
+      fail({directory, "/symbols.hex is missing or has no end marker"});
+
+    words = -1;
+    for (int i = word_base; i < MAX_WORDS; i++)
+      if (&expected_memory[i]) begin
+        words = i;
+        break;
+      end
+    if (words < 0)
+      fail({directory, "/expected.hex is missing or has no end marker"});
   endtask
 
   // Table checks
@@ -525,6 +557,13 @@ module decoder_pool_tb;
         continue;
       end
 
+      if (second_case_start >= 0 && index >= second_case_start && !second_case_open) begin
+        idle_lane(lane);
+        lane_at_second_case[lane] = 1'b1;
+        wait (second_case_open);
+        @(negedge clk);
+      end
+
       while ((predecessor[index] >= 0 && !symbol_done[predecessor[index]]) ||
              (held_by_check[index] >= 0 && !check_done[held_by_check[index]])) begin
         idle_lane(lane);
@@ -571,6 +610,7 @@ module decoder_pool_tb;
     end
 
     idle_lane(lane);
+    lane_at_second_case[lane] = 1'b1;
     lanes_done++;
   endtask
 
@@ -619,6 +659,10 @@ module decoder_pool_tb;
     out_ready = 1'b1;
     forever begin
       @(negedge clk);
+      if (output_held) begin
+        out_ready = 1'b0;
+        continue;
+      end
       if (long_stall_enabled && !long_stall_done && words_seen >= 3) begin
         // Long enough that every decoder ends up holding a finished block and the inputs back up
         out_ready = 1'b0;
@@ -638,6 +682,77 @@ module decoder_pool_tb;
         stall_left = $urandom_range(15);
       end else begin
         out_ready = 1'b1;
+      end
+    end
+  end
+
+  // Second case with the output held
+  //
+  // The second case starts on a drained pool. With +hold, out_ready is held low from then on, so every block that
+  // the case completes is still in the pool. Once the streams have stopped, each last beat still waiting must be one
+  // that the interface lets wait: the first column of a block while both halves of its context hold finished blocks,
+  // or the last column while the ready-block queue is full. Any other wait is a reservation that should have been
+  // granted.
+
+  function automatic void check_held_streams();
+    symbol_t symbol;
+    int c;
+    int columns;
+    int column;
+    int judged;
+    judged = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (!bin_valid[l] || !lane_last_beat[l])
+        continue;
+      symbol = symbol_t'(symbol_memory[lane_index[l]]);
+      if (symbol.kind != KIND_SYMBOL)
+        continue;
+      c = int'(symbol.packet_context);
+      columns = symbol.header ? 8 : 5 + int'(symbol.rate);
+      column = engine_fill_column[c];
+      if (symbol.header && (!engine_fill_header[c] || engine_fill_column[c] == 0))
+        column = 0;
+      if ((engine_awaiting_header[c] && !symbol.header) || (!symbol.header && engine_fill_header[c] && column != 0))
+        fail($sformatf("lane %0d: discarded symbol of context %0d held with the output stalled", l, c));
+      if (!(column == 0 && engine_blocks[c] >= 2) && !(column == columns - 1 && engine_blocks_total >= QUEUE_ENTRIES))
+        fail({$sformatf("lane %0d: symbol of context %0d for column %0d of %0d held %0d cycles ", l, c, column,
+                        columns, STOP_CYCLES),
+              $sformatf("with the output stalled, while %0d of the context's blocks and %0d in all are finished",
+                        engine_blocks[c], engine_blocks_total)});
+      judged++;
+    end
+    if (judged == 0)
+      fail("second case: the held output did not back up any stream");
+    note($sformatf("second case: %0d streams held with the output stalled, %0d blocks finished", judged,
+                   engine_blocks_total));
+  endfunction
+
+  initial begin
+    bit at_start;
+    wait (traffic_enabled);
+    if (second_case_start >= 0) begin
+      do begin
+        @(negedge clk);
+        at_start = first_case_seen == first_case_total;
+        for (int l = 0; l < LANES; l++)
+          at_start &= lane_at_second_case[l];
+      end while (!at_start);
+      repeat (QUIET_CYCLES) @(negedge clk);
+
+      if (hold_second_case) begin
+        output_held = 1'b1;
+        for (int c = 0; c < CONTEXTS; c++)
+          engine_blocks[c] = 0;
+        engine_blocks_total = 0;
+        last_beat_cycle = cycle;
+      end
+      second_case_open = 1'b1;
+      if (hold_second_case) begin
+        do
+          @(negedge clk);
+        while (cycle - last_beat_cycle < STOP_CYCLES);
+        check_held_streams();
+        output_held = 1'b0;
       end
     end
   end
@@ -680,6 +795,8 @@ module decoder_pool_tb;
 
     if (expected.group == 4'd0)
       group0_seen++;
+    if (expected.group == 4'd0 && context_words[word_context][position] < first_case_words)
+      first_case_seen++;
     context_position[word_context] = position + 1;
   endfunction
 
@@ -757,6 +874,7 @@ module decoder_pool_tb;
         lane_busy[l]++;
       if (lane_accepted[l]) begin
         last_progress_cycle = cycle;
+        last_beat_cycle = cycle;
         lane_beats[l]++;
         if (first_beat_cycle < 0)
           first_beat_cycle = cycle;
@@ -1054,6 +1172,8 @@ module decoder_pool_tb;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
+    hold_second_case = $test$plusargs("hold");
     void'($urandom(seed));
 
     case (test_name)

@@ -430,7 +430,8 @@ class CommittedCases(unittest.TestCase):
     """The committed cases must be what the model gives for their symbols."""
 
     CASES = ["sustained", "sf_rate_sweep", "lane_hop", "backpressure", "bank_contention",
-             "errors", "reset_reg", "registers", "bank_hopping", "lane_rotation", "table_state"]
+             "errors", "reset_reg", "registers", "bank_hopping", "lane_rotation", "table_state",
+             "lane_llr", "pool_halves", "pool_contention", "pool_tags"]
 
     def test_cases_match_model(self):
         for name in self.CASES:
