@@ -1,5 +1,5 @@
 lane-r3: spare cells, timing views from the extraction stage, own bench
-=====================================================================
+=======================================================================
 
 The lane was rebuilt from placement with four groups of spare cells, one
 in the middle of each quadrant of the core, each of 25 gates with a tie cell
