@@ -266,7 +266,7 @@ FLAT_DIR := $(POOL)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_$(run).rpt)
 FLAT_BUDGETS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_budgets_$(run).csv)
-pool-flat: $(FLAT_REPORTS) $(FLAT_DIR)/reports/flat_budgets.rst
+pool-flat: $(FLAT_REPORTS) $(FLAT_DIR)/reports/flat_budgets.rst $(FLAT_DIR)/reports/flat_paths.rst
 
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
@@ -290,6 +290,10 @@ $(FLAT_DIR)/reports/flat_%.rpt $(FLAT_DIR)/reports/flat_budgets_%.csv: scripts/f
 # table; fails on a missing lane, port group or run and on any line it can't read
 $(FLAT_DIR)/reports/flat_budgets.rst: scripts/budget_table.py $(FLAT_BUDGETS)
 	python3 scripts/budget_table.py --out $@ $(FLAT_BUDGETS)
+
+# The five worst paths of each path group of the four runs, as an excerpt
+$(FLAT_DIR)/reports/flat_paths.rst: scripts/flat_paths.py $(FLAT_REPORTS)
+	python3 scripts/flat_paths.py $(FLAT_REPORTS) > $@.new && mv $@.new $@
 
 # Floorplan and scan checks
 CHECK_LEFS_decoder_lane := $(CELL_LEF)

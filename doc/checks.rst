@@ -48,8 +48,9 @@ benches measure different things. It writes the tables to
 ``build/checks/latency/table.rst``. The contended figures and those of the
 testbench's traffic are reported but not bound.
 
-The last run was on the RTL of commit cb0f5a5, with ``rtl/`` unchanged from
-it, and passed.
+The last run was ``make check-latency`` on the frozen RTL of a5e3697 with
+the testbench of 09fed1f, and passed. All three tables were the same as in
+the run before it, on the bench of the first sign-off.
 
 Worst read latency in cycles, one read in flight:
 
