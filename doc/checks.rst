@@ -3,9 +3,10 @@ Project checks
 
 The properties of the pool that the sign-off does not measure are checked by
 small benches and scripts of our own, apart from the top-level testbench. Each
-is a make target, and all of them run with ``make checks``. Each run goes
-through the simulator hook in ``tools/``, so the benches stay plain
-SystemVerilog. They run on 2 threads, and every run takes under a minute.
+is a make target, and all of them run with ``make checks``. Each simulation
+goes through the simulator hook in ``tools/``, so the benches stay plain
+SystemVerilog. They run on 2 threads, and every simulation takes under a
+minute. The stricter antenna deck takes about half an hour on one core.
 
 A check fails when its simulation fails, times out or leaves out a line that
 its script expects, and when an input file is missing. Results and logs go to
