@@ -315,8 +315,8 @@ a wrong nibble or a missing event. The bench prints the lowest and highest
 figure over each format's four blocks, and the script notes any difference. It
 writes the tables to ``build/checks/block_time/table.rst``.
 
-The last run was ``make check-block-time`` on commit cd5523d, with ``rtl/``
-unchanged from the frozen RTL of a5e3697, and passed. The simulation took
+The last run was part of the release run of a6672f8, on the frozen RTL of
+a5e3697, and passed with the tables below. The simulation took
 about a second. Every figure was the same for all four blocks of each format,
 and the same again with ``SIM_SEED=7`` and ``SIM_SEED=1234``, so the block
 time does not depend on the data. With every ready high the decoder has no stall that data could
@@ -409,7 +409,7 @@ within 90 minutes.
 The last run was ``make check-antenna`` on the top's GDS of run pool-r7 with
 its ECO stage (``build/flow/decoder_pool/7_eco.gds``, a copy of it while
 the flow went on), and passed with no marker at all. It took 28 minutes on
-one core:
+one core, and 35 in the release run, which gave the same result:
 
 .. code-block:: text
 
@@ -450,24 +450,30 @@ final netlists from their sign-off runs, the top linked, and each lane's
 parasitics read under its instance path, in both modes at the slow and the
 fast corner, one corner a session. It fails when a slack is negative or a
 slack line is missing (seen on a copy of the log with the setup slack set
-to -0.120 ns, and on one with the hold line removed). On the signed-off
-layouts (lane-r2 and pool-r6 with its ECO):
+to -0.120 ns, and on one with the hold line removed). Each run also prints
+the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
+the budget table of the integration notes ("Partition budgets") and the
+five worst paths of each path group (kept in ``runs/``). On the signed-off
+layouts of lane-r3 and pool-r7, in the release run:
 
-=====  ======  ==============  =============
-mode   corner  setup (ns)      hold (ns)
-=====  ======  ==============  =============
-func   slow    +0.271          +0.304
-func   fast    +2.364          +0.095
-shift  slow    +5.441          +0.304
-shift  fast    +6.392          +0.095
-=====  ======  ==============  =============
+=====  ======  ==========  =========  ===============  ==============
+mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
+=====  ======  ==========  =========  ===============  ==============
+func   slow    +0.313      +0.300     +18.879          +0.472
+func   fast    +2.389      +0.049     +19.448          +0.161
+shift  slow    +5.501      +0.300     +18.879          +0.472
+shift  fast    +6.410      +0.049     +19.448          +0.161
+=====  ======  ==========  =========  ===============  ==============
+
+The worst hold is the context table's address at the fast corner.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
 runs and holds the sum to 3% per rail, and fails when either run did not
 pass or has no drop figure (seen on a copy of the top's report with its
-drop set to 2.95%). Last result: lane 0.117% + top 0.086% = 0.203%. Both
-drops are taken with the supplies fed over every pin shape of the grid's
-top layer, so they leave out the drop in the chip's grid above.
+drop set to 2.95%). Last result, in the release run: lane 0.116% + top
+0.101% = 0.217%. Both drops are taken with the supplies fed over every pin
+shape of the grid's top layer, so they leave out the drop in the chip's
+grid above.
 
 Checks in CI
 ------------
