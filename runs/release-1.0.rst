@@ -28,12 +28,12 @@ stricter antenna deck                  20:01:24  pass, no marker (35 min)
 =====================================  ========  ======================
 
 Both whole runs passed their ``record`` check, since every main figure lay
-within 2% of ``runs/signoff.csv``, which the session's runs had written.
-They were in fact equal. The DEF and netlists of both levels are byte for
-byte those of the session's runs (sha256 of the top's ``7_eco.def``
-072d834c9a4b, of the lane's ``6_final.def`` a83221ae8849). The GDS files
-differ only in the date fields of the library and structure headers, which
-KLayout stamps when it streams.
+within 2% of ``runs/signoff.csv``, which the whole runs of record
+pool-signoff2 had written. They were in fact equal. The DEF and netlists of both
+levels are byte for byte those of record pool-signoff2 (sha256 of the top's
+``7_eco.def`` 072d834c9a4b, of the lane's ``6_final.def`` a83221ae8849). The
+GDS files differ only in the date fields of the library and structure
+headers, which KLayout stamps when it streams.
 
 ========================================  ===================================
 figure                                    release run
