@@ -108,3 +108,12 @@ check-antenna: $(ANTENNA_GDS)
 	    > $(CHECKS)/antenna/deck.log 2>&1 || { tail -5 $(CHECKS)/antenna/deck.log; echo "check-antenna: the deck failed"; exit 1; }
 	python3 scripts/check_antenna.py $(CHECKS)/antenna/report.lyrdb --log $(CHECKS)/antenna/deck.log \
 	    --metal-limit 220 --via-limit 20
+
+# Partition budgets judged: both sides' margins from the flat timing runs, for
+# every lane instance, port group, mode, corner and check
+.PHONY: check-budgets
+checks: check-budgets
+
+check-budgets: $(FLAT_BUDGETS)
+	@mkdir -p $(CHECKS)/budgets
+	python3 scripts/budget_table.py --judge --out $(CHECKS)/budgets/flat_budgets.rst $(FLAT_BUDGETS)

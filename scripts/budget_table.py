@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Merge the partition-budget tables of the flat timing runs into reStructuredText."""
+"""Merge the partition-budget tables of the flat timing runs into reStructuredText, and judge them."""
 
 import argparse
 import csv
@@ -87,6 +87,21 @@ def worst(rows, run, lane, group, check, kind):
     return min(found, key=lambda row: row[f"{kind}_ns"])
 
 
+def overruns(rows):
+    """Every lane, port group, run and check where either side's margin is negative"""
+    found = []
+    for run in RUNS:
+        for lane in LANES:
+            for group in GROUPS:
+                for check in CHECKS:
+                    for kind, side in (("top", "top"), ("lane", "lane")):
+                        row = worst(rows, run, lane, group, check, kind)
+                        if row[f"{kind}_ns"] < 0:
+                            found.append(f"{' '.join(run)} {lane} {group} {check}: {side} side "
+                                         f"{row[f'{kind}_ns']:+.3f} ns at {row[f'{kind}_pin']}")
+    return found
+
+
 def table(header, body):
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -141,6 +156,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="flat_budgets_MODE_CORNER.csv of each run")
     parser.add_argument("--out", required=True, help="reStructuredText to write")
+    parser.add_argument("--judge", action="store_true",
+                        help="fail when either side's margin is negative anywhere")
     arguments = parser.parse_args()
 
     rows, errors = read_runs(arguments.runs)
@@ -154,6 +171,16 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write(render(rows, [path.rsplit("/", 1)[-1] for path in arguments.runs]))
     print(f"budget_table: {len(rows)} rows from {len(arguments.runs)} runs, wrote {arguments.out}")
+    if arguments.judge:
+        found = overruns(rows)
+        for line in found:
+            print(f"budget_table: overrun {line}", file=sys.stderr)
+        if found:
+            print(f"budget_table: FAIL, {len(found)} negative margin(s) over {len(RUNS)} runs, {len(LANES)} lanes "
+                  f"and {len(GROUPS)} port groups", file=sys.stderr)
+            return 1
+        print(f"budget_table: PASS, both sides keep their share in {len(RUNS)} runs, {len(LANES)} lanes "
+              f"and {len(GROUPS)} port groups, setup and hold")
     return 0
 
 
