@@ -42,7 +42,7 @@ SYNTH_LIBS_decoder_pool := $(CELL_LIB) $(SRAM_LIBS)
 MACRO_LEFS_decoder_lane :=
 MACRO_LEFS_decoder_pool = $(SRAM_LEFS) $(LANE)/views/decoder_lane.lef
 SLOW_LIBS_decoder_lane := $(CELL_LIB)
-SLOW_LIBS_decoder_pool = $(CELL_LIB) $(SRAM_LIBS) $(LANE)/views/decoder_lane_slow.lib
+SLOW_LIBS_decoder_pool = $(CELL_LIB) $(SRAM_LIBS) $(LANE)/views/decoder_lane_budget_slow.lib
 FAST_LIBS_decoder_lane := $(CELL_LIB_FAST)
 TYPICAL_LIBS_decoder_lane := $(CELL_LIB_TYPICAL)
 DONT_USE := sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_lgcp_1 \
@@ -54,7 +54,8 @@ FLOORPLAN_decoder_pool := flow/decoder_pool_outline.tcl flow/decoder_pool_macros
 GRID_decoder_lane := flow/decoder_lane_grid.tcl
 GRID_decoder_pool := flow/decoder_pool_grid.tcl
 PLACE_decoder_lane := flow/decoder_lane_scan.tcl flow/spares.tcl flow/decoder_lane_spares.tcl
-PLACE_decoder_pool := flow/decoder_pool_scan.tcl flow/spares.tcl flow/decoder_pool_spares.tcl $(LANE)/views/decoder_lane_slow.lib
+PLACE_decoder_pool := flow/decoder_pool_scan.tcl flow/spares.tcl flow/decoder_pool_spares.tcl \
+                      $(LANE)/views/decoder_lane_budget_slow.lib $(LANE)/views/decoder_lane_budget_fast.lib
 CTS_SCRIPT_decoder_lane := flow/cts.tcl
 CTS_SCRIPT_decoder_pool := flow/decoder_pool_cts.tcl
 ROUTE_SCRIPT_decoder_lane := flow/route.tcl
@@ -64,7 +65,7 @@ FINAL_SCRIPT_decoder_pool := flow/decoder_pool_final.tcl
 MACRO_GDS_decoder_lane :=
 MACRO_GDS_decoder_pool = $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/gds/$(ram).gds) $(LANE)/6_final.gds
 FAST_LIBS_decoder_pool = $(CELL_LIB_FAST) $(foreach ram,$(BANK) $(TABLE),$(KIT)/sg13g2_sram/lib/$(ram)_fast_1p32V_m55C.lib) \
-                         $(LANE)/views/decoder_lane_fast.lib
+                         $(LANE)/views/decoder_lane_budget_fast.lib
 
 # A stage reruns when the content of its inputs changes, not their dates:
 # each stage depends on a stamp of their checksums, rewritten only when the
@@ -90,7 +91,8 @@ lane-place: $(LANE)/3_place.odb $(BUILD)/decoder_lane.png
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb $(BUILD)/decoder_lane_routed.png
 lane-final: $(LANE)/6_final.odb $(LANE)/6_final.gds
-lane-views: $(LANE)/views/decoder_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/decoder_lane_$(corner).lib)
+lane-views: $(LANE)/views/decoder_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/decoder_lane_$(corner).lib) \
+            $(foreach corner,slow fast,$(LANE)/views/decoder_lane_budget_$(corner).lib)
 pool-synth: $(POOL)/synth/netlist.v
 pool-place: $(POOL)/3_place.odb $(BUILD)/decoder_pool.png
 pool-cts: $(POOL)/4_cts.odb
@@ -226,7 +228,7 @@ $(call parasitic_files,decoder_pool) &: $(POOL)/parasitics.sha
 VIEW_SDC := $(LANE)/views/decoder_lane_views.sdc
 
 $(LANE)/views.sha: $(LANE)/6_final.odb $(call parasitic_files,decoder_lane) FORCE
-	@$(call stamp,$(LANE)/6_final.odb $(call parasitic_files,decoder_lane) flow/views.tcl flow/abstract.tcl $(FLOW_COMMON) \
+	@$(call stamp,$(LANE)/6_final.odb $(call parasitic_files,decoder_lane) flow/views.tcl flow/lane_budgets.tcl flow/abstract.tcl $(FLOW_COMMON) \
 	    constraints/decoder_lane_func.sdc $(CELL_LIB) $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL),$(THREADS))
 
 # The timing model would count the port driver into every arc
@@ -239,10 +241,18 @@ $(LANE)/views/decoder_lane.lef: $(LANE)/views.sha
 	$(call stage_env_of,decoder_lane) $(PNR) $(PNR_FLAGS) -log $(LANE)/logs/abstract.log flow/abstract.tcl
 	$(PNR_LOG_CHECK) $(LANE)/logs/abstract.log
 
-$(LANE)/views/decoder_lane_%.lib: $(LANE)/views.sha $(VIEW_SDC)
+$(LANE)/views/decoder_lane_%.lib $(LANE)/views/decoder_lane_%_budget.csv: $(LANE)/views.sha $(VIEW_SDC)
 	$(call stage_env_of,decoder_lane) SDC=$(VIEW_SDC) CORNERS=$* SPEF=$(LANE)/parasitics/decoder_lane_$*.spef \
+	BUDGET_SDC=constraints/decoder_lane_func.sdc \
 	$(PNR) $(PNR_FLAGS) -log $(LANE)/logs/views_$*.log flow/views.tcl
 	$(PNR_LOG_CHECK) $(LANE)/logs/views_$*.log
+
+# Budget views of the lane for the top's flow: the real view of each corner
+# with every port arc set to the lane's share of the period
+$(LANE)/views/decoder_lane_budget_%.lib: $(LANE)/views/decoder_lane_%.lib $(LANE)/views/decoder_lane_%_budget.csv \
+        scripts/budget_view.py
+	python3 scripts/budget_view.py $(LANE)/views/decoder_lane_$*.lib $(LANE)/views/decoder_lane_$*_budget.csv \
+	    --library decoder_lane_budget_$* --out $@
 
 # Pictures
 $(BUILD)/%.png: $(BUILD)/%/3_place.odb flow/picture.tcl
@@ -271,7 +281,7 @@ pool-flat: $(FLAT_REPORTS) $(FLAT_DIR)/reports/flat_budgets.rst $(FLAT_DIR)/repo
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
 
-$(FLAT_DIR)/reports/flat_%.rpt $(FLAT_DIR)/reports/flat_budgets_%.csv: scripts/flat_timing.tcl \
+$(FLAT_DIR)/reports/flat_%.rpt $(FLAT_DIR)/reports/flat_budgets_%.csv: scripts/flat_timing.tcl flow/lane_budgets.tcl \
         constraints/decoder_pool_func.sdc constraints/decoder_pool_shift.sdc constraints/decoder_lane_func.sdc \
         constraints/decoder_lane_shift.sdc $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
 	@mkdir -p $(FLAT_DIR)/reports $(FLAT_DIR)/logs

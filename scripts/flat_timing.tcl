@@ -46,63 +46,11 @@ foreach clock {clk reg_clk} {
     }
 }
 
-# Partition budgets
-# The lane's port delays, period and uncertainty come from its own SDC for
-# this mode, read in a safe interpreter whose timing commands only record
-# their arguments, so the table follows any change of the lane's budgets.
-array set lane_sdc {}
-proc record_lane_sdc {command args} {
-    set side ""
-    set values {}
-    while {[llength $args]} {
-        set args [lassign $args word]
-        switch -- $word {
-            -max - -min - -setup - -hold { set side [string range $word 1 end] }
-            -name - -clock - -reference_pin { set args [lrange $args 1 end] }
-            -period - -add_delay {}
-            default { lappend values $word }
-        }
-    }
-    lappend ::lane_sdc($command) [list $side {*}$values]
-}
-set reader [interp create -safe]
-foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay} {
-    interp alias $reader $command {} record_lane_sdc $command
-}
-foreach command {set_timing_derate set_case_analysis set_driving_cell set_load source} {
-    interp alias $reader $command {} list
-}
-$reader eval {
-    proc at_mean_arrival {clock} {}
-    proc get_ports {patterns} { return $patterns }
-    proc get_clocks {names} { return $names }
-    proc all_inputs {} { return * }
-    proc all_outputs {} { return * }
-}
-set sdc_file [open constraints/decoder_lane_$::env(MODE).sdc]
-$reader eval [read $sdc_file]
-close $sdc_file
-interp delete $reader
-
-set period [lindex $lane_sdc(create_clock) 0 1]
-foreach entry $lane_sdc(set_clock_uncertainty) {
-    lassign $entry side value
-    set uncertainty($side) $value
-}
-
-# The last delay of the lane's SDC that names the port, as the SDC itself
-# would apply it
-proc lane_budget {command port side} {
-    set found ""
-    foreach entry $::lane_sdc($command) {
-        lassign $entry entry_side value patterns
-        if {$entry_side ne "" && $entry_side ne $side} continue
-        foreach pattern $patterns {
-            if {[string match $pattern $port]} { set found $value }
-        }
-    }
-    return $found
-}
+# Partition budgets, from the lane's SDC of this mode
+source flow/lane_budgets.tcl
+read_lane_budgets constraints/decoder_lane_$::env(MODE).sdc
+set period $::lane_period
+array set uncertainty [array get ::lane_uncertainty]
 
 proc port_group {port} {
     if {[regexp {^(bin|wr|blk|rd|done|pkt)_} $port -> group]} { return $group }
@@ -111,25 +59,7 @@ proc port_group {port} {
     return ""
 }
 
-proc finite {value} {
-    expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}
-}
-
-# Mean clock arrival at each lane's registers, midway between early and late
-# as the sign-off counts it. Clock gates are no sinks of the tree.
-array set clock_times {}
 set lane_names [lmap lane $lanes { get_full_name $lane }]
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set lane [lindex [split $name /] 0]
-    if {$lane ni $lane_names} continue
-    set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
-    if {1 in [lmap out $outputs { sta::is_clock $out }]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![finite $early] || ![finite $late]} continue
-    lappend clock_times($lane) [expr {($early + $late) / 2}]
-}
 
 # Each side's margin at every pin and edge. An input's top share runs from
 # the launching register to the lane pin, and an output's from the pin to
@@ -140,11 +70,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 set budgets [open $::env(BUDGETS) w]
 puts $budgets "mode,corner,lane,group,direction,check,flat_ns,flat_pin,top_ns,top_pin,lane_ns,lane_pin,clock_ns,clock_pin_ns"
 foreach lane $lane_names {
-    if {![info exists clock_times($lane)]} {
-        error "flat timing: no clocked register found in $lane"
-    }
-    set registers [llength $clock_times($lane)]
-    set mean [expr {[tcl::mathop::+ {*}$clock_times($lane)] / $registers}]
+    lassign [mean_register_arrival $lane] mean registers
     set clock_pin [get_pins $lane/clk]
     set clock_at_pin [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
     puts [format "lane %s: %d registers, mean clock arrival %.3f ns, %.3f ns at its clk pin" \
