@@ -25,9 +25,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan interface
-set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
+# The top's scan ports take half the period, and the buffers between them
+# and the lane pins cross up to 2 mm of the top, so the outside gets 60%.
+set_input_delay {*}$outside -max 24.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.2 [get_ports scan_in*]
-set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 24.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Hub and bin interfaces

@@ -71,17 +71,20 @@ set_output_delay {*}$outside_reg_clk -max 20.0 $reg_outputs
 set_output_delay {*}$outside_reg_clk -min 0.0 $reg_outputs
 
 # Scan ports
-# Chains 0 to 18 shift on clk and chain 19 on reg_clk; in functional mode
-# they keep the shift budget as a share of the period.
+# Chains 0 to 18 shift on clk and chain 19 on reg_clk. In functional mode
+# scan_en is low and the chain ends carry no data, so the ports are timed at
+# a fifth of the period. The rest is the room that the lanes' scan budget
+# leaves for the buffers between these ports and the lane pins, which cross
+# up to 2 mm of the die (integration notes, "Partition budgets").
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
                             scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
                              scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$outside_clk -max 3.571 $clk_scan_in
+set_input_delay {*}$outside_clk -max 1.428 $clk_scan_in
 set_input_delay {*}$outside_clk -min 0.036 $clk_scan_in
-set_output_delay {*}$outside_clk -max 3.571 $clk_scan_out
+set_output_delay {*}$outside_clk -max 1.428 $clk_scan_out
 set_output_delay {*}$outside_clk -min 0.0 $clk_scan_out
 set_input_delay {*}$outside_reg_clk -max 20.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$outside_reg_clk -min 0.2 [get_ports {scan_in[19]}]

@@ -24,7 +24,8 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # In shift the hub and bin ports keep the functional share of the period
-# (40%); the scan ports below take half of it
+# (40%). The scan ports below leave the outside 60%: the top's own scan
+# ports take half the period, and its buffers to the lane pins the rest.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -36,8 +37,8 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_pct = [0.5, 50.0]
-output_pct = [0.0, 50.0]
+input_pct = [0.5, 60.0]
+output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
