@@ -65,3 +65,8 @@ set antenna_margin 10
 # Fill
 # Plain fill only: the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Budget views for the top's flow
+# The top's flow holds its side of each lane port to its share less 0.1 ns,
+# so that detailed routing and extraction leave the share whole.
+set budget_view_margin 0.1

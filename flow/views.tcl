@@ -16,8 +16,9 @@ write_timing_model -library_name $::env(DESIGN)_$corner $::env(RESULTS)/views/$:
 # Budget figures for the top's implementation
 # Each lane port's arc as the lane's budget gives it, counted from the clk
 # pin: the lane's share of the period plus the mean clock arrival at its
-# registers at this corner. The top's flow reads a view with these arcs, so
-# that its side of every port path is held to its own share.
+# registers at this corner, and the margin that the top's flow keeps for
+# setup. The top's flow reads a view with these arcs, so that its side of
+# every port path is held to its own share.
 source flow/lane_budgets.tcl
 read_lane_budgets $::env(BUDGET_SDC)
 lassign [mean_register_arrival ""] insertion registers
@@ -26,7 +27,7 @@ set setup_uncertainty $::lane_uncertainty(setup)
 set hold_uncertainty $::lane_uncertainty(hold)
 
 set figures [open $::env(RESULTS)/views/$::env(DESIGN)_${corner}_budget.csv w]
-puts $figures "# insertion_ns [format %.4f $insertion] registers $registers period_ns $period"
+puts $figures "# insertion_ns [format %.4f $insertion] registers $registers period_ns $period margin_ns $budget_view_margin"
 puts $figures "port,direction,late_ns,early_ns"
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -43,11 +44,11 @@ foreach port [get_ports *] {
     }
     if {$direction eq "input"} {
         # Setup and hold of the pin against the clk pin's edge
-        set late [expr {$period - $insertion - $outside_max - $setup_uncertainty}]
+        set late [expr {$period - $insertion - $outside_max - $setup_uncertainty + $budget_view_margin}]
         set early [expr {$insertion + $outside_min - $hold_uncertainty}]
     } else {
         # Latest and earliest change of the pin after the clk pin's edge
-        set late [expr {$insertion + $period - $setup_uncertainty - $outside_max}]
+        set late [expr {$insertion + $period - $setup_uncertainty - $outside_max + $budget_view_margin}]
         set early [expr {$insertion + $hold_uncertainty - $outside_min}]
     }
     puts $figures [format "%s,%s,%.4f,%.4f" $name $direction $late $early]

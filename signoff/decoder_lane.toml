@@ -14,12 +14,30 @@ sdc = ["constraints/decoder_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/decoder_lane_shift.sdc"]
 
-# Partition budgets: one set for all four placements
+# Partition budgets: one set for all four placements, the outside's share
+# of each port path as the lane's constraints derive it (rst_n 2.86 ns, the
+# hub and bin ports 3.2 ns, the scan ends 3.571 ns in functional mode)
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.1, 2.86]
 output_ns = [0.0, 2.86]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["bin_*", "wr_*", "blk_*", "rd_*", "done_*", "pkt_*"]
+modes = ["func"]
+input_ns = [0.1, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.036, 3.571]
+output_ns = [0.0, 3.571]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
