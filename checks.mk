@@ -59,7 +59,7 @@ checks: check-ir-sum
 check-ir-sum:
 	python3 scripts/check_ir_sum.py build/signoff/decoder_lane/report.json build/signoff/decoder_pool/report.json
 
-# Cycles from a lane's block descriptor to its last decoded nibble, every SF and rate, on the RTL
+# Cycles from a lane's block descriptor to its block-done beat, every SF and rate, on the RTL
 BLOCK_TIME_BOUND ?= 32
 
 .PHONY: check-block-time

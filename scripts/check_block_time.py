@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Block time table from the block time bench's log, with the bound on the decode time."""
+"""Block time table from the block time bench's log, with the bound on the block-done beat."""
 
 import argparse
 import re
@@ -76,9 +76,9 @@ def main():
             if first_low != READ_LATENCY or first_high != READ_LATENCY:
                 failures.append(f"SF{sf} {block}: first word after {first_low} to {first_high} cycles, "
                                 f"the bench must answer in {READ_LATENCY}")
-            decode = figures[(sf, block)]["last_nibble"][1]
-            if decode > args.bound:
-                failures.append(f"SF{sf} {block}: last nibble after {decode} cycles, over the bound of {args.bound}")
+            done = figures[(sf, block)]["block_done"][1]
+            if done > args.bound:
+                failures.append(f"SF{sf} {block}: block-done beat after {done} cycles, over the bound of {args.bound}")
 
     for sf in SFS:
         for block in BLOCKS:
@@ -100,6 +100,9 @@ def main():
         text = grid("Cycles from the descriptor to the last decoded nibble", figures, "last_nibble")
         text += "\n" + grid("Cycles from the descriptor to the block-done beat", figures, "block_done")
         text += "\n" + grid("Cycles from one descriptor to the next, back to back", figures, "interval")
+        worst = {name: max(case[name][1] for case in figures.values()) for name in ["last_nibble", "block_done", "interval"]}
+        text += (f"\nWorst: block-done beat {worst['block_done']}, last nibble {worst['last_nibble']}, "
+                 f"interval {worst['interval']} cycles\n")
         print(text)
         if args.table:
             with open(args.table, "w") as out:
