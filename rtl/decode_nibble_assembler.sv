@@ -15,6 +15,7 @@ module decode_nibble_assembler (
   input  logic        nibble_last,
   input  logic [3:0]  nibble,
   output logic [63:0] state,
+  output logic        last_consumed,
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_last,
@@ -81,7 +82,6 @@ module decode_nibble_assembler (
   logic [31:0]      emit_data;
   logic             emit_last;
   logic             emit_crc_ok;
-  logic             last_consumed;
   logic [3:0]       header_nibble [4];
 
   logic             header_part;

@@ -69,6 +69,7 @@ module lane_decoder (
   logic                   nibble_last;
   logic [3:0]             nibble;
   logic [63:0]            state;
+  logic                   last_consumed;
   logic                   word_valid;
   logic [31:0]            word_data;
   logic                   word_last;
@@ -191,6 +192,7 @@ module lane_decoder (
     .rows,
     .cols,
     .column_word,
+    .last_word(read_data),
     .llr_valid,
     .llr_index,
     .llr_last,
@@ -223,6 +225,7 @@ module lane_decoder (
     .nibble_last,
     .nibble,
     .state,
+    .last_consumed,
     .word_valid,
     .word_data,
     .word_last,
@@ -250,9 +253,11 @@ module lane_decoder (
   assign pkt_context = block_context;
 
   // Done beats: fetch done first, then block done with the new state
-  // The block-done beat waits for an empty register, not for done_ready, so that the port's ready
-  // does not fan out to the 64 state bits; the fetch-done beat has normally left long before.
-  assign block_done_request = block_end || block_done_pending;
+  // The block-done beat is loaded as soon as the state holds the last nibble, one edge ahead of the
+  // block end, which waits for the block's last word to reach the packet queue. It waits for an
+  // empty register, not for done_ready, so that the port's ready does not fan out to the 64 state
+  // bits; the fetch-done beat has normally left long before.
+  assign block_done_request = last_consumed || block_done_pending;
   assign block_done_load = block_done_request && !done_valid;
 
   always_ff @(posedge clk) begin
