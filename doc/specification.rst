@@ -305,8 +305,11 @@ Decoder
 ~~~~~~~
 
 The deinterleaver gives one codeword of cols LLRs per cycle from the block
-buffer. The soft decoder scores it against the 16 codewords of the block's
-rate and gives a nibble. The nibble assembler then:
+buffer. It starts in the cycle in which the block's last word is in the
+read-data register, and takes that column of the first codeword from the
+register, because the buffer has not stored the word yet. The soft decoder
+scores each codeword against the 16 codewords of the block's rate and gives
+a nibble. The nibble assembler then:
 
 - in a header block, collects nibbles 0 to 4 as the header and checks it,
   then goes on with the payload nibbles of that block;
@@ -318,9 +321,41 @@ rate and gives a nibble. The nibble assembler then:
 - after the last payload nibble (and the CRC nibbles when the CRC flag is
   set) sends the last word, zero-padded, with ``last`` and ``crc_ok``.
 
-At the end of the block it sends a block-end beat on ``pkt_`` (flagged on the
-block's last word when it has one, or a beat with no word otherwise) and the
-new decoder state on ``done_``.
+Once the state holds the block's last nibble, the lane sends the new decoder
+state on ``done_``. The block-end beat on ``pkt_`` follows one cycle later,
+flagged on the block's last word when it has one, or as a beat with no word
+otherwise, because the packet queue must hold that word before it can flag
+it.
+
+Block schedule
+~~~~~~~~~~~~~~
+
+At P = 2 a lane must read and decode a block within 32 cycles of taking its
+descriptor. The block counts as decoded when its block-done beat is loaded.
+By then every payload word and the CRC result have been formed, and the
+context's new state leaves with the beat. With every ready high and each
+read answered in the 6 cycles of the read pipeline, the lane loads its
+registers at these edges, counted from the edge that takes the descriptor:
+
+==============================================  ====================
+event                                           edge
+==============================================  ====================
+read request of column n                        n
+word of column n in the read-data register      n + 6
+fetch-done beat                                 cols + 6
+codeword k in the LLR register                  cols + 6 + k
+last nibble out of the soft decoder             cols + rows + 9
+state holds the last nibble                     cols + rows + 10
+block-done beat                                 cols + rows + 11
+block-end beat                                  cols + rows + 12
+next descriptor taken                           cols + rows + 14
+==============================================  ====================
+
+The soft decoder has four stages (pair sums, scores, groups of four and the
+final choice). The worst case is a payload block at SF12 and rate 4/8, with
+12 rows and 8 columns: its block-done beat is loaded at edge 31, and the
+lane can take a new descriptor every 34 cycles. A read that takes 7 cycles,
+the read pipeline's bound, delays every event after the fetch by one cycle.
 
 Packet outcomes
 ~~~~~~~~~~~~~~~
