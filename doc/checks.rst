@@ -242,13 +242,15 @@ shifted, the flow stitched 495`` for chains 1, 5, 9 and 13.
 Block time
 ----------
 
-The requirements give a lane 32 cycles at P = 2 to read and decode a block.
-``make check-block-time`` measures it on the RTL of one ``decoder_lane``, run
-by ``tests/block_time_tb.sv``. The bench answers the lane's reads as the hub
-does when no other request competes: every request is taken at once, and its
-word reaches the lane's read-data input register 6 cycles after the lane
-loaded the request (edges 0 and 6 in "Read pipeline" of the specification).
-Every other ready is high and the bin stream is idle.
+The requirements give a lane 32 cycles at P = 2 to read and decode a block,
+and a block counts as decoded when its block-done beat is out ("Block
+schedule" in the specification). ``make check-block-time`` measures it on the
+RTL of one ``decoder_lane``, run by ``tests/block_time_tb.sv``. The bench
+answers the lane's reads as the hub does when no other request competes:
+every request is taken at once, and its word reaches the lane's read-data
+input register 6 cycles after the lane loaded the request (edges 0 and 6 in
+"Read pipeline" of the specification). Every other ready is high and the bin
+stream is idle.
 
 For every SF from 7 to 12 the bench sends the header block (SF - 2 rows,
 8 columns, decoded at rate 4/8 whatever its tag says) and a payload block at
@@ -277,101 +279,96 @@ correct decode. Blocks 3 and 4 also make the lane send payload and last words.
 Every time counts from the edge that takes the descriptor (``blk_valid`` and
 ``blk_ready`` high) to the edge that loads the register of the event:
 
-==================  =============================================  ================
-event               register (in the lane)                         cycles
-==================  =============================================  ================
-first word in       ``u_decoder.read_valid``                       6
-fetch-done beat     ``done_valid`` with ``done_block`` low         cols + 6
-last nibble         ``u_decoder.nibble_valid`` with                cols + rows + 10
+==================  =============================================
+event               register (in the lane)
+==================  =============================================
+first word in       ``u_decoder.read_valid``
+fetch-done beat     ``done_valid`` with ``done_block`` low
+last nibble         ``u_decoder.nibble_valid`` with
 decoded             ``u_decoder.nibble_last``, the output
                     register of the soft decoder
-block-done beat     ``done_valid`` with ``done_block`` high        cols + rows + 13
-next descriptor     taken back to back                             cols + rows + 15
-==================  =============================================  ================
+block-done beat     ``done_valid`` with ``done_block`` high
+next descriptor     taken back to back
+==================  =============================================
 
-The schedule behind these figures is plain. The lane loads its first request
-on the descriptor edge and one more each cycle, so the last of the cols words
-is in the input register at cols + 5. The deinterleaver starts on the next
-edge and issues one codeword a cycle for rows cycles, and its LLR register and
-the soft decoder's four stages add five more. The nibble assembler takes the
-last nibble one edge later, its block end follows on the next, and the
-block-done beat is loaded on the edge after that. With ``done_ready`` and
-``pkt_ready`` high, the done and block-end beats leave on the next edge,
-``blk_ready`` rises with it, and the next descriptor is taken one edge later.
+The figures should follow the edges given under "Block schedule": the first
+word at 6, the fetch-done beat at cols + 6, the last nibble at cols + rows + 9,
+the block-done beat at cols + rows + 11 and the next descriptor at
+cols + rows + 14. The bound is held against the block-done beat, and the last
+nibble and the interval between descriptors are reported beside it. At the
+read pipeline's own bound of 7 cycles the worst block would take 32 cycles,
+still inside.
 
-The bound of 32 cycles is held against the last decoded nibble, because that
-is where the lane has read the block and decoded it. The three cycles after it
-carry the new state back to the table and close the block on ``pkt_``. The
-lane takes no new descriptor during them, so they count in the interval
-between blocks, which is reported but not bound. At the read pipeline's own
-bound of 7 cycles the worst decode would take 31 cycles, still inside. Held to
-the block-done beat, SF12 at 4/8 would be one cycle over.
+``scripts/check_block_time.py`` fails when a block-done beat is over the
+bound (``--bound``, from ``BLOCK_TIME_BOUND``, 32 by default), when one of the
+30 formats is missing, when a ``block_time`` line does not parse, when the
+first word did not take 6 cycles, when the log has no end line or when the
+bench saw a wrong nibble or a missing event. The bench prints the lowest and
+highest figure over each format's four blocks, and the script notes any
+difference. It writes the tables, with the worst figure of each, to
+``build/checks/block_time/table.rst``.
 
-``scripts/check_block_time.py`` fails when a last nibble is over the bound
-(``--bound``, from ``BLOCK_TIME_BOUND``, 32 by default), when one of the 30
-formats is missing, when a ``block_time`` line does not parse, when the first
-word did not take 6 cycles, when the log has no end line or when the bench saw
-a wrong nibble or a missing event. The bench prints the lowest and highest
-figure over each format's four blocks, and the script notes any difference. It
-writes the tables to ``build/checks/block_time/table.rst``.
-
-The last run was part of the release run of a6672f8, on the frozen RTL of
-a5e3697, and passed with the tables below. The simulation took
-about a second. Every figure was the same for all four blocks of each format,
-and the same again with ``SIM_SEED=7`` and ``SIM_SEED=1234``, so the block
-time does not depend on the data. With every ready high the decoder has no stall that data could
-cause: payload words go straight to a free ``pkt_`` port, and the block-done
-beat waits only for the fetch-done beat, which left long before.
-
-Cycles from the descriptor to the last decoded nibble:
-
-==  ======  ===  ===  ===  ===
-SF  header  4/5  4/6  4/7  4/8
-==  ======  ===  ===  ===  ===
-7   23      22   23   24   25
-8   24      23   24   25   26
-9   25      24   25   26   27
-10  26      25   26   27   28
-11  27      26   27   28   29
-12  28      27   28   29   30
-==  ======  ===  ===  ===  ===
+The last run, on the RTL of commit 8584d1d, passed with the tables below in
+about a second of simulation. Every figure was the same for all four blocks
+of each format, and the same again with ``SIM_SEED=7`` and ``SIM_SEED=1234``,
+so the block time does not depend on the data. With every ready high the
+decoder has no stall that data could cause: payload words go straight to a
+free ``pkt_`` port, and the block-done beat waits only for the fetch-done
+beat, which left long before.
 
 Cycles from the descriptor to the block-done beat:
 
 ==  ======  ===  ===  ===  ===
 SF  header  4/5  4/6  4/7  4/8
 ==  ======  ===  ===  ===  ===
-7   26      25   26   27   28
-8   27      26   27   28   29
-9   28      27   28   29   30
-10  29      28   29   30   31
-11  30      29   30   31   32
-12  31      30   31   32   33
+7   24      23   24   25   26
+8   25      24   25   26   27
+9   26      25   26   27   28
+10  27      26   27   28   29
+11  28      27   28   29   30
+12  29      28   29   30   31
 ==  ======  ===  ===  ===  ===
 
-Back to back, a lane takes a new descriptor every cols + rows + 15 cycles,
-from 27 at SF7 4/5 to 35 at SF12 4/8.
+The last nibble comes two cycles before the block-done beat in every format,
+from 21 cycles at SF7 4/5 to 29 at SF12 4/8. Back to back, a lane takes a new
+descriptor every cols + rows + 14 cycles, from 26 at SF7 4/5 to 34 at SF12
+4/8.
 
-To see the check fail, we ran it with a bound of 20, which failed with
-``SF7 header: last nibble after 23 cycles, over the bound of 20`` and the
-same line for the other 29 formats. We then gave the script doctored copies
-of the passing log::
+The check was seen to fail on the RTL of a5e3697, before the lane's schedule
+was shortened. There the block-done beat waited for the nibble assembler's
+block end, two edges after the last nibble, and was loaded one edge later
+still, at cols + rows + 13. The decode also started one edge after the last
+word had reached the read-data register. SF12 at 4/8 came out one cycle over
+the bound::
+
+    Worst: block-done beat 33, last nibble 30, interval 35 cycles
+    block time: SF12 4/8: block-done beat after 33 cycles, over the bound of 32
+    check-block-time: FAIL
+
+The run can be repeated on a copy of that RTL::
+
+    out=build/checks/broken_block_time
+    mkdir -p $out/a5e3697 && git archive a5e3697 rtl | tar -x -C $out/a5e3697
+    make check-block-time CHECK_RTL_DIR=$out/a5e3697/rtl CHECKS=$out/a5e3697
+
+Every figure there was higher than in the tables above: the last nibble and
+the interval by one cycle and the block-done beat by two.
+
+We also gave the script doctored copies of the passing log::
 
     log=build/checks/block_time/simulation.log
-    out=build/checks/broken_block_time
-    make check-block-time BLOCK_TIME_BOUND=20 CHECKS=$out
-    sed 's/\(sf 12 payload rate 4\/8 .*last_nibble 30\) 30/\1 33/' $log > $out/over.log
+    sed 's/\(sf 12 payload rate 4\/8 .*block_done 31\) 31/\1 33/' $log > $out/over.log
     sed 's/rows 9 cols 6/rows 9 cols six/' $log > $out/garbled.log
     grep -v '^block_time sf 10 header' $log > $out/missing.log
     grep -v '^block_time end' $log > $out/no_end.log
     python3 scripts/check_block_time.py $out/over.log --bound 32
 
-Each failed: ``over.log`` with ``SF12 4/8: last nibble after 33 cycles, over
-the bound of 32`` (and a note that the figure varied), ``garbled.log`` with
-``unparsed line`` and the format missing, ``missing.log`` with ``SF10 header:
-missing from the log`` and ``no_end.log`` with ``the log has no end line``.
-Last, we made a copy of the RTL whose fetch waits for each word to return
-before it requests the next::
+Each failed: ``over.log`` with ``SF12 4/8: block-done beat after 33 cycles,
+over the bound of 32`` (and a note that the figure varied), ``garbled.log``
+with ``unparsed line`` and the format missing, ``missing.log`` with ``SF10
+header: missing from the log`` and ``no_end.log`` with ``the log has no end
+line``. Last, we made a copy of the RTL whose fetch waits for each word to
+return before it requests the next::
 
     cp -r rtl $out/rtl
     sed -i "s/    end else if (rd_valid \&\& rd_ready) begin/    end else if (!rd_valid \&\& read_valid \&\& \
@@ -379,8 +376,8 @@ before it requests the next::
     rd_valid <= 1'b0;/" $out/rtl/lane_decoder.sv
     make check-block-time CHECK_RTL_DIR=$out/rtl CHECKS=$out/serial
 
-It failed on all 30 formats, from 46 cycles at SF7 4/5 to 72 at SF12 4/8,
-while every decoded nibble was still right.
+It failed on all 30 formats, with block-done beats from 47 cycles at SF7 4/5
+to 73 at SF12 4/8, while every decoded nibble was still right.
 
 Antenna ratios at the lanes' pins
 ---------------------------------
