@@ -77,6 +77,11 @@ set sram_clock_tolerance 0.1
 # Timing repair after the tree
 # Hold into the SRAMs needs a margin of 0.1 ns, where the lane does with 0.05.
 set hold_margin 0.1
+
+# Timing repair in the ECO stage, on the extracted routed wires, keeps the
+# margins that the sign-off's own extraction may take back
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 # In shift mode rst_n passes the synchronizer and drives the reset tree
 # directly, within 7.0 ns of the mean clock arrival (about 1.9 ns). The
 # function mode sees only the synchronizer's last stage driving the tree,

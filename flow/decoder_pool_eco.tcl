@@ -1,6 +1,7 @@
-# ECO on the routed top: an antenna diode beside each gate pin that the open
-# antenna check finds over the ratio. The router's own check passed these
-# nets, so its repair can not find them.
+# ECO on the routed top: timing repair on the extracted wires, and an
+# antenna diode beside each gate pin that the open antenna check finds over
+# the ratio. The router's own check passed these nets, so its repair can not
+# find them.
 
 source flow/libraries.tcl
 set ::clock_tree_built 1
@@ -14,6 +15,60 @@ close $handle
 
 remove_fillers
 global_route -start_incremental
+
+# Timing repair on the routed wires
+# The route stage repairs on global-route estimates, and detailed routing
+# moves the tree's arrivals and the wire loads after it. The stage extracts
+# the routed wires at both corners and repairs what is left, with the old
+# cells locked so that only new and resized cells move.
+set_kit_cut_resistances
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+set spef_base $::env(RESULTS)/eco_parasitics
+write_spef ${spef_base}_typical.spef
+write_corner_spefs ${spef_base}_typical.spef ${spef_base}_slow.spef ${spef_base}_fast.spef
+read_spef -corner slow ${spef_base}_slow.spef
+read_spef -corner fast ${spef_base}_fast.spef
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets of new and resized cells lose their wires, so that the router joins
+# the cells' pins afresh
+set touched 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "eco: [llength $changed] cells added or resized, $touched wires cleared for timing"
 
 # Diodes
 set count 0
