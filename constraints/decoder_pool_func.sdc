@@ -75,7 +75,10 @@ set_output_delay {*}$outside_reg_clk -min 0.0 $reg_outputs
 # scan_en is low and the chain ends carry no data, so the ports are timed at
 # a fifth of the period. The rest is the room that the lanes' scan budget
 # leaves for the buffers between these ports and the lane pins, which cross
-# up to 2 mm of the die (integration notes, "Partition budgets").
+# up to 2 mm of the die (integration notes, "Partition budgets"). The
+# minimum is the 0.2 ns of the other inputs and of shift mode: flat timing
+# counts it from the mean arrival over the lanes' registers too, which lies
+# about 0.1 ns before the top's own.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
                             scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
@@ -83,7 +86,7 @@ set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sca
                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
                              scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$outside_clk -max 1.428 $clk_scan_in
-set_input_delay {*}$outside_clk -min 0.036 $clk_scan_in
+set_input_delay {*}$outside_clk -min 0.2 $clk_scan_in
 set_output_delay {*}$outside_clk -max 1.428 $clk_scan_out
 set_output_delay {*}$outside_clk -min 0.0 $clk_scan_out
 set_input_delay {*}$outside_reg_clk -max 20.0 [get_ports {scan_in[19]}]
