@@ -26,6 +26,7 @@
     "rtl/lane_demapper.sv",
     "rtl/manager_table_port.sv",
     "rtl/output_merge.sv",
+    "rtl/port_register.sv",
     "rtl/read_return.sv",
     "rtl/ready_queue.sv",
     "rtl/register_file.sv",

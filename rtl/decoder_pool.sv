@@ -360,7 +360,7 @@ module decoder_pool
     );
 
     // Done beats registered once before the block manager
-    stream_register #(
+    port_register #(
       .WIDTH (73)
     ) u_done_stage (
       .clk       (clk),

@@ -38,7 +38,7 @@ module output_merge (
   logic [3:0]       stage_block_end;
 
   for (genvar l = 0; l < 4; l++) begin : g_stage
-    stream_register #(
+    port_register #(
       .WIDTH (43)
     ) u_stage (
       .clk       (clk),
