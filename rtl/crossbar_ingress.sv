@@ -1,7 +1,8 @@
 // Crossbar ingress of one lane, in the hub at the lane's corner.
 // Words from the lane take their address from the grant queue, which the bin station fills in symbol order, and a
-// discarded symbol's word is dropped here. Reads wait in their own eight-entry queue, so a read never waits behind
-// a write. A write that a bank arbiter takes is reported to the block manager.
+// discarded symbol's word is dropped here. The head grant waits in the write register for its word, so the lane's
+// valid only sets flags. Reads wait in their own eight-entry queue, so a read never waits behind a write. A write
+// that a bank arbiter takes is reported to the block manager.
 module crossbar_ingress (
   input  logic        clk,
   input  logic        rst_n,
@@ -55,7 +56,7 @@ module crossbar_ingress (
   logic [3:0]  grant_sf;
   logic [1:0]  grant_rate;
   logic        grant_header;
-  logic        word_accept;
+  logic        arm;
 
   shift_queue #(
     .WIDTH (20),
@@ -69,38 +70,42 @@ module crossbar_ingress (
     .head_valid (grant_valid),
     .head_data  ({grant_context, grant_half, grant_column, grant_discard, grant_last, grant_sf, grant_rate,
                   grant_header}),
-    .pop        (word_accept)
+    .pop        (arm)
   );
 
   // Write register
-  logic       write_valid_next;
-  logic       grant_kept;
+  // The head grant moves into the register's address fields as soon as the register is empty, and wr_ready is
+  // the flag that it waits there for its word. The lane's valid then sets write_valid and clears wr_ready, and
+  // the data register follows wr_data for as long as wr_ready is high, so no enable waits for the lane.
+  logic armed_discard;
 
-  assign word_accept = wr_valid && wr_ready;
-  assign write_valid_next = (write_valid && !write_taken) || (word_accept && !grant_discard);
-  assign grant_kept = push_valid || (grant_valid && !word_accept);
+  assign arm = !wr_ready && !write_valid && grant_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       wr_ready <= 1'b0;
     end else begin
-      write_valid <= write_valid_next;
-      wr_ready <= !write_valid_next && grant_kept;
+      write_valid <= (write_valid && !write_taken) || (wr_valid && wr_ready && !armed_discard);
+      wr_ready <= arm || (wr_ready && !wr_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_accept && !grant_discard) begin
+    if (arm) begin
+      armed_discard <= grant_discard;
       write_bank <= grant_context[2:0];
       write_row <= {grant_context[6:3], grant_half, grant_column};
-      write_data <= wr_data;
       written_context <= grant_context;
       written_half <= grant_half;
       written_last <= grant_last;
       written_sf <= grant_sf;
       written_rate <= grant_rate;
       written_header <= grant_header;
+    end
+
+    if (wr_ready) begin
+      write_data <= wr_data;
     end
   end
 

@@ -31,7 +31,9 @@ module shift_queue #(
   end
 
   // Occupancy
-  // The space flag is registered, so it already counts this cycle's push and pop.
+  // The flags are registered, so they already count this cycle's push and pop. They are written out by case,
+  // because a push never comes without space and a pop never without a head, and this keeps the push a gate
+  // or two from the flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
@@ -39,21 +41,22 @@ module shift_queue #(
       space <= 1'b0;
     end else begin
       count <= count_next;
-      head_valid <= count_next != '0;
-      space <= count_next < COUNT_WIDTH'(DEPTH);
+      head_valid <= push || (pop ? count > COUNT_WIDTH'(1) : count != '0);
+      space <= pop || (push ? count < COUNT_WIDTH'(DEPTH - 1) : count < COUNT_WIDTH'(DEPTH));
     end
   end
 
   // Entries
+  // The first free entry takes push_data in every cycle, with or without a push, so the push only counts.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop) begin
-        if (push && COUNT_WIDTH'(i + 1) == count) begin
+        if (COUNT_WIDTH'(i + 1) == count) begin
           entries[i] <= push_data;
         end else if (i < DEPTH - 1) begin
           entries[i] <= entries[i + 1];
         end
-      end else if (push && COUNT_WIDTH'(i) == count) begin
+      end else if (COUNT_WIDTH'(i) == count) begin
         entries[i] <= push_data;
       end
     end
