@@ -25,14 +25,15 @@ module bin_skid_station
   skid_buffer #(
     .WIDTH (WIDTH)
   ) u_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   ({in_magnitude, in_first, in_sf, in_header}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_magnitude, out_first, out_sf, out_header})
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_ready_next (),
+    .in_data       ({in_magnitude, in_first, in_sf, in_header}),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      ({out_magnitude, out_first, out_sf, out_header})
   );
 
 endmodule

@@ -164,52 +164,26 @@ module bin_station
     end
   end
 
-  // Lane outputs and skid entry
-  logic                 skid_valid;
-  logic [BEAT_BITS-1:0] skid_magnitude;
-  logic                 skid_first;
-  logic [3:0]           skid_sf;
-  logic                 skid_header;
-  logic                 keep;
-  logic                 lane_free;
-  logic                 skid_valid_next;
+  // Lane side
+  // The two-entry buffer keeps the lane's ready off the beat registers' enables.
+  logic keep;
+  logic lane_room_next;
 
   assign keep = starts || continues;
-  assign lane_free = !lane_valid || lane_ready;
-  assign skid_valid_next = !lane_free && (skid_valid || keep);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      skid_valid <= skid_valid_next;
-      if (lane_free) begin
-        lane_valid <= skid_valid || keep;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lane_free && skid_valid) begin
-      lane_magnitude <= skid_magnitude;
-      lane_first <= skid_first;
-      lane_sf <= skid_sf;
-      lane_header <= skid_header;
-    end else if (lane_free && keep) begin
-      lane_magnitude <= bin_magnitude;
-      lane_first <= starts;
-      lane_sf <= bin_sf;
-      lane_header <= bin_header;
-    end
-
-    if (!lane_free && keep) begin
-      skid_magnitude <= bin_magnitude;
-      skid_first <= starts;
-      skid_sf <= bin_sf;
-      skid_header <= bin_header;
-    end
-  end
+  skid_buffer #(
+    .WIDTH (BEAT_BITS + 6)
+  ) u_lane_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (keep),
+    .in_ready      (),
+    .in_ready_next (lane_room_next),
+    .in_data       ({bin_magnitude, starts, bin_sf, bin_header}),
+    .out_valid     (lane_valid),
+    .out_ready     (lane_ready),
+    .out_data      ({lane_magnitude, lane_first, lane_sf, lane_header})
+  );
 
   // Port ready
   // It stays low for the last beat until the grant has come, so a context's next symbol cannot overtake it.
@@ -217,7 +191,7 @@ module bin_station
     if (!rst_n) begin
       bin_ready <= 1'b0;
     end else begin
-      bin_ready <= !sweep_busy && !skid_valid_next && !(in_symbol_next && at_last_next && !granted_next);
+      bin_ready <= !sweep_busy && lane_room_next && !(in_symbol_next && at_last_next && !granted_next);
     end
   end
 
