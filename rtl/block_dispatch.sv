@@ -22,6 +22,7 @@ module block_dispatch
 
   output logic [LANES-1:0]                    blk_valid,
   input  logic [LANES-1:0]                    blk_ready,
+  output logic [LANES-1:0][CONTEXT_WIDTH-1:0] blk_context,
   output logic [LANES-1:0]                    blk_half,
   output logic [LANES-1:0][3:0]               blk_sf,
   output logic [LANES-1:0][1:0]               blk_rate,
@@ -220,10 +221,13 @@ module block_dispatch
   end
 
   // Descriptors
+  // The lane's port has a context register of its own, because slot_context fans out to every entry of the ready
+  // queue.
   always_ff @(posedge clk) begin
     for (int s = 0; s < LANES; s++) begin
       if (pop && free_slot == 2'(s)) begin
         slot_context[s] <= pop_context;
+        blk_context[s] <= pop_context;
         blk_half[s] <= pop_half;
         blk_sf[s] <= pop_sf;
         blk_rate[s] <= pop_rate;

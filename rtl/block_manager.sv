@@ -141,6 +141,7 @@ module block_manager
     .slot_context,
     .blk_valid,
     .blk_ready,
+    .blk_context,
     .blk_half,
     .blk_sf,
     .blk_rate,
@@ -163,8 +164,6 @@ module block_manager
     .state_write_address,
     .state_write_data
   );
-
-  assign blk_context = slot_context;
 
   manager_table_port u_table_port (
     .clk,
