@@ -83,7 +83,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=registers",
-      "+test=bank_hopping",
+      "+test=bank_hopping +then=pool_words",
       "+test=lane_rotation +then=pool_contention",
       "+test=table_state"
     ]

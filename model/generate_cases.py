@@ -645,9 +645,23 @@ def pool_tags():
     return finish(case, round_robin(streams))
 
 
+def pool_words():
+    case = Case("pool_words", 16)
+
+    # SF11 packets of 13 bytes without CRC, four a lane sent side by side. The last block of each
+    # gives three words, the last two a cycle apart, so a decoder's words queue up while the merge
+    # forwards another lane's block.
+    streams = []
+    for lane in range(LANES):
+        packets = [case.packet(1 + 8 * (4 * k + lane), 11, (k + lane) % 4, 13, crc=False)
+                   for k in range(4)]
+        streams.append(round_robin([case.lines(packet, lane) for packet in packets]))
+    return finish(case, round_robin(streams))
+
+
 CASES = [sustained, sf_rate_sweep, lane_hop, backpressure, bank_contention, errors, reset_cases,
          registers, bank_hopping, lane_rotation, table_state, lane_llr, pool_halves, pool_contention,
-         pool_tags]
+         pool_tags, pool_words]
 
 
 def main():

@@ -431,7 +431,7 @@ class CommittedCases(unittest.TestCase):
 
     CASES = ["sustained", "sf_rate_sweep", "lane_hop", "backpressure", "bank_contention",
              "errors", "reset_reg", "registers", "bank_hopping", "lane_rotation", "table_state",
-             "lane_llr", "pool_halves", "pool_contention", "pool_tags"]
+             "lane_llr", "pool_halves", "pool_contention", "pool_tags", "pool_words"]
 
     def test_cases_match_model(self):
         for name in self.CASES:
