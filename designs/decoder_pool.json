@@ -26,6 +26,7 @@
     "rtl/lane_demapper.sv",
     "rtl/manager_table_port.sv",
     "rtl/output_merge.sv",
+    "rtl/port_register.sv",
     "rtl/read_return.sv",
     "rtl/ready_queue.sv",
     "rtl/register_file.sv",
@@ -82,7 +83,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=registers",
-      "+test=bank_hopping",
+      "+test=bank_hopping +then=pool_words",
       "+test=lane_rotation +then=pool_contention",
       "+test=table_state"
     ]
