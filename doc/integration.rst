@@ -321,11 +321,69 @@ ports have the same budget as the lane's and leave nothing for the top's
 buffers between port and lane pin. Hold is met on both sides, the top's by
 +0.002 ns at the least (``wr_data[14]`` of ``u_lane3``, functional fast).
 
-So the budgets close in all four placements on the lane's side only. To
-close the top's side within its share, the top's flow would have to time the
-paths to and from the lane pins against the budget, or the top's stations
-would need a register right behind each valid and ready. Neither is done,
-and the README lists the item as open.
+So the budgets close in all four placements on the lane's side only. The
+top's stations have since been changed so that each lane output reaches a
+top register through a few gates and drives no wide enable (specification,
+"Stations at the lane ports"). The layouts have not been rebuilt with that
+RTL, so the tables above are still those of release 1.0, and the item stays
+open until a flat run of new layouts measures the top's side again.
+
+In the changed RTL the top drives each lane input as follows, for lane l.
+The east stations are ``g_lane[l].g_east.u_skid_station``, the west ones
+``g_lane[l].u_station``.
+
+=====================  =====================================================  ==============================
+lane input             top register                                           between register and pin
+=====================  =====================================================  ==============================
+``rst_n``              ``lane_rst_n[l]`` of the reset station                 nothing
+``bin_valid``          ``out_valid`` of the station's buffer                  nothing
+``bin_magnitude``,     the buffer's two entries                               one 2:1 multiplexer, selected
+``bin_first``,                                                                by the buffer's read pointer
+``bin_sf``,
+``bin_header``
+``wr_ready``           ``g_lane[l].u_ingress.wr_ready``                       nothing
+``blk_valid``,         ``blk_valid``, ``blk_context``, ``blk_half``,          nothing
+``blk_context``,       ``blk_sf``, ``blk_rate``, ``blk_header`` and
+``blk_half``,          ``blk_state`` of slot l in
+``blk_sf``,            ``u_block_manager.u_block_dispatch``
+``blk_rate``,
+``blk_header``,
+``blk_state``
+``rd_ready``           ``space`` of the ingress's read queue                  nothing
+``rd_data_valid``,     ``g_lane[l].u_return``                                 nothing
+``rd_data``
+``done_ready``         ``in_ready`` of ``g_lane[l].u_done_stage``             nothing
+``pkt_ready``          ``in_ready`` of                                        nothing
+                       ``u_output_merge.g_stage[l].u_stage``
+=====================  =====================================================  ==============================
+
+Each valid and ready output of a lane now reaches a few flags only. The
+table counts, on the netlists of synthesis, the cells from each lane output
+pin to the flip-flops it reaches (inverters included, worst lane) and the
+flip-flops themselves, for release 1.0 and for the changed RTL. Every data
+output of a lane passes two cells, the register's enable multiplexer, as
+before.
+
+==============  ===================  ================  =================================
+lane output     release 1.0          changed RTL       first top registers now
+==============  ===================  ================  =================================
+``bin_ready``   11 cells, 79 flops   4 cells, 6 flops  the buffer's pointer, count and
+                                                       flags, and a west station's port
+                                                       ready
+``wr_valid``    12 cells, 178 flops  2 cells, 2 flops  ``write_valid``, ``wr_ready``
+``rd_valid``    10 cells, 94 flops   8 cells, 6 flops  the read queue's count and flags
+``blk_ready``   2 cells, 2 flops     2 cells, 2 flops  ``blk_valid`` and ``done_ready``
+                                                       of the slot
+``done_valid``  10 cells, 74 flops   2 cells, 2 flops  ``out_valid``, ``in_ready`` of
+                                                       the done stage
+``pkt_valid``   6 cells, 44 flops    3 cells, 2 flops  ``out_valid``, ``in_ready`` of
+                                                       the merge's input stage
+==============  ===================  ================  =================================
+
+The read queue's count is the one deep path left. Synthesis builds the
+count's increment behind the push (``rd_valid`` and ``rd_ready``), so
+``rd_valid`` passes up to eight cells to six flip-flops. Its top margin was
+the smallest overrun of release 1.0 (-0.218 ns, ``u_lane0``).
 
 Receipt checks
 --------------

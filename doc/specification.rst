@@ -565,6 +565,45 @@ The merge grants one lane at a time for a whole block, round robin, and
 forwards that lane's words to ``out_`` until the block-end beat. Packets in
 different contexts can therefore interleave at block boundaries.
 
+Stations at the lane ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane port meets a station register of the top at the lane's inner
+corner, and the top keeps its own logic at each port short, so that it
+stays within its share of the port budget (integration notes, "Partition
+budgets"). A lane's valid or ready reaches only the flag and count
+registers of its station, and never the load enable of a wide register. To
+do that, a station's data register loads in every cycle in which it is
+free, whatever the lane presents. Every top output into a lane comes from a
+register, and the bin beat fields pass one 2:1 multiplexer after it.
+
+=================  ============================================================
+station            lane side
+=================  ============================================================
+bin station        A two-entry buffer, whose entries are used in turn and load
+                   whenever they are free. ``bin_ready`` moves the read
+                   pointer, which picks the beat for the lane. The east lanes'
+                   skid station is the same buffer.
+crossbar ingress   The head grant moves into the write register as soon as the
+                   register is empty, and ``wr_ready`` is the flag that it
+                   waits there. ``wr_valid`` sets ``write_valid``, and the
+                   data register follows ``wr_data`` while ``wr_ready`` is
+                   high. The read queue's first free entry loads ``rd_bank``
+                   and ``rd_row`` in every cycle, and ``rd_valid`` only counts.
+done stage and     A one-entry stage that loads while it is empty, with a
+merge inputs       registered ready. It takes a beat every second cycle at
+                   most.
+block dispatch     The descriptor registers of the lane's slot, with a context
+                   register for the port apart from the one that the ready
+                   queue compares.
+read return        The return register.
+=================  ============================================================
+
+``wr_ready`` rises at the edge after the one at which the write register
+empties, or at which a grant enters an empty queue. A grant is pushed at
+least five cycles before the lane can present its word, so no word waits
+for its grant.
+
 Register port and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
