@@ -1,11 +1,15 @@
 # decoder_lane layout settings
 
 # Floorplan
-# The side is set so that the cells after the tree and repair fill 62% of
-# the core. Scan flip-flops replace the synthesized ones first. Port
-# buffers, the tree and repair then added 5.9% to the lane (199,546 to
-# 211,252 um2), well under the 15 to 20% usual on this kit, because
-# synthesis already meets the clock with a margin.
+# The core was sized at RTL freeze so that the cells after the tree and
+# repair fill 62% of it: 155 rows of 1,221 sites, 586.08 x 585.90 um, in a
+# die of 588.96 x 593.46 um. Port buffers, the tree and repair added 5.9%
+# to the lane then (199,546 to 211,252 um2), well under the 15 to 20% usual
+# on this kit, because synthesis already meets the clock with a margin. The
+# outline stays fixed since, and the block schedule of release 1.1 fills it
+# a little more.
+set core_rows 155
+set core_sites 1221
 set target_utilization 0.62
 set growth_after_placement 1.06
 # One row and three sites of margin keep the rows on the die grid
