@@ -96,7 +96,9 @@ set reset_tree_delay 4.4
 # signal layer over them.
 set routing_adjustment 0.30
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+# The antenna repair at global route aims 30% under the limit, since the
+# detailed routes run longer than the global ones foresee.
+set antenna_margin 30
 
 # Fill
 # Plain fill only: the decap cells break rule M1.b.

@@ -93,6 +93,18 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(RESULTS)/reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 
+# Antennas on the detailed routes
+# The global routes foresee only some of the antenna faults that the
+# detailed routes make, so the repair runs once more on the routed wires
+# and the router joins the new diodes.
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $::env(RESULTS)/reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+}
+
 save_stage 5_route
 
 # Checks
