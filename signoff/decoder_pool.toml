@@ -36,14 +36,17 @@ sdc = ["constraints/decoder_pool_func.sdc"]
 name = "shift"
 sdc = ["constraints/decoder_pool_shift.sdc"]
 
-# Port budgets in the modes that the specification's table leaves open:
-# scan ports in functional mode and the functional ports during shift keep the
-# shares they have in their own mode.
+# Port budgets in the modes that the specification's table leaves open.
+# The functional ports during shift keep the shares they have in their own
+# mode. In functional mode the scan ports carry no data and are timed at a
+# fifth of the period with the 0.2 ns minimum of the other inputs; the rest
+# of the lanes' scan budget is the room for the buffers between these ports
+# and the lane pins.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.5, 50.0]
-output_pct = [0.0, 50.0]
+input_ns = [0.2, 1.428]
+output_ns = [0.0, 1.428]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
