@@ -1,30 +1,30 @@
 name,figure,value
 decoder_lane,bench_dropped_symbols,0
-decoder_lane,bench_sustained_cycles,44579
-decoder_lane,cell_area_um2,213684
+decoder_lane,bench_sustained_cycles,44578
+decoder_lane,cell_area_um2,215008
 decoder_lane,core_area_um2,343384
 decoder_lane,die_area_um2,349524
 decoder_lane,excepted_endpoints,0
 decoder_lane,exceptions,4
-decoder_lane,hold_slack_ns,0.0863
+decoder_lane,hold_slack_ns,0.088364
 decoder_lane,period_ns,7.142
-decoder_lane,power_mw,16.9233
-decoder_lane,setup_slack_ns,1.38702
-decoder_lane,synth_cells,10058
+decoder_lane,power_mw,17.0538
+decoder_lane,setup_slack_ns,1.54674
+decoder_lane,synth_cells,10226
 decoder_lane,timed_endpoints,8344
-decoder_lane,wire_length_um,487446
+decoder_lane,wire_length_um,497339
 decoder_pool,bench_dropped_symbols,0
-decoder_pool,bench_sustained_cycles,44598
-decoder_pool,cell_area_um2,733155
+decoder_pool,bench_sustained_cycles,44597
+decoder_pool,cell_area_um2,758076
 decoder_pool,core_area_um2,4.90788e+06
 decoder_pool,die_area_um2,4.90788e+06
 decoder_pool,excepted_endpoints,216
 decoder_pool,exceptions,15
-decoder_pool,hold_slack_ns,0.065089
+decoder_pool,hold_slack_ns,0.12097
 decoder_pool,max_delays_ns,7
 decoder_pool,period_ns,7.142
-decoder_pool,power_mw,116.969
-decoder_pool,setup_slack_ns,0.42215
-decoder_pool,synth_cells,32414
-decoder_pool,timed_endpoints,28898
-decoder_pool,wire_length_um,4.65329e+06
+decoder_pool,power_mw,118.983
+decoder_pool,setup_slack_ns,0.451562
+decoder_pool,synth_cells,33076
+decoder_pool,timed_endpoints,28722
+decoder_pool,wire_length_um,4.74438e+06
