@@ -10,8 +10,13 @@ LIMIT_PCT = 3.0
 def drop(path):
     with open(path) as handle:
         report = json.load(handle)
-    if report.get('verdict') != 'PASS':
-        sys.exit(f'ir sum: {path} says {report.get("verdict")}, not PASS')
+    # A run left open by an item of the pending list still measured its drop;
+    # its own ir check must have passed either way
+    if report.get('verdict') not in ('PASS', 'OPEN'):
+        sys.exit(f'ir sum: {path} says {report.get("verdict")}, not PASS or OPEN')
+    status = report.get('checks', {}).get('ir', {}).get('status')
+    if status != 'pass':
+        sys.exit(f'ir sum: {path} has its ir check {status}, not pass')
     value = report.get('figures', {}).get('ir_drop_pct')
     if value is None:
         sys.exit(f'ir sum: {path} has no ir_drop_pct')
