@@ -49,9 +49,9 @@ benches measure different things. It writes the tables to
 ``build/checks/latency/table.rst``. The contended figures and those of the
 testbench's traffic are reported but not bound.
 
-The last run was ``make check-latency`` on the frozen RTL of a5e3697 with
-the testbench of 09fed1f, and passed. All three tables were the same as in
-the run before it, on the bench of the first sign-off.
+The last run was ``make check-latency`` on the RTL and testbench of release
+1.1, and passed. All three tables were the same as in release 1.0: the
+stations of release 1.1 changed no read latency.
 
 Worst read latency in cycles, one read in flight:
 
@@ -202,21 +202,21 @@ script also counts the flip-flops in each netlist, which must all be scan
 flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
-The last run was ``make check-scan`` on the final netlists of runs lane-r3
-(sha256 e5f7159c5875) and pool-r7 with its ECO stage (``7_eco.v``, sha256
-9388185a53e2), and passed:
+The last run was ``make check-scan`` on the final netlists of runs lane-r4
+(sha256 e03cefdc852f) and pool-r9 with its ECO stage (``7_eco.v``, sha256
+9a60ee7d0576), and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
 =======  ================  ========  ========  =======
 0 to 15  lanes 0 to 3      496 each  496 each  intact
-16       top, ``clk``      1,948     1,948     intact
-17       top, ``clk``      1,949     1,949     intact
-18       top, ``clk``      1,949     1,949     intact
+16       top, ``clk``      1,970     1,970     intact
+17       top, ``clk``      1,970     1,970     intact
+18       top, ``clk``      1,970     1,970     intact
 19       top, ``reg_clk``  55        55        intact
 =======  ================  ========  ========  =======
 
-The lane has 1,984 scan flip-flops and the top 5,901 (spares left out), and
+The lane has 1,984 scan flip-flops and the top 5,965 (spares left out), and
 neither has a flip-flop without scan. The simulation took about 10 seconds.
 
 The kit's cell models ran the netlists correctly in our simulator, clock
@@ -403,10 +403,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r7 with
-its ECO stage (``build/flow/decoder_pool/7_eco.gds``, a copy of it while
-the flow went on), and passed with no marker at all. It took 28 minutes on
-one core, and 35 in the release run, which gave the same result:
+The last run was ``make check-antenna`` on the top's GDS of run pool-r9 with
+its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with no
+marker at all. It took 37 minutes on one core. The GDS of release 1.0 gave
+the same result:
 
 .. code-block:: text
 
@@ -451,26 +451,63 @@ to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
 five worst paths of each path group (kept in ``runs/``). On the signed-off
-layouts of lane-r3 and pool-r7, in the release run:
+layouts of lane-r4 and pool-r9:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.313      +0.300     +18.879          +0.472
-func   fast    +2.389      +0.049     +19.448          +0.161
-shift  slow    +5.501      +0.300     +18.879          +0.472
-shift  fast    +6.410      +0.049     +19.448          +0.161
+func   slow    +0.315      +0.255     +18.847          +0.494
+func   fast    +2.574      +0.101     +19.435          +0.170
+shift  slow    +5.561      +0.255     +18.847          +0.494
+shift  fast    +6.436      +0.101     +19.435          +0.170
 =====  ======  ==========  =========  ===============  ==============
 
-The worst hold is the context table's address at the fast corner.
+The worst hold is inside lane 3, from its deinterleaver into its block
+buffer, at the fast corner. Release 1.0 gave +0.313 ns setup and +0.049 ns
+hold in functional mode.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
-runs and holds the sum to 3% per rail, and fails when either run did not
-pass or has no drop figure (seen on a copy of the top's report with its
-drop set to 2.95%). Last result, in the release run: lane 0.116% + top
-0.101% = 0.217%. Both drops are taken with the supplies fed over every pin
+runs and holds the sum to 3% per rail. It fails when a run has no drop
+figure, when its own ir check did not pass, and when the run ended neither
+SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
+on the pending list (seen on a copy of the top's report with its drop set
+to 2.95%, on one set to OPEN with its ir check failed, and on the top's
+report of a run that failed its sdc check). Last result, on lane-r4 and
+pool-r9: lane 0.122% + top 0.107% = 0.229%. Both drops are taken with the supplies fed over every pin
 shape of the grid's top layer, so they leave out the drop in the chip's
 grid above.
+
+Partition budgets
+-----------------
+
+``make check-budgets`` judges the four budget tables that ``make
+pool-flat`` writes. For every lane instance ``u_lane0`` to ``u_lane3``,
+port group, mode, corner and check (setup, hold), both the top's and the
+lane's margin against the lane's budgets must be zero or more (the
+integration notes, "Partition budgets", give the split and how each side's
+margin is measured). The check also fails on everything that the table
+fails on: a run missing or in two files, a row missing, duplicated or
+unreadable, a group without a path. It prints each negative margin with
+its pin. It is part of ``make checks``.
+
+It was seen to fail on the layouts of release 1.0 (lane-r3, pool-r7), where
+the top's side overran its share in every group but ``rst_n``:
+
+.. code-block:: text
+
+   budget_table: overrun func slow u_lane0 wr setup: top side -2.012 ns at wr_valid
+   budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
+   budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
+
+On the signed-off layouts of lane-r4 and pool-r9 it passes: the top's side
+keeps at least +0.453 ns for setup (``scan_out[1]`` of ``u_lane0``) and
++0.076 ns for hold (``bin_valid`` of ``u_lane0``), the lane's side +1.476
+ns and +0.098 ns.
+
+.. code-block:: text
+
+   budget_table: 480 rows from 4 runs, wrote build/checks/budgets/flat_budgets.rst
+   budget_table: PASS, both sides keep their share in 4 runs, 4 lanes and 8 port groups, setup and hold
 
 Checks in CI
 ------------

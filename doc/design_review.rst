@@ -274,7 +274,9 @@ Closure review
 --------------
 
 Findings from a reading of the first signed-off layouts, constraints and
-records, and from building the hand-off views.
+records, and from building the hand-off views. Rows C11 to C18 come from
+the partition budget report of release 1.0 and from the work on release
+1.1 that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +339,9 @@ records, and from building the hand-off views.
        codewords.
      - low
      - ``make check-block-time`` measures every SF and rate and the header
-       block on the RTL: 30 cycles at most to the last decoded nibble. The
-       block-done beat follows 3 cycles later (33 at SF12 4/8) and is
-       reported, not bound.
+       block on the RTL. It first bound the last decoded nibble (30 cycles
+       at most) and reported the block-done beat (33 at SF12 4/8); it now
+       binds the block-done beat, and C16 brought that to 31.
      - ``make check-block-time``
    * - C6
      - The lane's budgets were never measured in its four placements.
@@ -353,7 +355,8 @@ records, and from building the hand-off views.
        functional mode at the slow corner its side overruns 2.86 ns by up
        to 2.57 ns, where the station logic behind a lane output lies far
        from that lane's corner. The assembled design closes flat on the
-       lane's margin. Not fixed; open in the README.
+       lane's margin. Fixed by C11 to C15, and ``make check-budgets``
+       now fails on any negative margin of either side.
      - ``make pool-flat`` (budget table, integration notes)
    * - C7
      - The lane's timing views came from an extraction at typical
@@ -389,3 +392,91 @@ records, and from building the hand-off views.
      - The check traces the chains through the netlists and ties the log to
        its placement netlist by checksum.
      - ``make check-scan``, with two doctored logs
+   * - C11
+     - The top's flow timed the paths to and from the lane pins through the
+       lane's real views. Case: ``done_valid`` of ``u_lane2`` met flat
+       timing only because the lane's side had 2.6 ns to spare, and the
+       top's side overran its 2.86 ns by 2.57 ns unseen by any stage of the
+       top's flow.
+     - high
+     - The top's placement, tree, route, final and ECO stages read budget
+       views of the lane, whose port arcs carry the lane's share of the
+       period, and close the top's side to its share less 0.1 ns. Sign-off,
+       flat timing and hand-off keep the real views (integration notes,
+       "Budget views").
+     - ``make check-budgets``, record pool-r9
+   * - C12
+     - A lane's valid output drove the load enable of a wide station
+       register. Case: ``done_valid`` into the 73 bits of the done stage
+       through eleven gates and buffers, ``pkt_valid`` into the 43 bits of
+       the merge's input stage, ``bin_ready`` into about 80 flip-flops of
+       the bin stations' enables.
+     - high
+     - The done stage and the merge's input stages load their data whenever
+       they are empty and take their ready from a register of their own.
+       The bin stations' buffer uses two entries in turn with a read
+       pointer. Each such lane output now reaches two to six flip-flops
+       through two to four cells (integration notes, "Partition budgets").
+     - the top's bench, ``make check-budgets``
+   * - C13
+     - ``wr_valid`` of a lane passed ten gates before the ingress's
+       ``write_row``, and ``rd_valid`` pushed into a read queue whose every
+       entry it enabled. Case: ``wr_valid`` of ``u_lane0`` 2.01 ns over the
+       top's share.
+     - high
+     - The ingress moves the head grant into its write register as soon as
+       that is empty and gives it as ``wr_ready``, so ``write_row`` no
+       longer waits on ``wr_valid``. The read queue loads its first free
+       entry every cycle and a push only counts. ``wr_ready`` now rises one
+       edge later after a write, which delays no word (sustained run
+       unchanged at 44,597 cycles).
+     - the top's bench, ``make check-latency``, ``make check-budgets``
+   * - C14
+     - The dispatch's block slot registers fed the lane's ``blk_`` port and
+       the 32 comparators of the pop check at once. Case:
+       ``blk_context[5]`` of ``u_lane0`` 1.01 ns over the top's share.
+     - medium
+     - Each lane's ``blk_context`` has a register of its own, loaded at the
+       same pop.
+     - the top's bench, ``make check-budgets``
+   * - C15
+     - The top's scan ports took the same share of the period as the lane's
+       scan ends. Case: ``scan_in[0]`` of ``u_lane3`` reached over 2 mm of
+       buffers and overran the top's share by 1.6 ns in both modes.
+     - medium
+     - In functional mode the top's scan ports are timed at a fifth of the
+       period; in shift the lane's scan ends give the outside 60% of it.
+       The top keeps 2.14 ns and 4 ns for its buffers.
+     - ``make check-budgets``
+   * - C16
+     - The block-done beat waited for the block end of the packet queue, two
+       edges after the last nibble, and the deinterleaver started one edge
+       after the last word had arrived. Case: an SF12 block at 4/8 gave its
+       block-done beat after 33 cycles, over the 32 of the requirements.
+     - medium
+     - The block-done beat loads one edge after the decoder state takes the
+       last nibble, and codeword 0 is issued in the cycle of the last word,
+       taking that column from the read-data register. The worst block-done
+       beat is 31 cycles.
+     - ``make check-block-time`` (bound to the block-done beat)
+   * - C17
+     - Found on the way: the route stage repaired timing on global-route
+       estimates only. Case: on a layout made with the budget views, flat
+       timing missed setup in the dispatch by 0.163 ns and hold at the
+       heads of the top's own chains by 0.060 ns.
+     - medium
+     - The ECO stage extracts the routed wires at both corners and repairs
+       setup and hold on them with a margin of 0.05 ns; the top's scan
+       ports take a 0.2 ns minimum input delay in functional mode, as the
+       other inputs do.
+     - ``make pool-flat``, record pool-r8
+   * - C18
+     - Found on the way: regions that held each lane's stations at its inner
+       corner crowded the 20 um gap between lane 0 and the first north
+       bank. Case: global-route overflow rose from 366 to 9,898 tracks and
+       the worst lane-port slack at global route from -0.003 to -0.180 ns.
+     - low
+     - No placement guidance is used; the budget views make the
+       timing-driven placer and the repair hold each station's wire within
+       the top's share.
+     - record pool-r8

@@ -164,7 +164,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the signed-off layouts (lane-r3, pool-r7), as ``make
+The groups of the signed-off layouts (lane-r4, pool-r9), as ``make
 check-spares`` lists them, with the box that each group's spares cover
 (um, lower left corner of each cell) and the area of each group with its
 ties:
@@ -172,28 +172,28 @@ ties:
 ==================  =============  =============  ==========
 group               x              y              area (um2)
 ==================  =============  =============  ==========
-lane ``q0``         119 to 176     132 to 155     580.6
-lane ``q1``         411 to 471     136 to 159     580.6
-lane ``q2``         120 to 172     427 to 450     580.6
-lane ``q3``         408 to 464     427 to 450     580.6
-manager_west        752 to 806     885 to 907     580.6
-manager_east        881 to 935     885 to 907     580.6
-ingress0            957 to 1019    1270 to 1289   580.6
-ingress1            771 to 819     892 to 915     580.6
-ingress2            1411 to 1458   1168 to 1187   580.6
-ingress3            1408 to 1469   907 to 926     580.6
-stations_lanes01    430 to 480     1002 to 1028   580.6
-stations_lanes23    834 to 958     926 to 1092    580.6
-merge               1850 to 1902   983 to 1005    580.6
-register_port       2237 to 2285   949 to 971     580.6
-channel_north_west  751 to 799     1614 to 1641   580.6
-channel_north_east  1615 to 1671   1610 to 1637   580.6
-channel_south_west  744 to 798     378 to 401     580.6
-channel_south_east  1616 to 1672   378 to 401     580.6
+lane ``q0``         120 to 168     136 to 159     580.6
+lane ``q1``         414 to 471     132 to 159     580.6
+lane ``q2``         117 to 178     427 to 450     580.6
+lane ``q3``         412 to 465     431 to 450     580.6
+manager_west        769 to 816     881 to 903     580.6
+manager_east        885 to 941     885 to 903     580.6
+ingress0            852 to 957     1217 to 1266   580.6
+ingress1            809 to 858     847 to 873     580.6
+ingress2            1336 to 1381   1259 to 1278   580.6
+ingress3            1376 to 1438   869 to 888     580.6
+stations_lanes01    439 to 488     998 to 1021    580.6
+stations_lanes23    944 to 1059    922 to 926     580.6
+merge               1816 to 1868   1005 to 1024   580.6
+register_port       2224 to 2276   945 to 971     580.6
+channel_north_west  752 to 799     1606 to 1637   580.6
+channel_north_east  1623 to 1669   1606 to 1641   580.6
+channel_south_west  749 to 799     374 to 401     580.6
+channel_south_east  1624 to 1667   382 to 397     580.6
 ==================  =============  =============  ==========
 
 The lane's four groups take 2,322 um2, 0.68% of its core, and leave it
-62.2% full after repair. The top's fourteen take 8,129 um2.
+62.6% full after repair. The top's fourteen take 8,129 um2.
 
 Partition budgets
 -----------------
@@ -203,40 +203,83 @@ north-west as drawn (R0), ``u_lane1`` in the south-west mirrored about the
 x axis (MX), ``u_lane2`` in the north-east mirrored about the y axis (MY)
 and ``u_lane3`` in the south-east turned by 180 degrees (R180). Its ports
 must therefore close with one set of budgets in all four placements. The
-budgets are set in the lane's own constraints, checked by its sign-off, and
-count from the mean clock arrival at the lane's registers.
+budgets are written once, in the lane's own constraints, and the lane's
+sign-off configuration states the same figures. They count from the mean
+clock arrival at the lane's registers, so the lane's own insertion delay
+(0.96 ns at the slow corner) is in neither side's share.
 
-The lane's port registers sit at its pins. Every output comes straight from
-a flip-flop through an output buffer, and every data input goes straight
-into one through an input buffer, while the valid and ready inputs pass
-through a few gates of their accept and enable logic first. The top's
-station registers (crossbar ingress, read return, block manager ports,
-output merge input, and the bin station with the east lanes' extra skid
-station) sit at the lane's inner corner. Their clock-to-output of 0.45 ns at
-the slow corner and about 150 um of wire with one buffer take about 1.0 ns.
-We gave the outside 40% of the period (2.86 ns) each way, which leaves 4.1
-ns from a pin to any register of the 870 um lane. The minimum input delay is
-the fast clock-to-output with no wire. The scan chain ends take half the
-period in both modes, and in scan shift the hub and bin ports keep 40% of
-the 40 ns period. Input and output delays (min, max) in ns:
+The split
+~~~~~~~~~
+
+Every port path runs from a register on one side to a register on the
+other. We gave each side what it holds and split what is left between them.
+
+On the lane's side a data input goes through an input buffer into its port
+register, and an output leaves its port register through an output buffer.
+Behind the valid and ready inputs lie a few gates of accept and enable
+logic, and ``rst_n`` reaches every register of the lane. On the top's side
+the path holds the lane's station register (the stations are listed below),
+the wire from the lane pin to it with its buffers, and at most two gates of
+the station's accept logic, plus the skew between the station's clock and
+the lane's mean arrival, which the sign-off holds to 0.3 ns. For example,
+``done_valid`` leaves the lane's register at the lane's mean arrival plus
+0.5 ns, crosses about 300 um of wire with a buffer (0.45 ns), passes one
+gate of the done stage (0.2 ns) and meets its 0.35 ns setup, which is about
+1.5 ns with the skew.
+
+At the slow corner in functional mode (period 7.142 ns, 0.2 ns setup
+uncertainty, which the lane's side carries), with each side's worst use of
+its share in flat timing of the signed-off layouts of release 1.1 (lane-r4
+and pool-r9):
+
+=======================  =================================  ==========  ==========  ==========  ==========
+group                    top's side holds                   top share   top uses    lane share  lane uses
+=======================  =================================  ==========  ==========  ==========  ==========
+bin, wr, blk, rd, done,  station register, up to 500 um of  3.2         2.63        3.742       2.27
+pkt                      wire, two gates, skew; about 1.5
+``rst_n``                the reset station register and     2.86        1.14        4.082       2.44
+                         its buffers; about 1.0
+scan ends                the top's scan port (1.428 ns in   3.571       3.12        3.371       1.51
+                         this mode) and buffers across up
+                         to 2 mm of the top; about 3.0
+=======================  =================================  ==========  ==========  ==========  ==========
+
+The top's flow closes its side to its share less 0.1 ns and goes no
+further, so its longest port paths use more than the structure needs: the
+stations lie where the placer put them, up to about 1.5 mm from the lane's
+corner (record pool-r8), and the repair buffers the wire just enough.
+Each side still keeps at least 0.45 ns of its share on every port.
+
+The hub and bin ports give the outside 3.2 ns and leave the lane 3.742 ns.
+``rst_n`` keeps the lane's larger share of release 1.0, since its fanout is
+the lane's. The scan ends take half the
+period, as in shift, and the top's scan ports are timed at a fifth of it in
+this mode, where they carry no data, so the top has 2.14 ns for the buffers
+between its ports and the lane pins. In shift the hub and bin ports keep
+40% of the 40 ns period, and the scan ends give the outside 60% (24 ns)
+against the top ports' 50%, which leaves the top 4 ns for the same buffers.
+For hold, an input must not change before 0.1 ns after the lane's mean
+arrival (the scan ends 0.036 ns in functional mode and 0.2 ns in shift),
+and an output of the lane does not change before the hold uncertainty of
+0.05 ns. Input and output delays (min, max) in ns:
 
 =====  ================================  ===================================  ============  ===========  ===========  ============
 group  inputs                            outputs                              func input    func output  shift input  shift output
 =====  ================================  ===================================  ============  ===========  ===========  ============
-bin    ``bin_valid``, ``_magnitude``,    ``bin_ready``                        0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
+bin    ``bin_valid``, ``_magnitude``,    ``bin_ready``                        0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
        ``_first``, ``_sf``, ``_header``
-wr     ``wr_ready``                      ``wr_valid``, ``wr_data``            0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
-blk    ``blk_valid``, ``_context``,      ``blk_ready``                        0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
+wr     ``wr_ready``                      ``wr_valid``, ``wr_data``            0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
+blk    ``blk_valid``, ``_context``,      ``blk_ready``                        0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
        ``_half``, ``_sf``, ``_rate``,
        ``_header``, ``_state``
-rd     ``rd_ready``, ``rd_data_valid``,  ``rd_valid``, ``rd_bank``,           0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
+rd     ``rd_ready``, ``rd_data_valid``,  ``rd_valid``, ``rd_bank``,           0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
        ``rd_data``                       ``rd_row``
-done   ``done_ready``                    ``done_valid``, ``_block``,          0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
+done   ``done_ready``                    ``done_valid``, ``_block``,          0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
                                          ``_context``, ``_half``, ``_state``
-pkt    ``pkt_ready``                     ``pkt_valid``, ``_data``,            0.1, 2.86     0.0, 2.86    0.1, 16.0    0.0, 16.0
+pkt    ``pkt_ready``                     ``pkt_valid``, ``_data``,            0.1, 3.2      0.0, 3.2     0.1, 16.0    0.0, 16.0
                                          ``_context``, ``_word``, ``_last``,
                                          ``_crc_ok``, ``_block_end``
-scan   ``scan_in``                       ``scan_out``                         0.036, 3.571  0.0, 3.571   0.2, 20.0    0.0, 20.0
+scan   ``scan_in``                       ``scan_out``                         0.036, 3.571  0.0, 3.571   0.2, 24.0    0.0, 24.0
 rst_n  ``rst_n``                                                              0.1, 2.86                  0.1, 16.0
 =====  ================================  ===================================  ============  ===========  ===========  ============
 
@@ -245,10 +288,44 @@ because case analysis holds them in both modes. The maximum is the top's
 share for setup. An input must reach the lane pin at most that long after
 the mean clock arrival, and an output's path from the pin to the top's
 capturing register may take that long, setup time and clock skew included.
-For hold, an input must not arrive before the minimum, and the top's path
-from an output must hold for the minimum output delay. The lane keeps the
-rest of the period less the 0.2 ns setup uncertainty, which is 4.082 ns in
-functional mode (3.371 ns at the scan ends) and 23.8 ns in shift (19.8 ns).
+The lane keeps the rest of the period less the 0.2 ns setup uncertainty.
+
+Budget views
+~~~~~~~~~~~~
+
+The top's flow times the paths to and from the lane pins against the top's
+share alone. The lane's view session writes, beside each corner's real
+timing view, the budget figures of every port at that corner, and
+``scripts/budget_view.py`` makes a budget view from the real view by
+setting every port arc to its figure. Pin capacitances, transition limits,
+output transitions and the clock pin's tree arcs stay as in the real view.
+With L the mean clock arrival at the lane's registers at the corner, T the
+period, U and Uh the setup and hold uncertainty, Dmax and Dmin the port's
+delays and m the flow's margin of 0.1 ns:
+
+===================  ==============================
+arc                  value (from the ``clk`` pin)
+===================  ==============================
+input setup          T - L - Dmax - U + m
+input hold           L + Dmin - Uh
+output, latest       L + T - U - Dmax + m
+output, earliest     L + Uh - Dmin
+===================  ==============================
+
+The top's flow thus closes its side of each port to its share less 0.1 ns,
+which detailed routing and extraction may take back. Each stage of the top
+reads these views of the lane:
+
+=========================================  =====================================================
+stage                                      view of the lane
+=========================================  =====================================================
+synthesis                                  none (a black box)
+floorplan, power grid                      the abstract (LEF)
+placement, clock tree, route, final, ECO   the abstract and the budget views, slow and fast
+sign-off (both whole runs)                 the abstract and the real views, slow, typical, fast
+flat timing                                the lane's final netlist and its own parasitics
+hand-off                                   the real views
+=========================================  =====================================================
 
 Measuring both sides
 ~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +360,11 @@ its last driver for an output, so the wire that crosses the boundary counts
 to the top. The budgets are read from the lane's SDC itself, so the table
 follows any change there.
 
-The target fails when a run's table is missing or has another header, when
+``make check-budgets`` judges the tables: it fails when either side's
+margin is negative for any lane instance, group, mode, corner and check,
+and on every fault of the tables themselves (project checks, "Partition
+budgets"). ``make pool-flat`` alone still passes or fails on the flat slack.
+The table fails when a run's table is missing or has another header, when
 a line has the wrong number of fields or a value that is not a number, when
 a lane or group of any run has no path, and when any lane instance
 ``u_lane0`` to ``u_lane3``, group, direction or check is missing. It was
@@ -291,45 +372,12 @@ seen to fail on copies of an earlier run's tables: with ``u_lane2``'s rows
 deleted from the functional fast run (30 rows missing), with ``u_lane3``
 renamed, with one slack written ``0.938x``, with a row's slack and pin set
 to ``none`` (as the run writes them for a group without a path), without
-the header line, and with one line cut short. The margins are reported, not
-judged. ``pool-flat`` still passes or fails on the flat slack alone.
+the header line, and with one line cut short.
 
-Results
-~~~~~~~
+Stations at the lane ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below are the budget report of ``make pool-flat`` on the
-signed-off layouts of lane-r3 and pool-r7 with its ECO stage, made by
-``scripts/budget_table.py`` and kept in ``runs/`` with the run records.
-
-.. include:: ../runs/pool-flat-budgets.rst
-
-The lane's side holds in every placement and run, with at least +1.667 ns
-for setup and +0.082 ns for hold, and changes little between placements.
-The top's side does not keep to its 2.86 ns at the slow corner. In
-functional mode every group except ``rst_n`` overruns it in at least one
-placement, by up to 2.57 ns (``done_valid`` of ``u_lane2``), and the flat
-slack stays positive only because the lane's side has time to spare. The
-worst are the lanes' valid outputs into the wide enables of the top's
-station registers. ``done_valid`` of ``u_lane2`` leaves the lane at 2.97 ns
-and passes a delay cell of 0.81 ns and eleven gates and single-drive
-buffers before it reaches ``out_data[64]`` of the done stage at 8.15 ns, and
-``wr_valid`` of ``u_lane0`` passes ten before the ingress's ``write_row``.
-The top's margin on one port differs by more than 1 ns between placements,
-where the top's logic for a lane lies farther from that lane's corner. The
-scan ends overrun their share in functional mode, because the top's scan
-ports have the same budget as the lane's and leave nothing for the top's
-buffers between port and lane pin. Hold is met on both sides, the top's by
-+0.002 ns at the least (``wr_data[14]`` of ``u_lane3``, functional fast).
-
-So the budgets close in all four placements on the lane's side only. The
-top's stations have since been changed so that each lane output reaches a
-top register through a few gates and drives no wide enable (specification,
-"Stations at the lane ports"). The layouts have not been rebuilt with that
-RTL, so the tables above are still those of release 1.0, and the item stays
-open until a flat run of new layouts measures the top's side again.
-
-In the changed RTL the top drives each lane input as follows, for lane l.
-The east stations are ``g_lane[l].g_east.u_skid_station``, the west ones
+The top drives each lane input as follows, for lane l. The east stations are ``g_lane[l].g_east.u_skid_station``, the west ones
 ``g_lane[l].u_station``.
 
 =====================  =====================================================  ==============================
@@ -360,12 +408,12 @@ lane input             top register                                           be
 Each valid and ready output of a lane now reaches a few flags only. The
 table counts, on the netlists of synthesis, the cells from each lane output
 pin to the flip-flops it reaches (inverters included, worst lane) and the
-flip-flops themselves, for release 1.0 and for the changed RTL. Every data
+flip-flops themselves, for release 1.0 and for release 1.1. Every data
 output of a lane passes two cells, the register's enable multiplexer, as
 before.
 
 ==============  ===================  ================  =================================
-lane output     release 1.0          changed RTL       first top registers now
+lane output     release 1.0          release 1.1       first top registers now
 ==============  ===================  ================  =================================
 ``bin_ready``   11 cells, 79 flops   4 cells, 6 flops  the buffer's pointer, count and
                                                        flags, and a west station's port
@@ -384,6 +432,35 @@ The read queue's count is the one deep path left. Synthesis builds the
 count's increment behind the push (``rd_valid`` and ``rd_ready``), so
 ``rd_valid`` passes up to eight cells to six flip-flops. Its top margin was
 the smallest overrun of release 1.0 (-0.218 ns, ``u_lane0``).
+
+Results
+~~~~~~~
+
+The tables below are the budget report of ``make pool-flat`` on the
+signed-off layouts of lane-r4 and pool-r9 with its ECO stage, made by
+``scripts/budget_table.py`` and kept in ``runs/``.
+
+.. include:: ../runs/pool-flat-budgets.rst
+
+Both sides keep their share in every placement, mode and corner, and ``make
+check-budgets`` passes. At the slow corner in functional mode the top's
+side keeps at least +0.453 ns (``scan_out[1]`` of ``u_lane0``) and the
+lane's +1.476 ns (``pkt_ready`` of ``u_lane0``); for hold at the fast
+corner the top keeps +0.076 ns and the lane +0.098 ns. The top's worst
+setup margin of a group still differs between the placements, by 0.3 ns
+(``rst_n``) to 1.6 ns (``pkt``, whose merge input stages lie at the east
+end, beside lanes 2 and 3), but every placement now keeps its share, so a
+lane re-hardened within its own share cannot break the top. The mean clock
+arrival at the four lanes' registers lies within 0.08 ns at each corner.
+
+The release 1.0 layouts (lane-r3, pool-r7) failed the same check with 38
+negative margins. There the top's side overran its then 2.86 ns by up to
+2.57 ns (``done_valid`` of ``u_lane2``, functional slow), every group but
+``rst_n`` overran in some placement, and the design closed flat only on the
+lane's spare time. The causes, the lane valids into wide enables, the
+dispatch slots shared with the pop check, the scan ports' share and the
+flow that timed the ports through the lane's real views, are rows C11 to
+C15 of the design review.
 
 Receipt checks
 --------------
@@ -416,20 +493,21 @@ constraints            each of the twelve constraints files, read into a fresh
 The sign-off judges no block's Liberty against its layout, so the 10 ps
 are our own choice. The known fault of such a view, a port driving cell
 counted into every arc, moves arcs by about 25 ps. The largest gap on a good
-view was 6.4 ps (``scan_out[12]`` setup), so 10 ps separates the two. The
+view was 7.1 ps (``scan_out[4]`` setup, on the layouts of release 1.1), so
+10 ps separates the two. The
 clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r3 and pool-r7 with its
+Results of ``make handoff`` on the layouts of lane-r4 and pool-r9 with its
 ECO stage:
 
 .. code-block:: text
 
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
-   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.2 ps (done_state[49] hold); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -6.3 ps (scan_out[4] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.9 ps (done_state[19] setup); clock ports clk and no other port left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.1 ps (scan_out[4] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to

@@ -13,3 +13,6 @@ pool-r6,2026-12-21,decoder_pool,final,0.532,0.000,0.120,248,0,2991851,"Outline r
 pool-e1,2026-12-21,decoder_pool,eco,0.330,0.000,0.106,0,0,2991851,"One antenna diode at u_bank6 A_ADDR[3] by ECO on the routed database; whole sign-off PASS (sign-off slacks)."
 lane-r3,2026-12-21,decoder_lane,final,1.230,0.000,0.062,2,0,213684,"Spare cells, one group in each quadrant; timing views from the new extraction stage; 62.2% full after repair."
 pool-r7,2026-12-21,decoder_pool,eco,0.638,0.000,0.097,1062,0,2972963,"Spare cells in 14 groups, on lane-r3's views; no antenna fault for the ECO stage; the stricter antenna deck and the kit's extra DRC rules find no marker."
+pool-r8,2026-12-21,decoder_pool,eco,-0.163,,-0.060,366,0,,"Release 1.0 RTL on the lane's budget views; station regions raised GR overflow to 9,898 and were dropped. Slacks are flat timing on the flow's extraction; the ECO stage's timing repair then gave +0.012 setup, -0.032 hold."
+lane-r4,2026-12-21,decoder_lane,final,1.351,0.000,0.087,7,0,215008,"Block schedule of release 1.1 on the frozen outline (a first pass sized from the cells grew the die to 354,040 um2); hub and bin budgets 3.2 ns outside; 62.6% full."
+pool-r9,2026-12-21,decoder_pool,eco,0.041,0.000,0.087,649,0,2997064,"Stations of release 1.1 on lane-r4's budget views; ECO stage repaired 2 setup endpoints and added 97 hold buffers; flat timing and the budget check pass."
