@@ -33,8 +33,8 @@ set_output_delay {*}$outside -max 24.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Hub and bin interfaces
-# Outputs still leave registers during shift; they keep the functional share
-# of the period.
+# Outputs still leave registers during shift; they give the outside 40% of
+# the period, which leaves either side far more than it needs.
 set hub_inputs [get_ports {rst_n wr_ready blk_valid blk_context* blk_half blk_sf* blk_rate* blk_header
                            blk_state* rd_ready rd_data_valid rd_data* done_ready pkt_ready}]
 set hub_outputs [get_ports {wr_valid wr_data* blk_ready rd_valid rd_bank* rd_row* done_valid done_block

@@ -41,9 +41,9 @@ output_ns = [0.0, 3.571]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# In shift the hub and bin ports keep the functional share of the period
-# (40%). The scan ports below leave the outside 60%: the top's own scan
-# ports take half the period, and its buffers to the lane pins the rest.
+# In shift the hub and bin ports give the outside 40% of the period. The
+# scan ports below leave it 60%: the top's own scan ports take half the
+# period, and its buffers to the lane pins the rest.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
