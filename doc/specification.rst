@@ -539,7 +539,7 @@ A read takes 6 cycles from the lane's request register to its read-data
 input register when no other request competes:
 
 ====  ==========================================  ===============================
-edge  register                                    place
+edge  register                                    planned place
 ====  ==========================================  ===============================
 0     lane request register                       lane, inner corner
 1     crossbar ingress register                   hub, the lane's corner
@@ -550,8 +550,10 @@ edge  register                                    place
 6     lane read-data input register               lane, inner corner
 ====  ==========================================  ===============================
 
-Edge 1 is the transfer on the lane's ``rd_`` port when the request does not
-wait, so the word reaches the lane five edges after the transfer. The bound
+The layout holds no register to its planned place. The placer puts the
+ingress and return registers where the lane's port budgets and the paths to
+the banks let it, up to about 1.2 mm from the lane's corner. Edge 1 is the
+transfer on the lane's ``rd_`` port when the request does not wait, so the word reaches the lane five edges after the transfer. The bound
 is 7 cycles from the request register. It is the pool's own figure, since
 the lane waits for a word as long as it takes (the interface description,
 section Lane partition). Each bank's arbiter serves the four lanes' reads
@@ -568,10 +570,9 @@ different contexts can therefore interleave at block boundaries.
 Stations at the lane ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lane port meets a station register of the top at the lane's inner
-corner, and the top keeps its own logic at each port short, so that it
-stays within its share of the port budget (integration notes, "Partition
-budgets"). A lane's valid or ready reaches only the flag and count
+Every lane port meets a station register of the top, and the top keeps its
+own logic at each port short, so that the wire between them has most of the
+top's share of the port budget (integration notes, "Partition budgets"). A lane's valid or ready reaches only the flag and count
 registers of its station, and never the load enable of a wide register. To
 do that, a station's data register loads in every cycle in which it is
 free, whatever the lane presents. Every top output into a lane comes from a
