@@ -552,10 +552,11 @@ edge  register                                    planned place
 
 The layout holds no register to its planned place. The placer puts the
 ingress and return registers where the lane's port budgets and the paths to
-the banks let it, up to about 1.4 mm from the lane's corner in pool-r9. Edge 1 is the
-transfer on the lane's ``rd_`` port when the request does not wait, so the word reaches the lane five edges after the transfer. The bound
-is 7 cycles from the request register. It is the pool's own figure, since
-the lane waits for a word as long as it takes (the interface description,
+the banks let it, up to about 1.4 mm from the lane's corner in pool-r9. Edge
+1 is the transfer on the lane's ``rd_`` port when the request does not wait,
+so the word reaches the lane five edges after the transfer. The bound is 7
+cycles from the request register. It is the pool's own figure, since the
+lane waits for a word as long as it takes (the interface description,
 section Lane partition). Each bank's arbiter serves the four lanes' reads
 and writes round robin. Each lane's ingress keeps reads in an eight-entry
 queue apart from its write register, so a read never waits behind a write.
