@@ -480,3 +480,17 @@ the partition budget report of release 1.0 and from the work on release
        timing-driven placer and the repair hold each station's wire within
        the top's share.
      - record pool-r8
+   * - C19
+     - A delay cell of 0.81 ns sat on ``done_valid`` of ``u_lane2`` ahead
+       of the done stage's enable logic, a hold repair on a net that fanned
+       out to the enables of 73 flip-flops. Case: that path's flat setup
+       slack was +0.515 ns, the worst through any lane pin in release 1.0.
+     - medium
+     - With the enables off the lane valids (C12) and the top's flow timing
+       hold against the lane's budget, no delay cell lands on a lane valid
+       in pool-r9. ``done_valid`` of ``u_lane2`` reaches the done stage
+       through four cells, with +3.878 ns setup and +1.872 ns hold in flat
+       timing. The station's clock arrives 0.06 ns after the lane
+       register's at the slow corner on that path, so no change to the
+       clock tree was needed.
+     - ``make pool-flat``, record pool-r9
