@@ -274,7 +274,7 @@ Closure review
 --------------
 
 Findings from a reading of the first signed-off layouts, constraints and
-records, and from building the hand-off views. Rows C11 to C18 come from
+records, and from building the hand-off views. Rows C11 to C19 come from
 the partition budget report of release 1.0 and from the work on release
 1.1 that followed it.
 
