@@ -36,3 +36,15 @@ are the kit's black boxes and were not checked inside, and density was not
 checked, since the layout has no fill for it. The times are read from the
 start and end lines of each part's log. The parts waited for free cores, so
 they do not add up to the run's time.
+
+Release 1.1
+-----------
+
+The same target ran once more on the top of release 1.1 (pool-r9 with its
+ECO stage), from a copy of its final DEF and GDS taken while the release
+run went on (``make pool-drc-extra DRC_EXTRA_LAYOUT=... DRC_JOBS=6``). That
+DEF is byte for byte the one of the release run (sha256 2361e129aaf5). It
+passed in 49 minutes, with no marker::
+
+    PASS  drc          3 of 3 items passed, 2949 s
+    deck: ran 862 KLayout rules

@@ -92,6 +92,7 @@ bcd0368784cf and a clean tree, and every receipt check passed::
 The other eleven constraints files read alike.
 
 Not part of this run: the top's DRC with the kit's extra rules, which ran
-once on the layout of release 1.0 (record pool-drc-extra), and ``make ci``,
+once beside it on a copy of the same layout and found no marker (record
+pool-drc-extra), and ``make ci``,
 which passed from a clean clone of b06a0bc (this commit with documents and
 comments added) with an empty HOME in 607 s.
