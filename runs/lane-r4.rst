@@ -1,5 +1,5 @@
 lane-r4: the block schedule of release 1.1, the new split, the frozen outline
-============================================================================
+=============================================================================
 
 The lane was rebuilt from synthesis for three changes: the block schedule
 that brings the block-done beat to 31 cycles (design review C16), the

@@ -1,5 +1,5 @@
 pool-r8: the top's flow on budget views, station regions tried and dropped
-=========================================================================
+==========================================================================
 
 Flat timing of release 1.0 showed the top's side of the lane ports
 overrunning its 2.86 ns by up to 2.57 ns, while the top's own flow saw
