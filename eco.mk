@@ -7,9 +7,14 @@ ECO_SOURCE ?= eco/$(ECO)
 ECO_DIR ?= build/eco/$(ECO)
 ECO_BASE_decoder_lane := $(LANE)/6_final
 ECO_BASE_decoder_pool := $(POOL)/7_eco
-# Only the lane has an equivalence set-up: the hook takes no black box, and
-# the top holds the lanes as blocks.
 ECO_EQUIV_LIBS_decoder_lane := $(CELL_LIB)
+# The top is compared with its lanes: the released lane netlist stands in
+# for each instance, and the banks and table are compared at their pins.
+ECO_EQUIV_LIBS_decoder_pool := $(CELL_LIB) $(SRAM_LIBS)
+ECO_EQUIV_BLOCKS_decoder_pool := $(LANE)/6_final.v
+ECO_EQUIV_BLOCK_STAGES_decoder_pool := $(LANE)/synth/stages
+ECO_EQUIV_CLOCKS_decoder_lane := clk
+ECO_EQUIV_CLOCKS_decoder_pool := clk reg_clk
 
 .PHONY: eco-metal eco-metal-layout eco-metal-equivalence
 
@@ -68,7 +73,8 @@ $(ECO_DIR)/reports/eco_base_layers.rpt: $(ECO_DIR)/eco.gds
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_$(ECO_LEVEL)))
 
 $(ECO_DIR)/equivalence.sha: $(ECO_DIR)/eco.odb FORCE
-	@$(call stamp,$(ECO_DIR)/eco.v $(RTL_$(ECO_LEVEL)) $(wildcard $(ECO_SOURCE)/rtl.patch) $(EQUIV_RUN),$(ECO_EQUIV_LIBS_$(ECO_LEVEL)))
+	@$(call stamp,$(ECO_DIR)/eco.v $(RTL_$(ECO_LEVEL)) $(wildcard $(ECO_SOURCE)/rtl.patch) $(EQUIV_RUN) \
+	    $(ECO_EQUIV_BLOCKS_$(ECO_LEVEL)),$(ECO_EQUIV_LIBS_$(ECO_LEVEL)) $(ECO_EQUIV_CLOCKS_$(ECO_LEVEL)))
 
 $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.sha
 	@rm -f $@
@@ -76,6 +82,8 @@ $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.sha
 	rm -rf $(ECO_DIR)/rtl && cp -r rtl $(ECO_DIR)/rtl
 	test ! -f $(ECO_SOURCE)/rtl.patch || \
 	    patch --batch --forward --no-backup-if-mismatch -d $(ECO_DIR) -p1 -i $(abspath $(ECO_SOURCE)/rtl.patch)
+	EQUIV_BLOCKS="$(ECO_EQUIV_BLOCKS_$(ECO_LEVEL))" EQUIV_BLOCK_STAGES="$(ECO_EQUIV_BLOCK_STAGES_$(ECO_LEVEL))" \
+	EQUIV_CLOCKS="$(ECO_EQUIV_CLOCKS_$(ECO_LEVEL))" \
 	$(EQUIV_RUN) $(ECO_LEVEL) $(ECO_DIR)/equivalence $(ECO_DIR)/eco.v $(BUILD)/$(ECO_LEVEL)/synth/stages \
 	    "$(ECO_EQUIV_LIBS_$(ECO_LEVEL))" $(ECO_RTL)
 	touch $@

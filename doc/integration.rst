@@ -615,7 +615,7 @@ pins and supplies      a port, a supply wire, a row or a track     a touched lis
 base layers            any layer below Metal1 in ``eco.gds``       the GDS streamed from that DEF
                        differs from the released GDS               (Activ, GatPoly, Cont and pSD differ)
 equivalence            ``eco.v`` differs from the RTL with         the ECO netlist against the
-                       ``rtl.patch`` applied (lane only)           unpatched RTL
+                       ``rtl.patch`` applied                       unpatched RTL (lane and top)
 =====================  ==========================================  ======================================
 
 The router may also clean up the wiring of a few other nets near the
@@ -624,9 +624,9 @@ them. They stay within the metal layers, as the base-layer check shows. If
 detailed routing stops with DRT-1231 on a net that the list did not touch,
 add a ``reroute`` line for that net and run the ECO again.
 
-Equivalence runs on the lane only. The top holds the lanes as hardened
-blocks, which the equivalence run cannot treat as black boxes, so
-``make eco-metal`` on a top ECO stops after the layout with "no
-equivalence set-up for decoder_pool". The ECO's timing is reported
+At the top, equivalence takes the lane's released layout netlist for each
+lane instance, so the lanes are compared through their gates, and the banks
+and the table at their pins. It holds the two clocks, and the pass then
+does not look for pulses on clocks and resets. The ECO's timing is reported
 through the touched nets (``reports/eco_timing.rpt``), but sign-off has to
 run again on ``eco.def`` before the ECO is released.

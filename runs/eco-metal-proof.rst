@@ -96,3 +96,6 @@ in-session placement check and the router's DRC and antenna checks were
 never seen to fail. No sign-off ran on the ECO layout, so KLayout's DRC,
 LVS and sign-off timing of ``eco.def`` are open, and the DRT-1231 case was
 not met.
+
+The stage has since run on the top, with an equivalence set-up that takes
+the lane netlists (record eco-metal-pool-proof).

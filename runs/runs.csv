@@ -16,3 +16,4 @@ pool-r7,2026-12-21,decoder_pool,eco,0.638,0.000,0.097,1062,0,2972963,"Spare cell
 pool-r8,2026-12-21,decoder_pool,eco,-0.163,,-0.060,366,0,,"Release 1.0 RTL on the lane's budget views; station regions raised GR overflow to 9,898 and were dropped. Slacks are flat timing on the flow's extraction; the ECO stage's timing repair then gave +0.012 setup, -0.032 hold."
 lane-r4,2026-12-21,decoder_lane,final,1.351,0.000,0.087,7,0,215008,"Block schedule of release 1.1 on the frozen outline (a first pass sized from the cells grew the die to 354,040 um2); hub and bin budgets 3.2 ns outside; 62.6% full."
 pool-r9,2026-12-21,decoder_pool,eco,0.041,0.000,0.087,649,0,2997064,"Stations of release 1.1 on lane-r4's budget views; ECO stage repaired 2 setup endpoints and added 97 hold buffers; flat timing and the budget check pass."
+eco-metal-pool-proof,2026-12-22,decoder_pool,eco-metal,0.144,0.000,0.087,,0,2997064,"Trial metal-only ECO on a copy of pool-r9 (out_crc_ok inverted through a spare): two nets rerouted, no marker, base layers unchanged; equivalence with the lane netlists fails on the unchanged RTL and passes on the patched one. Slacks are the stage's own."
