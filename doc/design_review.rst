@@ -494,3 +494,16 @@ the partition budget report of release 1.0 and from the work on release
        register's at the slow corner on that path, so no change to the
        clock tree was needed.
      - ``make pool-flat``, record pool-r9
+   * - C20
+     - Found on the way: a reset pulse in test mode that falls between two
+       ``clk`` edges frees the top's port stages one edge before the lanes
+       clear their outputs. Case: with a lane's block-end word at its
+       ``pkt_`` port at the pulse, the merge took the word after the
+       pulse and the dispatch's slot assertion failed (8 of 532 pulse
+       times); a waiting register read came back as 0 (11 times).
+     - low
+     - No RTL change, since the lanes' reset is synchronous by design. The
+       interface description and the specification say that functional
+       operation starts from a reset with ``test_mode`` low and that
+       ``test_mode`` stays low while the pool takes traffic.
+     - record test-mode-reset-probe; no bench run resets in test mode

@@ -238,6 +238,14 @@ In scan shift (``test_mode`` and ``scan_en`` high) both clocks run at
 the reset synchronizers pass the pins straight through, so shift data in
 their flip-flops never resets the design.
 
+Functional operation starts from a reset with ``test_mode`` low, and
+``test_mode`` stays low while the pool takes traffic. In test mode ``rst_n``
+acts on the top's flip-flops at once, while the lanes take their reset from
+a station flop at the next ``clk`` edge. A pulse that falls between two
+edges therefore frees the top's port stages one edge before the lanes are
+cleared, and the stages can take a beat that a lane presented before the
+pulse.
+
 Lane partition
 --------------
 

@@ -620,7 +620,9 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain. In ``test_mode`` the
 synchronizer passes the reset pin straight through, so that scan shift never
-fires a reset.
+fires a reset. Functional operation starts from a reset with ``test_mode``
+low, and ``test_mode`` stays low while the pool takes traffic (interface
+description, "Scan").
 
 A reset of ``clk`` alone clears every packet in flight, drops ``out_valid``
 and every ``bin`` ready, reruns the table sweep, and holds register requests
