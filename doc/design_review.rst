@@ -500,10 +500,24 @@ the partition budget report of release 1.0 and from the work on release
        clear their outputs. Case: with a lane's block-end word at its
        ``pkt_`` port at the pulse, the merge took the word after the
        pulse and the dispatch's slot assertion failed (8 of 532 pulse
-       times); a waiting register read came back as 0 (11 times).
+       times).
      - low
      - No RTL change, since the lanes' reset is synchronous by design. The
        interface description and the specification say that functional
        operation starts from a reset with ``test_mode`` low and that
        ``test_mode`` stays low while the pool takes traffic.
      - record test-mode-reset-probe; no bench run resets in test mode
+   * - C21
+     - Found on the way: an ``rst_n`` reset cleared the register file's
+       read result while ``register_port`` held the rising acknowledge in
+       its synchronizer, and the port sampled the cleared word. Case: the
+       bench's read of IDENTITY, performed just after a sweep, met a reset
+       of four cycles asserted 0 to 10 cycles later and was acknowledged
+       with 0 during the reset.
+     - medium
+     - The read result has no reset, so it holds the word read until the
+       next read. The interface description gives the outcome of an access
+       that meets ``rst_n``: acknowledged during the reset or the sweep
+       with the value read before it, or performed again after the sweep.
+     - ``test=reset_clk`` (sweep of resets over the register handshake);
+       record test-mode-reset-probe

@@ -217,6 +217,13 @@ event                        outcome
                              Every context then waits for a header block.
 a register request during    not acknowledged until the sweep ends, then
 ``rst_n`` or the sweep       performed. A request already acknowledged stays so.
+``rst_n`` asserted while an  the order is free. Either the acknowledge still
+access's acknowledge is on   reaches ``reg_ack``, during the reset or the sweep,
+its way to ``reg_clk``       and a read returns the value it read before the
+                             reset, or the access is performed again after the
+                             sweep. A write made before the reset is cleared
+                             by it, so TABLE_ADDRESS then reads 0 in the first
+                             case and the written value in the second.
 ``reg_rst_n`` asserted       ``reg_ack`` falls and stays low until release.
                              Decoding goes on. An access that the ``clk`` domain
                              had already seen has been performed once; its

@@ -133,7 +133,6 @@ module register_file (
       ack_level <= 1'b0;
       table_read_valid <= 1'b0;
       table_read_address <= '0;
-      read_result <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -150,9 +149,6 @@ module register_file (
             if (command_write && command_address == TABLE_ADDRESS) begin
               table_read_address <= command_data;
             end
-            if (!command_write) begin
-              read_result <= register_value;
-            end
             ack_level <= 1'b1;
             state <= ACKNOWLEDGE;
           end
@@ -161,7 +157,6 @@ module register_file (
         TABLE_WAIT: begin
           if (table_read_done) begin
             table_read_valid <= 1'b0;
-            read_result <= table_read_data;
             ack_level <= 1'b1;
             state <= ACKNOWLEDGE;
           end
@@ -178,6 +173,17 @@ module register_file (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Read result
+  // It has no reset. An rst_n reset can meet an acknowledge that register_port has already taken into its
+  // synchronizer, and the port then samples this register during the reset, so it must still hold the word read.
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE && !command_write && command_address != TABLE_DATA) begin
+      read_result <= register_value;
+    end else if (state == TABLE_WAIT && table_read_done) begin
+      read_result <= table_read_data;
     end
   end
 

@@ -39,15 +39,32 @@ a lane's block-end word at its ``pkt_`` port    8       the merge's input stage 
 (every lane)                                            after the pulse, and the dispatch's
                                                         assertion that a merged block end
                                                         belongs to a busy slot failed
-a lane's done beat at its ``done_`` port        15      the done stage took the beat; it was
-                                                        still waiting there when the run's own
-                                                        reset came
+a lane's done beat at its ``done_`` port        15      the done stage took the beat; traced
+                                                        at pulse 4344, it waited there for a
+                                                        slot until the run's own reset came,
+                                                        3,200 cycles later
 lane 0's read-queue head flag set               16      nothing seen on the unmutated RTL
 a register read waiting (7630 to 7640)          11      the read came back as 0, not the
                                                         IDENTITY value
 =============================================  =======  =====================================
 
-The cause is the reset order. The top's flip-flops are reset
+The first three rows come from the reset order below. The register read
+does not: a functional reset of four cycles with ``test_mode`` low, at
+cycles 7631 to 7641 of the same run, gave the same 0 (and passed at 7628 to
+7630 and 7642 to 7645). The bench's read of IDENTITY, which had waited for
+the sweep of the run's own reset, had just been performed, and the clk side
+had raised its acknowledge. The reset cleared the register file's read
+result, while ``register_port`` had the acknowledge in its synchronizer and
+sampled the cleared word as it rose. The interface description promised that
+such a request is acknowledged only after the sweep. The read result now has
+no reset, so the word read stays in place, and the interface description's
+"Resets" table gives the outcome of an access that meets ``rst_n``: it is
+either acknowledged during the reset or the sweep with the value read
+before it, or performed again after the sweep. With that change the same
+functional resets at 7628 to 7644 returned IDENTITY; the bench run that
+tests the new row is described in the bench notes.
+
+The cause of the other rows is the reset order. The top's flip-flops are reset
 asynchronously and are free again before the next edge, while each lane
 takes its reset from a station flop and clears its outputs only at that
 edge. At the first edge after the pulse the top's port stages, which load
@@ -73,7 +90,9 @@ honour without giving its lanes an asynchronous reset, which their
 partition timing does not have. The interface description ("Scan") and the
 specification ("Resets") now say that functional operation starts from a
 reset with ``test_mode`` low and that ``test_mode`` stays low while the
-pool takes traffic. No RTL changed. Under that rule every reset spans a clock
-edge, the head flag clears there, and mutant 99 stays a survivor that no
-run within the interface can show. No bench run applies a reset in test
-mode.
+pool takes traffic. No RTL changed for this. Under that rule every reset
+spans a clock edge, the head flag clears there, and mutant 99 stays a
+survivor that no run within the interface can show. No bench run applies a
+reset in test mode. The register read was a fault of functional resets as
+well, and its fix is the one RTL change that followed (register file, read
+result without reset).
