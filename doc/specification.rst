@@ -626,8 +626,10 @@ description, "Scan").
 
 A reset of ``clk`` alone clears every packet in flight, drops ``out_valid``
 and every ``bin`` ready, reruns the table sweep, and holds register requests
-unacknowledged until the sweep ends. A reset of ``reg_clk`` alone clears the
-register port's handshake only, and decoding goes on.
+unacknowledged until the sweep ends. An access whose acknowledge was already
+on its way to ``reg_clk`` can still be acknowledged during the reset, with
+the value it read (interface description, "Resets"). A reset of ``reg_clk``
+alone clears the register port's handshake only, and decoding goes on.
 
 Floorplan
 ---------
