@@ -854,7 +854,8 @@ module decoder_pool_tb;
       engine_reset();
       hold_pending = 1'b0;
     end else begin
-      if (reset_low_edges > 0 && mid_run_resets > 0 && !(bin_valid[0] || bin_valid[1] || bin_valid[2] || bin_valid[3]))
+      if (reset_low_edges > 0 && traffic_enabled && mid_run_resets > 0 &&
+          !(bin_valid[0] || bin_valid[1] || bin_valid[2] || bin_valid[3]))
         fail("no bin beat was waiting when rst_n was released");
       reset_low_edges = 0;
       if (edges_since_release < SWEEP_CYCLES) begin
@@ -1161,6 +1162,89 @@ module decoder_pool_tb;
     note("reset_reg: register port reset during a write, next accesses correct");
   endtask
 
+  // Register accesses hit by a clk reset
+  //
+  // rst_n falls at a sweep of offsets from the request, so that it meets the acknowledge on its way to reg_clk.
+  // The pool may still acknowledge such an access during the reset or the sweep, or perform it again after the
+  // sweep. We tell the two apart by the time reg_ack rose: a write acknowledged before the sweep end was cleared by
+  // the reset, so TABLE_ADDRESS must read 0, and one acknowledged later must read back.
+
+  localparam int CUT_OFFSETS = 80;
+
+  task automatic cut_access(input logic write, input int offset, inout int outcome [3]);
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime reset_time;
+    realtime ack_time;
+    realtime sweep_end;
+    realtime raised;
+    bit late;
+
+    written = {24'($urandom), 8'($urandom_range(255, 1))};
+    @(negedge reg_clk);
+    fork
+      register_access(write, write ? REG_TABLE_ADDRESS : REG_IDENTITY, write ? written : $urandom, value);
+      begin
+        repeat (offset) @(negedge clk);
+        reset_time = $realtime + clk_period / 4.0;
+        pulse_clk_reset();
+      end
+    join
+    ack_time = reg_ack_rise_time;
+    sweep_end = clk_release_time + SWEEP_CYCLES * clk_period;
+
+    if (!write && value !== IDENTITY_VALUE)
+      fail($sformatf("IDENTITY read %08h with rst_n asserted %0d cycles after the request", value, offset));
+
+    late = ack_time >= sweep_end;
+    if (ack_time < reset_time)
+      outcome[0]++;
+    else if (!late)
+      outcome[1]++;
+    else
+      outcome[2]++;
+
+    // Follow-up read, often raised inside the sweep
+    @(negedge reg_clk);
+    raised = $realtime;
+    register_read(write ? REG_TABLE_ADDRESS : REG_IDENTITY, value);
+    if (raised < sweep_end && reg_ack_rise_time < sweep_end)
+      fail($sformatf("register read raised in the sweep acknowledged %0.1f ns after rst_n release, before it can end",
+                     reg_ack_rise_time - clk_release_time));
+    expected = write ? (late ? {24'd0, written[7:0]} : 32'd0) : IDENTITY_VALUE;
+    if (value !== expected)
+      fail($sformatf("%s read %08h after rst_n asserted %0d cycles into a %s, acknowledged %0.1f ns %s the sweep end",
+                     write ? "TABLE_ADDRESS" : "IDENTITY", value, offset, write ? "write" : "read",
+                     late ? ack_time - sweep_end : sweep_end - ack_time, late ? "after" : "before"));
+    last_progress_cycle = cycle;
+  endtask
+
+  function automatic string outcome_text(input int outcome [3]);
+    return $sformatf("acknowledged before rst_n %0d, in the reset or sweep %0d, after the sweep %0d", outcome[0],
+                     outcome[1], outcome[2]);
+  endfunction
+
+  task automatic cut_access_sweep();
+    int reads [3] = '{default: 0};
+    int writes [3] = '{default: 0};
+    realtime start;
+
+    // Clear traffic_enabled first, so that these resets are neither counted as resets during traffic nor
+    // expected to find a beat waiting at the release.
+    start = $realtime;
+    traffic_enabled = 1'b0;
+    for (int offset = 0; offset < CUT_OFFSETS; offset++) begin
+      cut_access(1'b0, offset, reads);
+      cut_access(1'b1, offset, writes);
+    end
+    expect_counters("after the reset sweep");
+
+    note({"reset sweep: IDENTITY reads ", outcome_text(reads)});
+    note({"reset sweep: TABLE_ADDRESS writes ", outcome_text(writes)});
+    note($sformatf("reset sweep: %0d resets in %0.1f us", 2 * CUT_OFFSETS, ($realtime - start) / 1000.0));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1263,6 +1347,8 @@ module decoder_pool_tb;
       clear_counters();
     if (test_name == "registers")
       check_finished_contexts();
+    if (test_name == "reset_clk")
+      cut_access_sweep();
 
     note($sformatf("test=%s: %0d words checked, %0d exact, %0d clk resets during traffic", test_name, words_seen,
                    group0_seen, mid_run_resets));
