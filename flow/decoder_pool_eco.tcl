@@ -13,6 +13,30 @@ set handle [open $::env(ANTENNA_PINS) r]
 set pins [split [string trim [read $handle]] \n]
 close $handle
 
+# Nets named in a router marker report. The router writes the report only
+# when markers are left, so an empty or missing one is a clean route.
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set handle [open $report r]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all -line {^\s*violation type} $text]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source $sources {
+            if {[string match net:* $source]} {
+                lappend names [string range $source 4 end]
+            }
+        }
+    }
+    if {[string trim $text] ne "" && ($markers == 0 || [llength $names] == 0)} {
+        error "eco: $report is not empty, but no marker or net in it could be read"
+    }
+    return [lsort -unique $names]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -70,6 +94,45 @@ foreach inst $changed {
 }
 puts "eco: [llength $changed] cells added or resized, $touched wires cleared for timing"
 
+# Nets at the route stage's markers
+# The router can leave a spacing marker that it does not untangle in place.
+# In pool-r10 it was a tie cell placed 10 um from a bank's pin edge, whose
+# wire ran in on Metal1 between two address pins. A tie cell on such a net
+# moves 10 um further from its load, since its wire carries no timing, and
+# every net at a marker loses its wire so that the router joins it afresh.
+set marker_names [marker_nets $::env(RESULTS)/reports/5_route_drc.rpt]
+set tie_step [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach name $marker_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    set tie ""
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        } else {
+            set load $iterm
+        }
+    }
+    if {$tie ne "" && $load ne ""} {
+        lassign [$load getAvgXY] found load_x load_y
+        set box [$tie getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $load_x}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $load_y}]
+        set length [expr {max(hypot($dx, $dy), 1.0)}]
+        lassign [$tie getLocation] x y
+        $tie setLocation [expr {round($x + $tie_step * $dx / $length)}] [expr {round($y + $tie_step * $dy / $length)}]
+        puts "eco: tie cell [$tie getName] moved from $x $y"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $marker_names] wires cleared at the route stage's markers: $marker_names"
+
 # Diodes
 set count 0
 foreach pin $pins {
@@ -106,6 +169,11 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(RESULTS)/reports/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+set marker_names [marker_nets $::env(RESULTS)/reports/7_eco_drc.rpt]
+puts "eco: nets at router markers left: [llength $marker_names]"
+if {[llength $marker_names] > 0} {
+    error "eco: detailed route left markers on $marker_names, see $::env(RESULTS)/reports/7_eco_drc.rpt"
+}
 
 filler_placement $fill_cells
 global_connect
