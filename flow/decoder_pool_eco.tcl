@@ -1,4 +1,4 @@
-# ECO on the routed top: timing repair on the extracted wires, and an
+# ECO on the routed top: slew and timing repair on the extracted wires, and an
 # antenna diode beside each gate pin that the open antenna check finds over
 # the ratio. The router's own check passed these nets, so its repair can not
 # find them.
@@ -57,6 +57,10 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Slew and load limits on the routed wires first: in pool-r10 five gate
+# inputs on long routed nets came out over the slow corner's slew limit,
+# which the global-route estimates had kept under it.
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
