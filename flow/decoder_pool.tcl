@@ -35,7 +35,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 # First stages of the synchronizers: sync_two_flop's first_stage and the
 # reset synchronizer's release_stages[0]
-set scan_not_last {*first_stage* *release_stages?0?*}
+set scan_not_last {*first_stage* {*release_stages*\[0*}}
 
 # Placement
 set placement_density 0.65
