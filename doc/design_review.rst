@@ -521,3 +521,14 @@ the partition budget report of release 1.0 and from the work on release
        with the value read before it, or performed again after the sweep.
      - ``test=reset_clk`` (sweep of resets over the register handshake);
        record test-mode-reset-probe
+   * - C22
+     - Found on the way: the scan plan's rule that no chain ends on a
+       synchronizer's first stage named only the two-flop synchronizers'
+       ``first_stage``. Case: in pool-r10 the top's chain 17 ended on
+       ``u_reset_sync.release_stages[0]``, which then fed ``scan_out[17]``
+       as well as the second stage, and the sign-off's crossing check
+       failed.
+     - medium
+     - The rule also names the reset synchronizers' first stage
+       (``release_stages[0]``) of both clocks.
+     - whole sign-off of the top (crossings), record pool-r10

@@ -1,0 +1,47 @@
+pool-r10: the top with the register file's read result kept through a reset
+==========================================================================
+
+The register file no longer resets its read result (record
+test-mode-reset-probe, design review C21), so the top was rebuilt from
+synthesis on the lane views of lane-r4, which did not change. Synthesis
+gave 34,009 cells against 33,076 for pool-r9. The change itself is 32
+flip-flops without a reset; where the other 900 cells came from was not
+traced.
+
+The first pass showed three faults of the flow, none of the RTL.
+
+The route stage left one Metal2 spacing marker at bank 2's pin edge,
+between the address net of ``A_ADDR[2]`` and the tie net of
+``A_BIST_ADDR[3]``, whose tie cell sat 10 um from the pins and ran its wire
+in on Metal1 between two address pins. The ECO stage's incremental route
+kept it, and the stage did not fail on it, so the layout went on to
+sign-off with the marker::
+
+    violation type: Metal Spacing
+        srcs: net:net4526 net:net17366
+        bbox = (1599.5000, 1633.7350) - (1599.7000, 1633.9100) on Layer Metal2
+
+On scratch copies of the routed top, rerouting both nets, or those two and
+the four other nets with pins within 2 um, or the address and tie nets one
+after the other in either order, always left a marker between the tie net
+and one of its neighbours. Moving the tie cell by 10 to 15 um, north, south
+or east, let each try route clean. The ECO stage now reroutes every net that
+the route stage's report names, moves a tie cell on such a net 10 um further
+from its load, and fails when the router leaves any marker.
+
+The whole sign-off then failed two checks::
+
+    FAIL  crossings    6 of 7 items passed
+            fail reset/rst_n: rst_n to u_reset_sync.release_stages[0]: stage 1 of 2 (u_reset_sync.release_stages[0])
+            must feed one flip-flop of its own clock and nothing else, and feeds scan_out[17], u_reset_sync.release_stages[1]
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst remap22534/B1 2.696 ns (at most 2.507), _44004_/B 2.689 ns (at most 2.507)
+
+The scan plan keeps a synchronizer's first stage off the end of a chain,
+but its pattern named only the two-flop synchronizers' ``first_stage``, and
+this placement put the reset synchronizer's first stage last on chain 17
+(design review C22). The pattern now names ``release_stages[0]`` too. The
+slew misses were on long routed nets that the global-route estimates had
+kept under the limit, so the ECO stage now runs the slew and load repair on
+the extracted wires before the timing repair. Both changes are in the flow,
+and the second pass rebuilt the top from the floorplan.
