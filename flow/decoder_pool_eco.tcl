@@ -137,6 +137,34 @@ foreach name $marker_names {
 }
 puts "eco: [llength $marker_names] wires cleared at the route stage's markers: $marker_names"
 
+# Cells moved by hand
+# The sign-off's routing check, which reads the routes back from DEF,
+# found a Metal1 notch in pool-r10 where net3434 enters pin A1 of _45103_
+# beside its own access patches. The router's check and the kit's deck pass
+# it. Moved 5.76 um east, to the first free site there, the cell gets other
+# access points. Each entry is an instance and its offset in um, and its
+# nets lose their wires.
+set hand_moves {{_45103_ 5.76 0.0}}
+foreach move $hand_moves {
+    lassign $move name dx dy
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name to move"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($dx * [$block getDbUnitsPerMicron])}] \
+        [expr {$y + round($dy * [$block getDbUnitsPerMicron])}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $name moved from $x $y"
+}
+
 # Diodes
 set count 0
 foreach pin $pins {
