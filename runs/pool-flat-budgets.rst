@@ -7,10 +7,10 @@ parentheses (ns):
 =======  =============  =============  =============  =============
 lane     func slow      func fast      shift slow     shift fast
 =======  =============  =============  =============  =============
-u_lane0  1.611 (0.822)  0.690 (0.346)  1.611 (0.822)  0.690 (0.346)
-u_lane1  1.625 (0.837)  0.699 (0.357)  1.625 (0.837)  0.699 (0.357)
-u_lane2  1.686 (0.898)  0.729 (0.386)  1.686 (0.898)  0.729 (0.386)
-u_lane3  1.661 (0.886)  0.727 (0.388)  1.661 (0.886)  0.727 (0.388)
+u_lane0  1.555 (0.768)  0.675 (0.334)  1.555 (0.768)  0.675 (0.334)
+u_lane1  1.549 (0.762)  0.670 (0.328)  1.549 (0.762)  0.670 (0.328)
+u_lane2  1.552 (0.775)  0.709 (0.369)  1.552 (0.775)  0.709 (0.369)
+u_lane3  1.579 (0.786)  0.710 (0.365)  1.579 (0.786)  0.710 (0.365)
 =======  =============  =============  =============  =============
 
 Functional mode, slow corner: worst slack through each port group and each
@@ -19,38 +19,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +3.860      +1.090     +1.150     +0.415    +1.642      +0.548
-u_lane0  wr     +3.379      +1.208     +0.831     +0.458    +2.244      +0.640
-u_lane0  blk    +3.527      +1.167     +0.841     +0.460    +1.754      +0.583
-u_lane0  rd     +3.482      +1.200     +0.825     +0.667    +2.022      +0.435
-u_lane0  done   +4.359      +1.139     +1.920     +0.526    +2.130      +0.470
-u_lane0  pkt    +2.311      +1.130     +0.790     +0.710    +1.476      +0.382
-u_lane0  scan   +2.714      +0.963     +0.453     +0.636    +2.153      +0.298
-u_lane0  rst_n  +3.699      +1.135     +2.023     +0.446    +1.676      +0.689
-u_lane1  bin    +3.827      +1.063     +1.206     +0.399    +1.645      +0.550
-u_lane1  wr     +3.638      +1.574     +1.283     +0.801    +2.188      +0.694
-u_lane1  blk    +3.835      +1.193     +1.265     +0.472    +1.718      +0.576
-u_lane1  rd     +3.079      +1.085     +0.605     +0.581    +2.007      +0.436
-u_lane1  done   +4.261      +1.055     +1.799     +0.550    +2.022      +0.473
-u_lane1  pkt    +2.548      +1.322     +0.612     +0.780    +1.553      +0.413
-u_lane1  scan   +2.451      +0.947     +0.591     +0.636    +1.860      +0.303
-u_lane1  rst_n  +3.547      +1.288     +1.870     +0.571    +1.658      +0.698
-u_lane2  bin    +3.022      +1.694     +0.570     +0.998    +1.505      +0.531
-u_lane2  wr     +3.351      +1.313     +0.817     +0.592    +2.220      +0.674
-u_lane2  blk    +3.519      +1.231     +0.891     +0.560    +1.745      +0.564
-u_lane2  rd     +3.713      +1.435     +1.076     +0.703    +2.094      +0.466
-u_lane2  done   +3.878      +1.348     +1.106     +0.807    +2.174      +0.439
-u_lane2  pkt    +3.905      +1.020     +2.208     +0.515    +1.611      +0.367
-u_lane2  scan   +2.783      +1.095     +0.786     +0.772    +1.890      +0.316
-u_lane2  rst_n  +3.409      +1.407     +1.725     +0.696    +1.663      +0.690
-u_lane3  bin    +2.714      +1.732     +0.682     +0.939    +1.508      +0.671
-u_lane3  wr     +2.913      +1.445     +0.687     +0.678    +2.227      +0.745
-u_lane3  blk    +3.486      +1.245     +0.830     +0.591    +1.677      +0.593
-u_lane3  rd     +3.433      +1.513     +0.835     +0.723    +2.091      +0.425
-u_lane3  done   +3.605      +1.326     +1.236     +0.478    +2.001      +0.468
-u_lane3  pkt    +3.976      +1.197     +1.814     +0.386    +1.537      +0.396
-u_lane3  scan   +2.691      +1.145     +0.632     +0.803    +2.035      +0.312
-u_lane3  rst_n  +3.486      +1.303     +1.847     +0.588    +1.639      +0.715
+u_lane0  bin    +3.281      +1.238     +0.685     +0.516    +1.618      +0.591
+u_lane0  wr     +4.219      +1.261     +1.797     +0.567    +2.283      +0.693
+u_lane0  blk    +3.639      +1.224     +1.299     +0.531    +1.650      +0.551
+u_lane0  rd     +3.536      +1.159     +0.860     +0.510    +2.091      +0.446
+u_lane0  done   +3.994      +1.236     +1.674     +0.673    +2.054      +0.460
+u_lane0  pkt    +2.735      +1.702     +0.819     +1.034    +1.480      +0.355
+u_lane0  scan   +2.821      +1.034     +0.875     +0.699    +1.835      +0.336
+u_lane0  rst_n  +3.542      +1.217     +1.901     +0.557    +1.642      +0.660
+u_lane1  bin    +3.601      +1.189     +1.011     +0.475    +1.622      +0.615
+u_lane1  wr     +3.933      +1.465     +1.526     +0.737    +2.327      +0.717
+u_lane1  blk    +3.672      +1.206     +0.937     +0.502    +1.784      +0.573
+u_lane1  rd     +3.582      +1.230     +0.875     +0.489    +2.056      +0.464
+u_lane1  done   +3.927      +1.089     +1.227     +0.577    +2.155      +0.479
+u_lane1  pkt    +2.779      +1.731     +0.770     +1.132    +1.443      +0.421
+u_lane1  scan   +3.000      +0.761     +0.870     +0.455    +2.129      +0.306
+u_lane1  rst_n  +3.672      +1.107     +2.083     +0.401    +1.589      +0.706
+u_lane2  bin    +2.381      +1.475     +0.634     +0.694    +1.552      +0.655
+u_lane2  wr     +3.476      +1.404     +0.937     +0.669    +2.062      +0.724
+u_lane2  blk    +3.541      +1.218     +1.098     +0.465    +1.666      +0.574
+u_lane2  rd     +3.700      +1.235     +1.054     +0.634    +2.028      +0.439
+u_lane2  done   +4.025      +1.298     +1.798     +0.654    +2.127      +0.441
+u_lane2  pkt    +3.793      +1.041     +2.078     +0.615    +1.608      +0.352
+u_lane2  scan   +2.979      +1.122     +1.127     +0.679    +1.789      +0.322
+u_lane2  rst_n  +3.584      +1.260     +1.898     +0.552    +1.664      +0.685
+u_lane3  bin    +2.851      +1.624     +0.635     +0.790    +1.460      +0.605
+u_lane3  wr     +3.530      +1.405     +1.256     +0.625    +2.152      +0.682
+u_lane3  blk    +3.124      +1.223     +0.916     +0.565    +1.795      +0.557
+u_lane3  rd     +3.646      +1.250     +1.048     +0.659    +2.050      +0.425
+u_lane3  done   +3.724      +1.101     +1.371     +0.582    +2.011      +0.466
+u_lane3  pkt    +3.879      +1.018     +1.845     +0.513    +1.571      +0.332
+u_lane3  scan   +2.735      +1.023     +0.972     +0.668    +1.763      +0.311
+u_lane3  rst_n  +3.549      +1.241     +1.988     +0.472    +1.562      +0.769
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Functional mode, fast corner: worst slack through each port group and each
@@ -59,38 +59,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +5.767      +0.377     +2.428     +0.076    +2.899      +0.161
-u_lane0  wr     +5.548      +0.428     +2.242     +0.198    +3.198      +0.194
-u_lane0  blk    +5.650      +0.422     +2.249     +0.114    +2.985      +0.183
-u_lane0  rd     +5.647      +0.396     +2.282     +0.209    +3.061      +0.125
-u_lane0  done   +5.944      +0.389     +2.698     +0.138    +3.123      +0.123
-u_lane0  pkt    +5.184      +0.443     +2.302     +0.324    +2.847      +0.108
-u_lane0  scan   +4.459      +0.480     +1.515     +0.373    +2.914      +0.098
-u_lane0  rst_n  +5.701      +0.394     +2.540     +0.093    +3.161      +0.301
-u_lane1  bin    +5.736      +0.372     +2.419     +0.081    +2.899      +0.161
-u_lane1  wr     +5.758      +0.537     +2.516     +0.299    +3.181      +0.211
-u_lane1  blk    +5.795      +0.406     +2.486     +0.099    +2.976      +0.196
-u_lane1  rd     +5.486      +0.385     +2.188     +0.225    +3.052      +0.127
-u_lane1  done   +5.924      +0.367     +2.690     +0.165    +3.138      +0.124
-u_lane1  pkt    +5.197      +0.474     +2.243     +0.315    +2.870      +0.117
-u_lane1  scan   +4.396      +0.470     +1.568     +0.369    +2.827      +0.099
-u_lane1  rst_n  +5.640      +0.453     +2.475     +0.141    +3.156      +0.301
-u_lane2  bin    +5.372      +0.525     +2.118     +0.327    +2.856      +0.154
-u_lane2  wr     +5.535      +0.450     +2.235     +0.233    +3.189      +0.204
-u_lane2  blk    +5.605      +0.490     +2.319     +0.185    +2.983      +0.187
-u_lane2  rd     +5.695      +0.477     +2.371     +0.191    +3.078      +0.137
-u_lane2  done   +5.759      +0.443     +2.460     +0.259    +3.136      +0.112
-u_lane2  pkt    +5.734      +0.349     +2.810     +0.122    +2.888      +0.101
-u_lane2  scan   +4.519      +0.577     +1.647     +0.321    +2.821      +0.116
-u_lane2  rst_n  +5.546      +0.530     +2.380     +0.221    +3.156      +0.298
-u_lane3  bin    +5.288      +0.606     +2.194     +0.286    +2.857      +0.263
-u_lane3  wr     +5.464      +0.481     +2.274     +0.246    +3.190      +0.225
-u_lane3  blk    +5.662      +0.452     +2.335     +0.161    +2.965      +0.270
-u_lane3  rd     +5.633      +0.490     +2.325     +0.204    +3.076      +0.120
-u_lane3  done   +5.693      +0.457     +2.465     +0.112    +3.131      +0.124
-u_lane3  pkt    +5.754      +0.415     +2.652     +0.083    +2.865      +0.109
-u_lane3  scan   +4.459      +0.575     +1.581     +0.406    +2.862      +0.114
-u_lane3  rst_n  +5.613      +0.455     +2.464     +0.151    +3.149      +0.304
+u_lane0  bin    +5.490      +0.442     +2.190     +0.137    +2.887      +0.174
+u_lane0  wr     +5.912      +0.422     +2.648     +0.212    +3.208      +0.210
+u_lane0  blk    +5.694      +0.445     +2.488     +0.149    +2.955      +0.249
+u_lane0  rd     +5.680      +0.391     +2.309     +0.130    +3.073      +0.128
+u_lane0  done   +5.823      +0.421     +2.595     +0.214    +3.097      +0.120
+u_lane0  pkt    +5.317      +0.543     +2.344     +0.348    +2.848      +0.099
+u_lane0  scan   +4.538      +0.474     +1.674     +0.260    +2.821      +0.107
+u_lane0  rst_n  +5.626      +0.432     +2.479     +0.145    +3.147      +0.287
+u_lane1  bin    +5.618      +0.421     +2.316     +0.122    +2.888      +0.191
+u_lane1  wr     +5.867      +0.478     +2.604     +0.256    +3.222      +0.218
+u_lane1  blk    +5.723      +0.406     +2.355     +0.115    +2.991      +0.196
+u_lane1  rd     +5.702      +0.401     +2.323     +0.119    +3.065      +0.135
+u_lane1  done   +5.852      +0.381     +2.495     +0.212    +3.127      +0.130
+u_lane1  pkt    +5.350      +0.576     +2.349     +0.392    +2.832      +0.120
+u_lane1  scan   +4.584      +0.388     +1.676     +0.241    +2.908      +0.100
+u_lane1  rst_n  +5.673      +0.391     +2.542     +0.092    +3.131      +0.300
+u_lane2  bin    +5.226      +0.502     +2.227     +0.274    +2.866      +0.228
+u_lane2  wr     +5.611      +0.497     +2.314     +0.278    +3.139      +0.217
+u_lane2  blk    +5.672      +0.426     +2.442     +0.102    +2.964      +0.168
+u_lane2  rd     +5.794      +0.427     +2.427     +0.158    +3.061      +0.123
+u_lane2  done   +5.838      +0.439     +2.634     +0.174    +3.139      +0.110
+u_lane2  pkt    +5.696      +0.366     +2.761     +0.153    +2.888      +0.096
+u_lane2  scan   +4.529      +0.533     +1.722     +0.276    +2.779      +0.116
+u_lane2  rst_n  +5.649      +0.443     +2.480     +0.133    +3.157      +0.298
+u_lane3  bin    +5.389      +0.566     +2.245     +0.270    +2.836      +0.249
+u_lane3  wr     +5.673      +0.488     +2.505     +0.247    +3.168      +0.205
+u_lane3  blk    +5.541      +0.436     +2.367     +0.133    +2.998      +0.194
+u_lane3  rd     +5.704      +0.437     +2.409     +0.162    +3.067      +0.121
+u_lane3  done   +5.772      +0.402     +2.534     +0.199    +3.117      +0.122
+u_lane3  pkt    +5.740      +0.360     +2.661     +0.111    +2.880      +0.090
+u_lane3  scan   +4.453      +0.503     +1.687     +0.262    +2.766      +0.114
+u_lane3  rst_n  +5.658      +0.418     +2.530     +0.095    +3.127      +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, slow corner: worst slack through each port group and each side's
@@ -99,38 +99,38 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +36.717     +1.090     +13.950    +0.415    +21.700     +0.548
-u_lane0  wr     +36.237     +1.208     +13.631    +0.458    +22.302     +0.640
-u_lane0  blk    +36.385     +1.167     +13.641    +0.460    +21.812     +0.583
-u_lane0  rd     +36.340     +1.200     +13.625    +0.667    +22.080     +0.435
-u_lane0  done   +37.217     +1.139     +14.720    +0.526    +22.188     +0.470
-u_lane0  pkt    +35.169     +1.130     +13.591    +0.710    +21.534     +0.382
-u_lane0  scan   +17.000     +0.963     +2.310     +0.472    +14.582     +0.462
-u_lane0  rst_n  +36.557     +1.135     +15.163    +0.446    +21.394     +0.689
-u_lane1  bin    +36.684     +1.063     +14.005    +0.399    +21.703     +0.550
-u_lane1  wr     +36.496     +1.574     +14.083    +0.801    +22.246     +0.694
-u_lane1  blk    +36.693     +1.193     +14.065    +0.472    +21.776     +0.576
-u_lane1  rd     +35.937     +1.085     +13.405    +0.581    +22.065     +0.436
-u_lane1  done   +37.119     +1.055     +14.599    +0.550    +22.080     +0.473
-u_lane1  pkt    +35.406     +1.322     +13.412    +0.780    +21.611     +0.413
-u_lane1  scan   +16.737     +0.947     +2.448     +0.472    +14.289     +0.467
-u_lane1  rst_n  +36.405     +1.288     +15.010    +0.571    +21.376     +0.698
-u_lane2  bin    +35.880     +1.693     +13.371    +0.998    +21.563     +0.531
-u_lane2  wr     +36.209     +1.313     +13.617    +0.592    +22.278     +0.674
-u_lane2  blk    +36.377     +1.231     +13.691    +0.560    +21.803     +0.564
-u_lane2  rd     +36.571     +1.435     +13.876    +0.703    +22.152     +0.466
-u_lane2  done   +36.736     +1.348     +13.906    +0.807    +22.232     +0.439
-u_lane2  pkt    +36.763     +1.020     +15.008    +0.514    +21.669     +0.367
-u_lane2  scan   +17.069     +1.095     +2.643     +0.608    +14.319     +0.480
-u_lane2  rst_n  +36.267     +1.407     +14.865    +0.696    +21.381     +0.690
-u_lane3  bin    +35.572     +1.732     +13.482    +0.939    +21.566     +0.671
-u_lane3  wr     +35.771     +1.445     +13.487    +0.678    +22.285     +0.745
-u_lane3  blk    +36.344     +1.245     +13.630    +0.591    +21.735     +0.593
-u_lane3  rd     +36.291     +1.513     +13.635    +0.724    +22.149     +0.425
-u_lane3  done   +36.463     +1.326     +14.036    +0.478    +22.059     +0.468
-u_lane3  pkt    +36.835     +1.197     +14.614    +0.385    +21.595     +0.396
-u_lane3  scan   +16.977     +1.145     +2.489     +0.639    +14.464     +0.476
-u_lane3  rst_n  +36.344     +1.303     +14.987    +0.588    +21.357     +0.715
+u_lane0  bin    +36.139     +1.238     +13.485    +0.516    +21.676     +0.591
+u_lane0  wr     +37.077     +1.261     +14.597    +0.567    +22.342     +0.693
+u_lane0  blk    +36.497     +1.224     +14.099    +0.531    +21.708     +0.551
+u_lane0  rd     +36.394     +1.160     +13.660    +0.510    +22.149     +0.446
+u_lane0  done   +36.852     +1.236     +14.474    +0.673    +22.112     +0.460
+u_lane0  pkt    +35.593     +1.702     +13.619    +1.034    +21.538     +0.355
+u_lane0  scan   +17.107     +1.034     +2.732     +0.535    +14.264     +0.500
+u_lane0  rst_n  +36.400     +1.217     +15.041    +0.557    +21.360     +0.660
+u_lane1  bin    +36.458     +1.189     +13.810    +0.475    +21.680     +0.615
+u_lane1  wr     +36.791     +1.465     +14.326    +0.737    +22.385     +0.717
+u_lane1  blk    +36.530     +1.206     +13.737    +0.502    +21.842     +0.573
+u_lane1  rd     +36.440     +1.230     +13.675    +0.489    +22.114     +0.464
+u_lane1  done   +36.785     +1.089     +14.027    +0.577    +22.213     +0.479
+u_lane1  pkt    +35.637     +1.731     +13.570    +1.132    +21.501     +0.421
+u_lane1  scan   +17.286     +0.761     +2.727     +0.291    +14.559     +0.470
+u_lane1  rst_n  +36.530     +1.107     +15.223    +0.401    +21.307     +0.706
+u_lane2  bin    +35.239     +1.475     +13.433    +0.694    +21.610     +0.655
+u_lane2  wr     +36.334     +1.404     +13.737    +0.669    +22.120     +0.724
+u_lane2  blk    +36.399     +1.218     +13.898    +0.465    +21.724     +0.574
+u_lane2  rd     +36.558     +1.235     +13.854    +0.634    +22.086     +0.439
+u_lane2  done   +36.883     +1.298     +14.598    +0.654    +22.185     +0.441
+u_lane2  pkt    +36.651     +1.041     +14.878    +0.615    +21.666     +0.352
+u_lane2  scan   +17.265     +1.122     +2.984     +0.598    +14.218     +0.486
+u_lane2  rst_n  +36.442     +1.260     +15.038    +0.552    +21.382     +0.685
+u_lane3  bin    +35.709     +1.624     +13.435    +0.790    +21.518     +0.605
+u_lane3  wr     +36.388     +1.405     +14.056    +0.625    +22.210     +0.682
+u_lane3  blk    +35.982     +1.222     +13.716    +0.565    +21.853     +0.557
+u_lane3  rd     +36.504     +1.250     +13.848    +0.659    +22.108     +0.425
+u_lane3  done   +36.582     +1.101     +14.171    +0.582    +22.069     +0.466
+u_lane3  pkt    +36.737     +1.018     +14.645    +0.513    +21.629     +0.332
+u_lane3  scan   +17.021     +1.023     +2.829     +0.536    +14.192     +0.475
+u_lane3  rst_n  +36.407     +1.241     +15.128    +0.472    +21.280     +0.769
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, fast corner: worst slack through each port group and each side's
@@ -139,59 +139,59 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +38.625     +0.377     +15.228    +0.076    +22.957     +0.161
-u_lane0  wr     +38.406     +0.428     +15.042    +0.198    +23.256     +0.194
-u_lane0  blk    +38.508     +0.422     +15.049    +0.114    +23.043     +0.183
-u_lane0  rd     +38.505     +0.396     +15.082    +0.209    +23.119     +0.125
-u_lane0  done   +38.802     +0.389     +15.498    +0.138    +23.181     +0.123
-u_lane0  pkt    +38.042     +0.443     +15.102    +0.324    +22.905     +0.108
-u_lane0  scan   +18.745     +0.480     +3.372     +0.209    +15.343     +0.205
-u_lane0  rst_n  +38.558     +0.394     +15.680    +0.093    +22.879     +0.301
-u_lane1  bin    +38.594     +0.372     +15.219    +0.081    +22.957     +0.161
-u_lane1  wr     +38.616     +0.537     +15.316    +0.299    +23.239     +0.211
-u_lane1  blk    +38.653     +0.406     +15.286    +0.099    +23.034     +0.196
-u_lane1  rd     +38.344     +0.385     +14.988    +0.225    +23.110     +0.127
-u_lane1  done   +38.782     +0.367     +15.490    +0.165    +23.196     +0.124
-u_lane1  pkt    +38.055     +0.474     +15.043    +0.315    +22.928     +0.117
-u_lane1  scan   +18.682     +0.470     +3.425     +0.205    +15.256     +0.263
-u_lane1  rst_n  +38.498     +0.453     +15.615    +0.141    +22.874     +0.301
-u_lane2  bin    +38.230     +0.525     +14.918    +0.327    +22.914     +0.154
-u_lane2  wr     +38.393     +0.450     +15.035    +0.233    +23.247     +0.204
-u_lane2  blk    +38.463     +0.490     +15.119    +0.185    +23.041     +0.187
-u_lane2  rd     +38.553     +0.477     +15.171    +0.191    +23.136     +0.137
-u_lane2  done   +38.617     +0.443     +15.260    +0.259    +23.194     +0.112
-u_lane2  pkt    +38.592     +0.349     +15.610    +0.122    +22.946     +0.101
-u_lane2  scan   +18.805     +0.577     +3.504     +0.297    +15.250     +0.246
-u_lane2  rst_n  +38.404     +0.530     +15.520    +0.221    +22.874     +0.298
-u_lane3  bin    +38.146     +0.606     +14.994    +0.286    +22.915     +0.263
-u_lane3  wr     +38.322     +0.481     +15.074    +0.246    +23.248     +0.225
-u_lane3  blk    +38.520     +0.452     +15.135    +0.161    +23.023     +0.270
-u_lane3  rd     +38.491     +0.490     +15.125    +0.204    +23.134     +0.120
-u_lane3  done   +38.551     +0.457     +15.265    +0.112    +23.189     +0.124
-u_lane3  pkt    +38.612     +0.415     +15.452    +0.083    +22.923     +0.109
-u_lane3  scan   +18.745     +0.575     +3.438     +0.287    +15.291     +0.198
-u_lane3  rst_n  +38.471     +0.455     +15.604    +0.151    +22.867     +0.304
+u_lane0  bin    +38.348     +0.442     +14.990    +0.137    +22.945     +0.174
+u_lane0  wr     +38.770     +0.422     +15.448    +0.212    +23.266     +0.210
+u_lane0  blk    +38.552     +0.445     +15.288    +0.149    +23.013     +0.249
+u_lane0  rd     +38.538     +0.391     +15.109    +0.130    +23.131     +0.128
+u_lane0  done   +38.681     +0.421     +15.395    +0.214    +23.155     +0.120
+u_lane0  pkt    +38.175     +0.543     +15.144    +0.348    +22.906     +0.099
+u_lane0  scan   +18.824     +0.474     +3.531     +0.203    +15.250     +0.204
+u_lane0  rst_n  +38.484     +0.432     +15.619    +0.145    +22.865     +0.287
+u_lane1  bin    +38.476     +0.421     +15.116    +0.122    +22.946     +0.191
+u_lane1  wr     +38.725     +0.478     +15.404    +0.256    +23.280     +0.218
+u_lane1  blk    +38.581     +0.406     +15.155    +0.115    +23.049     +0.196
+u_lane1  rd     +38.560     +0.401     +15.123    +0.119    +23.123     +0.135
+u_lane1  done   +38.710     +0.381     +15.295    +0.212    +23.185     +0.130
+u_lane1  pkt    +38.208     +0.576     +15.149    +0.392    +22.890     +0.120
+u_lane1  scan   +18.870     +0.388     +3.533     +0.124    +15.337     +0.198
+u_lane1  rst_n  +38.531     +0.391     +15.682    +0.092    +22.849     +0.300
+u_lane2  bin    +38.084     +0.502     +15.027    +0.274    +22.924     +0.228
+u_lane2  wr     +38.469     +0.497     +15.114    +0.278    +23.197     +0.217
+u_lane2  blk    +38.530     +0.426     +15.242    +0.102    +23.022     +0.168
+u_lane2  rd     +38.652     +0.427     +15.227    +0.158    +23.119     +0.123
+u_lane2  done   +38.696     +0.439     +15.434    +0.174    +23.197     +0.110
+u_lane2  pkt    +38.554     +0.366     +15.561    +0.153    +22.946     +0.096
+u_lane2  scan   +18.815     +0.533     +3.579     +0.250    +15.208     +0.234
+u_lane2  rst_n  +38.507     +0.443     +15.620    +0.133    +22.875     +0.298
+u_lane3  bin    +38.247     +0.566     +15.045    +0.270    +22.894     +0.249
+u_lane3  wr     +38.531     +0.488     +15.305    +0.247    +23.226     +0.205
+u_lane3  blk    +38.399     +0.436     +15.167    +0.133    +23.056     +0.194
+u_lane3  rd     +38.562     +0.437     +15.209    +0.162    +23.125     +0.121
+u_lane3  done   +38.630     +0.402     +15.334    +0.199    +23.175     +0.121
+u_lane3  pkt    +38.598     +0.360     +15.461    +0.111    +22.938     +0.090
+u_lane3  scan   +18.739     +0.503     +3.544     +0.222    +15.195     +0.273
+u_lane3  rst_n  +38.516     +0.418     +15.670    +0.095    +22.845     +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Worst margin of each side over the four lanes and the four runs (ns):
 
-=====  =====  ========  ====================================  =========  =================================
+=====  =====  ========  ====================================  =========  ==================================
 group  check  top side  where                                 lane side  where
-=====  =====  ========  ====================================  =========  =================================
-bin    setup  +0.570    u_lane2/bin_magnitude[12], func slow  +1.505     u_lane2/bin_valid, func slow
-bin    hold   +0.076    u_lane0/bin_valid, func fast          +0.154     u_lane2/bin_ready, func fast
-wr     setup  +0.687    u_lane3/wr_valid, func slow           +2.188     u_lane1/wr_valid, func slow
-wr     hold   +0.198    u_lane0/wr_data[47], func fast        +0.194     u_lane0/wr_data[58], func fast
-blk    setup  +0.830    u_lane3/blk_state[29], func slow      +1.677     u_lane3/blk_valid, func slow
-blk    hold   +0.099    u_lane1/blk_state[40], func fast      +0.183     u_lane0/blk_ready, func fast
-rd     setup  +0.605    u_lane1/rd_bank[0], func slow         +2.007     u_lane1/rd_ready, func slow
-rd     hold   +0.191    u_lane2/rd_data[12], func fast        +0.120     u_lane3/rd_row[0], func fast
-done   setup  +1.106    u_lane2/done_valid, func slow         +2.001     u_lane3/done_block, func slow
-done   hold   +0.112    u_lane3/done_ready, func fast         +0.112     u_lane2/done_state[28], func fast
-pkt    setup  +0.612    u_lane1/pkt_data[12], func slow       +1.476     u_lane0/pkt_ready, func slow
-pkt    hold   +0.083    u_lane3/pkt_ready, func fast          +0.101     u_lane2/pkt_data[3], func fast
-scan   setup  +0.453    u_lane0/scan_out[1], func slow        +1.860     u_lane1/scan_out[0], func slow
-scan   hold   +0.205    u_lane1/scan_in[0], shift fast        +0.098     u_lane0/scan_in[1], func fast
-rst_n  setup  +1.725    u_lane2/rst_n, func slow              +1.639     u_lane3/rst_n, func slow
-rst_n  hold   +0.093    u_lane0/rst_n, func fast              +0.298     u_lane2/rst_n, func fast
-=====  =====  ========  ====================================  =========  =================================
+=====  =====  ========  ====================================  =========  ==================================
+bin    setup  +0.634    u_lane2/bin_magnitude[27], func slow  +1.460     u_lane3/bin_valid, func slow
+bin    hold   +0.122    u_lane1/bin_header, func fast         +0.174     u_lane0/bin_ready, func fast
+wr     setup  +0.937    u_lane2/wr_ready, func slow           +2.062     u_lane2/wr_valid, func slow
+wr     hold   +0.212    u_lane0/wr_data[58], func fast        +0.205     u_lane3/wr_data[52], func fast
+blk    setup  +0.916    u_lane3/blk_context[6], func slow     +1.650     u_lane0/blk_valid, func slow
+blk    hold   +0.102    u_lane2/blk_state[40], func fast      +0.168     u_lane2/blk_ready, func fast
+rd     setup  +0.860    u_lane0/rd_data[6], func slow         +2.028     u_lane2/rd_ready, func slow
+rd     hold   +0.119    u_lane1/rd_data_valid, func fast      +0.121     u_lane3/rd_valid, func fast
+done   setup  +1.227    u_lane1/done_state[21], func slow     +2.011     u_lane3/done_context[5], func slow
+done   hold   +0.174    u_lane2/done_ready, func fast         +0.110     u_lane2/done_state[43], func fast
+pkt    setup  +0.770    u_lane1/pkt_data[11], func slow       +1.443     u_lane1/pkt_ready, func slow
+pkt    hold   +0.111    u_lane3/pkt_ready, func fast          +0.090     u_lane3/pkt_data[20], func fast
+scan   setup  +0.870    u_lane1/scan_out[0], func slow        +1.763     u_lane3/scan_out[1], func slow
+scan   hold   +0.124    u_lane1/scan_in[3], shift fast        +0.100     u_lane1/scan_in[3], func fast
+rst_n  setup  +1.898    u_lane2/rst_n, func slow              +1.562     u_lane3/rst_n, func slow
+rst_n  hold   +0.092    u_lane1/rst_n, func fast              +0.287     u_lane0/rst_n, func fast
+=====  =====  ========  ====================================  =========  ==================================

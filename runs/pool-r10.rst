@@ -4,9 +4,9 @@ pool-r10: the top with the register file's read result kept through a reset
 The register file no longer resets its read result (record
 test-mode-reset-probe, design review C21), so the top was rebuilt from
 synthesis on the lane views of lane-r4, which did not change. Synthesis
-gave 34,009 cells against 33,076 for pool-r9. The change itself is 32
-flip-flops without a reset; where the other 900 cells came from was not
-traced.
+gave 33,996 cells by the sign-off's count, against 33,076 for pool-r9. The
+change itself is 32 flip-flops without a reset; where the other 900 cells
+came from was not traced.
 
 The first pass showed three faults of the flow, none of the RTL.
 
@@ -45,3 +45,35 @@ slew misses were on long routed nets that the global-route estimates had
 kept under the limit, so the ECO stage now runs the slew and load repair on
 the extracted wires before the timing repair. Both changes are in the flow,
 and the second pass rebuilt the top from the floorplan.
+
+In the second pass the ECO stage moved the same tie cell and routed clean,
+its slew repair resized 2 cells and added 3 buffers, and the sign-off's
+electrical check passed. The crossing check failed as before: the new
+pattern, written with ``?`` for the brackets, matched no instance, because
+the database keeps the brackets of these names escaped
+(``u_reset_sync.release_stages\[0\]$_DFF_PN0_``). Until it was stopped, that
+sign-off run passed every other check it reached, drc, lvs, ir, routing and
+gatesim among them. The pattern was written again to match the escaped
+names, and a third pass rebuilt the top from the floorplan. Its chains end
+on the context engine's enable, a station's reservation flag, a station
+buffer entry and the register port's command, and this time the route stage
+itself left no marker.
+
+The third pass's whole sign-off passed every check but two. The control
+mutants stand as before (pending list). The routing check, which reads the
+routes back from DEF and runs the router's rule check on them, found a
+Metal1 notch of one net at a standard cell's pin::
+
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/Metal1: 2 in .../routing/violations.txt:
+            net3434 at 1845.705 1014.595 um, net3434 at 1845.742 1014.595 um
+
+The router's own check had passed that net, and so did the kit's DRC deck
+in the same sign-off run. The route carries the two small access patches
+that 324 other pins of the top carry without complaint, and rerouting the
+net gave the same patches. On a scratch copy, moving the pin's cell
+(``_45103_``) 5.76 um east to the next free site, and rerouting its nets,
+passed the routing check (``signoff run`` with ``--only routing`` on a copy
+of the configuration that names the scratch DEF). The ECO stage now holds a
+short list of cells moved by hand, each with its reason, and this is its
+one entry.
