@@ -203,8 +203,8 @@ flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
 The last run was ``make check-scan`` on the final netlists of runs lane-r4
-(sha256 e03cefdc852f) and pool-r9 with its ECO stage (``7_eco.v``, sha256
-9a60ee7d0576), and passed:
+(sha256 e03cefdc852f) and pool-r10 with its ECO stage (``7_eco.v``, sha256
+2e88cafded8c), and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -403,10 +403,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r9 with
-its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with no
-marker at all. It took 37 minutes on one core. The GDS of release 1.0 gave
-the same result:
+The last run was ``make check-antenna`` on the top's GDS of run pool-r10
+with its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with
+no marker at all. It took 34 minutes on one core. The GDS of releases 1.0
+and 1.1 gave the same result:
 
 .. code-block:: text
 
@@ -451,20 +451,21 @@ to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
 five worst paths of each path group (kept in ``runs/``). On the signed-off
-layouts of lane-r4 and pool-r9:
+layouts of lane-r4 and pool-r10:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.315      +0.255     +18.847          +0.494
-func   fast    +2.574      +0.101     +19.435          +0.170
-shift  slow    +5.561      +0.255     +18.847          +0.494
-shift  fast    +6.436      +0.101     +19.435          +0.170
+func   slow    +0.199      +0.271     +18.840          +0.500
+func   fast    +2.717      +0.095     +19.432          +0.169
+shift  slow    +5.280      +0.271     +18.840          +0.500
+shift  fast    +6.319      +0.095     +19.432          +0.169
 =====  ======  ==========  =========  ===============  ==============
 
-The worst hold is inside lane 3, from its deinterleaver into its block
-buffer, at the fast corner. Release 1.0 gave +0.313 ns setup and +0.049 ns
-hold in functional mode.
+The worst hold is at the top, from bank 5's address register into its
+SRAM, at the fast corner; the worst inside a lane, from a deinterleaver into
+its block buffer, keeps +0.101 ns. Release 1.1 gave +0.315 ns setup and
++0.101 ns hold in functional mode, and release 1.0 +0.313 ns and +0.049 ns.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
 runs and holds the sum to 3% per rail. It fails when a run has no drop
@@ -473,7 +474,7 @@ SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
 report of a run that failed its sdc check). Last result, on lane-r4 and
-pool-r9: lane 0.122% + top 0.107% = 0.229%. Both drops are taken with the supplies fed over every pin
+pool-r10: lane 0.121% + top 0.078% = 0.200%. Both drops are taken with the supplies fed over every pin
 shape of the grid's top layer, so they leave out the drop in the chip's
 grid above.
 
@@ -499,10 +500,10 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the signed-off layouts of lane-r4 and pool-r9 it passes: the top's side
-keeps at least +0.453 ns for setup (``scan_out[1]`` of ``u_lane0``) and
-+0.076 ns for hold (``bin_valid`` of ``u_lane0``), the lane's side +1.476
-ns and +0.098 ns.
+On the signed-off layouts of lane-r4 and pool-r10 it passes: the top's
+side keeps at least +0.634 ns for setup (``bin_magnitude[27]`` of
+``u_lane2``) and +0.092 ns for hold (``rst_n`` of ``u_lane1``), the lane's
+side +1.443 ns and +0.090 ns.
 
 .. code-block:: text
 

@@ -164,7 +164,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the signed-off layouts (lane-r4, pool-r9), as ``make
+The groups of the signed-off layouts (lane-r4, pool-r10), as ``make
 check-spares`` lists them, with the box that each group's spares cover
 (um, lower left corner of each cell) and the area of each group with its
 ties:
@@ -176,20 +176,20 @@ lane ``q0``         120 to 168     136 to 159     580.6
 lane ``q1``         414 to 471     132 to 159     580.6
 lane ``q2``         117 to 178     427 to 450     580.6
 lane ``q3``         412 to 465     431 to 450     580.6
-manager_west        769 to 816     881 to 903     580.6
-manager_east        885 to 941     885 to 903     580.6
-ingress0            852 to 957     1217 to 1266   580.6
-ingress1            809 to 858     847 to 873     580.6
-ingress2            1336 to 1381   1259 to 1278   580.6
-ingress3            1376 to 1438   869 to 888     580.6
-stations_lanes01    439 to 488     998 to 1021    580.6
-stations_lanes23    944 to 1059    922 to 926     580.6
-merge               1816 to 1868   1005 to 1024   580.6
-register_port       2224 to 2276   945 to 971     580.6
-channel_north_west  752 to 799     1606 to 1637   580.6
-channel_north_east  1623 to 1669   1606 to 1641   580.6
-channel_south_west  749 to 799     374 to 401     580.6
-channel_south_east  1624 to 1667   382 to 397     580.6
+manager_west        1097 to 1156   847 to 869     580.6
+manager_east        1218 to 1271   847 to 869     580.6
+ingress0            614 to 675     1096 to 1119   580.6
+ingress1            527 to 574     896 to 919     580.6
+ingress2            1233 to 1279   1179 to 1202   580.6
+ingress3            1222 to 1270   850 to 877     580.6
+stations_lanes01    320 to 363     990 to 1005    580.6
+stations_lanes23    440 to 482     983 to 1002    580.6
+merge               1849 to 1896   1017 to 1040   580.6
+register_port       2230 to 2280   960 to 983     580.6
+channel_north_west  753 to 799     1606 to 1652   580.6
+channel_north_east  1621 to 1668   1610 to 1637   580.6
+channel_south_west  755 to 798     378 to 401     580.6
+channel_south_east  1620 to 1667   374 to 401     580.6
 ==================  =============  =============  ==========
 
 The lane's four groups take 2,322 um2, 0.68% of its core, and leave it
@@ -437,21 +437,21 @@ Results
 ~~~~~~~
 
 The tables below are the budget report of ``make pool-flat`` on the
-signed-off layouts of lane-r4 and pool-r9 with its ECO stage, made by
+signed-off layouts of lane-r4 and pool-r10 with its ECO stage, made by
 ``scripts/budget_table.py`` and kept in ``runs/``.
 
 .. include:: ../runs/pool-flat-budgets.rst
 
 Both sides keep their share in every placement, mode and corner, and ``make
 check-budgets`` passes. At the slow corner in functional mode the top's
-side keeps at least +0.453 ns (``scan_out[1]`` of ``u_lane0``) and the
-lane's +1.476 ns (``pkt_ready`` of ``u_lane0``); for hold at the fast
-corner the top keeps +0.076 ns and the lane +0.098 ns. The top's worst
-setup margin of a group still differs between the placements, by 0.3 ns
-(``rst_n``) to 1.6 ns (``pkt``, whose merge input stages lie at the east
-end, beside lanes 2 and 3), but every placement now keeps its share, so a
+side keeps at least +0.634 ns (``bin_magnitude[27]`` of ``u_lane2``) and the
+lane's +1.443 ns (``pkt_ready`` of ``u_lane1``); for hold at the fast
+corner the top keeps +0.092 ns and the lane +0.090 ns. The top's worst
+setup margin of a group still differs between the placements, by 0.2 ns
+(``rd``, ``rst_n``) to 1.3 ns (``pkt``, whose merge input stages lie at the
+east end, beside lanes 2 and 3), but every placement keeps its share, so a
 lane re-hardened within its own share cannot break the top. The mean clock
-arrival at the four lanes' registers lies within 0.08 ns at each corner.
+arrival at the four lanes' registers lies within 0.04 ns at each corner.
 
 The release 1.0 layouts (lane-r3, pool-r7) failed the same check with 38
 negative margins. There the top's side overran its then 2.86 ns by up to

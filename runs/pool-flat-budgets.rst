@@ -49,8 +49,8 @@ u_lane3  blk    +3.124      +1.223     +0.916     +0.565    +1.795      +0.557
 u_lane3  rd     +3.646      +1.250     +1.048     +0.659    +2.050      +0.425
 u_lane3  done   +3.724      +1.101     +1.371     +0.582    +2.011      +0.466
 u_lane3  pkt    +3.879      +1.018     +1.845     +0.513    +1.571      +0.332
-u_lane3  scan   +2.735      +1.023     +0.972     +0.668    +1.763      +0.311
-u_lane3  rst_n  +3.549      +1.241     +1.988     +0.472    +1.562      +0.769
+u_lane3  scan   +2.794      +1.023     +1.031     +0.668    +1.763      +0.311
+u_lane3  rst_n  +3.549      +1.242     +1.987     +0.473    +1.561      +0.769
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Functional mode, fast corner: worst slack through each port group and each
@@ -84,13 +84,13 @@ u_lane2  pkt    +5.696      +0.366     +2.761     +0.153    +2.888      +0.096
 u_lane2  scan   +4.529      +0.533     +1.722     +0.276    +2.779      +0.116
 u_lane2  rst_n  +5.649      +0.443     +2.480     +0.133    +3.157      +0.298
 u_lane3  bin    +5.389      +0.566     +2.245     +0.270    +2.836      +0.249
-u_lane3  wr     +5.673      +0.488     +2.505     +0.247    +3.168      +0.205
+u_lane3  wr     +5.673      +0.482     +2.505     +0.244    +3.168      +0.205
 u_lane3  blk    +5.541      +0.436     +2.367     +0.133    +2.998      +0.194
 u_lane3  rd     +5.704      +0.437     +2.409     +0.162    +3.067      +0.121
 u_lane3  done   +5.772      +0.402     +2.534     +0.199    +3.117      +0.122
 u_lane3  pkt    +5.740      +0.360     +2.661     +0.111    +2.880      +0.090
-u_lane3  scan   +4.453      +0.503     +1.687     +0.262    +2.766      +0.114
-u_lane3  rst_n  +5.658      +0.418     +2.530     +0.095    +3.127      +0.323
+u_lane3  scan   +4.473      +0.503     +1.700     +0.262    +2.766      +0.114
+u_lane3  rst_n  +5.657      +0.418     +2.530     +0.095    +3.127      +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, slow corner: worst slack through each port group and each side's
@@ -129,8 +129,8 @@ u_lane3  blk    +35.982     +1.222     +13.716    +0.565    +21.853     +0.557
 u_lane3  rd     +36.504     +1.250     +13.848    +0.659    +22.108     +0.425
 u_lane3  done   +36.582     +1.101     +14.171    +0.582    +22.069     +0.466
 u_lane3  pkt    +36.737     +1.018     +14.645    +0.513    +21.629     +0.332
-u_lane3  scan   +17.021     +1.023     +2.829     +0.536    +14.192     +0.475
-u_lane3  rst_n  +36.407     +1.241     +15.128    +0.472    +21.280     +0.769
+u_lane3  scan   +17.080     +1.023     +2.888     +0.536    +14.192     +0.475
+u_lane3  rst_n  +36.407     +1.242     +15.127    +0.473    +21.279     +0.769
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, fast corner: worst slack through each port group and each side's
@@ -164,13 +164,13 @@ u_lane2  pkt    +38.554     +0.366     +15.561    +0.153    +22.946     +0.096
 u_lane2  scan   +18.815     +0.533     +3.579     +0.250    +15.208     +0.234
 u_lane2  rst_n  +38.507     +0.443     +15.620    +0.133    +22.875     +0.298
 u_lane3  bin    +38.247     +0.566     +15.045    +0.270    +22.894     +0.249
-u_lane3  wr     +38.531     +0.488     +15.305    +0.247    +23.226     +0.205
+u_lane3  wr     +38.531     +0.482     +15.305    +0.244    +23.226     +0.205
 u_lane3  blk    +38.399     +0.436     +15.167    +0.133    +23.056     +0.194
 u_lane3  rd     +38.562     +0.437     +15.209    +0.162    +23.125     +0.121
 u_lane3  done   +38.630     +0.402     +15.334    +0.199    +23.175     +0.121
 u_lane3  pkt    +38.598     +0.360     +15.461    +0.111    +22.938     +0.090
-u_lane3  scan   +18.739     +0.503     +3.544     +0.222    +15.195     +0.273
-u_lane3  rst_n  +38.516     +0.418     +15.670    +0.095    +22.845     +0.323
+u_lane3  scan   +18.759     +0.503     +3.557     +0.222    +15.195     +0.273
+u_lane3  rst_n  +38.515     +0.418     +15.670    +0.095    +22.845     +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Worst margin of each side over the four lanes and the four runs (ns):
@@ -192,6 +192,6 @@ pkt    setup  +0.770    u_lane1/pkt_data[11], func slow       +1.443     u_lane1
 pkt    hold   +0.111    u_lane3/pkt_ready, func fast          +0.090     u_lane3/pkt_data[20], func fast
 scan   setup  +0.870    u_lane1/scan_out[0], func slow        +1.763     u_lane3/scan_out[1], func slow
 scan   hold   +0.124    u_lane1/scan_in[3], shift fast        +0.100     u_lane1/scan_in[3], func fast
-rst_n  setup  +1.898    u_lane2/rst_n, func slow              +1.562     u_lane3/rst_n, func slow
+rst_n  setup  +1.898    u_lane2/rst_n, func slow              +1.561     u_lane3/rst_n, func slow
 rst_n  hold   +0.092    u_lane1/rst_n, func fast              +0.287     u_lane0/rst_n, func fast
 =====  =====  ========  ====================================  =========  ==================================

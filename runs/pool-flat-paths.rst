@@ -117,7 +117,7 @@ func mode, fast corner, hold, path group reg_clk::
 
 shift mode, slow corner, setup, path group clk::
 
-     +17.021  u_lane3/u_decoder.request_column[1]$_SDFFE_PP0P_ -> scan_out[13]
+     +17.080  u_lane3/u_decoder.request_column[1]$_SDFFE_PP0P_ -> scan_out[13]
      +17.107  u_lane0/u_decoder.block_context[2]$_DFFE_PP_ -> scan_out[0]
      +17.265  u_lane2/u_decoder.u_packet_queue.ring[1][5]$_DFFE_PP_ -> scan_out[10]
      +17.267  u_lane2/u_decoder.block_context[2]$_DFFE_PP_ -> scan_out[8]
@@ -157,7 +157,7 @@ shift mode, slow corner, hold, path group reg_clk::
 
 shift mode, fast corner, setup, path group clk::
 
-     +18.739  u_lane3/u_decoder.request_column[1]$_SDFFE_PP0P_ -> scan_out[13]
+     +18.759  u_lane3/u_decoder.request_column[1]$_SDFFE_PP0P_ -> scan_out[13]
      +18.815  u_lane2/u_decoder.u_packet_queue.ring[1][5]$_DFFE_PP_ -> scan_out[10]
      +18.816  u_lane2/u_decoder.block_context[2]$_DFFE_PP_ -> scan_out[8]
      +18.824  u_lane0/u_decoder.block_context[2]$_DFFE_PP_ -> scan_out[0]

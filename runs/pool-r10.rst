@@ -1,5 +1,5 @@
 pool-r10: the top with the register file's read result kept through a reset
-==========================================================================
+===========================================================================
 
 The register file no longer resets its read result (record
 test-mode-reset-probe, design review C21), so the top was rebuilt from
@@ -77,3 +77,35 @@ passed the routing check (``signoff run`` with ``--only routing`` on a copy
 of the configuration that names the scratch DEF). The ECO stage now holds a
 short list of cells moved by hand, each with its reason, and this is its
 one entry.
+
+With that entry the ECO stage reran alone, and the whole sign-off of the
+top (``--record``, 12 jobs) ended SIGNOFF OPEN: 29 checks passed, and only
+the control mutants are open, as in release 1.1. Flat timing, the budget
+check, the IR-drop sum, the scan shift and the stricter antenna deck passed
+on the same layout.
+
+===========================  ===========  ===========
+figure                       pool-r9      pool-r10
+===========================  ===========  ===========
+cells at synthesis           33,076       33,996
+GR overflow (tracks)         649          1,166
+router markers, route stage  0            0 (third pass)
+ECO stage                    102 buffers  122 cells added or
+                             and 45       resized, 1 cell
+                             resized      moved by hand
+top setup, func slow         +0.452       +0.354
+top hold, func fast          +0.121       +0.108
+top power                    118.98 mW    118.80 mW
+top static IR drop           0.107%       0.078%
+flat setup, func slow        +0.315       +0.199
+flat hold, func fast         +0.101       +0.095
+worst top-side budget        +0.453       +0.634
+margin, setup
+worst top-side budget        +0.076       +0.092
+margin, hold
+mutants all / control        27 / 12      27 / 12
+===========================  ===========  ===========
+
+The flow's slacks at the ECO stage's input (+0.279 ns setup and +0.056 ns
+hold against the budget views) are those in the run table. Not run on this
+layout: the DRC with the kit's extra rules.

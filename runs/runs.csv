@@ -17,3 +17,4 @@ pool-r8,2026-12-21,decoder_pool,eco,-0.163,,-0.060,366,0,,"Release 1.0 RTL on th
 lane-r4,2026-12-21,decoder_lane,final,1.351,0.000,0.087,7,0,215008,"Block schedule of release 1.1 on the frozen outline (a first pass sized from the cells grew the die to 354,040 um2); hub and bin budgets 3.2 ns outside; 62.6% full."
 pool-r9,2026-12-21,decoder_pool,eco,0.041,0.000,0.087,649,0,2997064,"Stations of release 1.1 on lane-r4's budget views; ECO stage repaired 2 setup endpoints and added 97 hold buffers; flat timing and the budget check pass."
 eco-metal-pool-proof,2026-12-22,decoder_pool,eco-metal,0.144,0.000,0.087,,0,2997064,"Trial metal-only ECO on a copy of pool-r9 (out_crc_ok inverted through a spare): two nets rerouted, no marker, base layers unchanged; equivalence with the lane netlists fails on the unchanged RTL and passes on the patched one. Slacks are the stage's own."
+pool-r10,2026-12-22,decoder_pool,eco,0.279,0.000,0.056,1166,0,2998448,"Register file read result without reset; three passes: the ECO stage moves a tie cell off a bank pin marker and one cell by hand, repairs slew on the routed wires, and no chain ends on a reset synchronizer; whole sign-off open on the control mutants only."

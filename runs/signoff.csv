@@ -24,7 +24,7 @@ decoder_pool,hold_slack_ns,0.107655
 decoder_pool,max_delays_ns,7
 decoder_pool,period_ns,7.142
 decoder_pool,power_mw,118.795
-decoder_pool,setup_slack_ns,0.354004
+decoder_pool,setup_slack_ns,0.354001
 decoder_pool,synth_cells,33996
 decoder_pool,timed_endpoints,28690
-decoder_pool,wire_length_um,4.71158e+06
+decoder_pool,wire_length_um,4.71161e+06
