@@ -48,3 +48,41 @@ passed in 49 minutes, with no marker::
 
     PASS  drc          3 of 3 items passed, 2949 s
     deck: ran 862 KLayout rules
+
+Release 1.2
+-----------
+
+The target ran on the top of release 1.2 (pool-r10 with its ECO stage),
+from a copy of the release run's final DEF and GDS (sha256 8be963a9f15e and
+f5e176bd3a63), on 6 cores after the release run had ended. The sign-off
+command passed it in 23 minutes::
+
+    PASS  drc          3 of 3 items passed, 1379 s
+    deck: ran 862 KLayout rules
+    note: black boxes, not checked inside: decoder_lane (passed in build/signoff/decoder_lane/report.json)
+
+The marker files were read as well, and one extra rule set holds five
+markers of M3.d (Metal3 area at least 0.144 um2), which the command does
+not count, because it checks each lane as a black box and takes the lane's
+own sign-off for its inside. The lane's sign-off leaves out the extra
+rules like the top's:
+
+======================  ===========================  ==========
+corner in the top (um)  lane, in its own frame (um)  area (um2)
+======================  ===========================  ==========
+x 585.37, y 1574.27     u_lane0, x 585.37, y 145.43  0.058
+x 585.37, y 447.83      u_lane1, the same place      0.058
+x 1841.23, y 1574.27    u_lane2, the same place      0.058
+x 1841.23, y 447.83     u_lane3, the same place      0.058
+x 1877.92, y 1429.37    u_lane2, x 548.45, y 0.53    0.104
+======================  ===========================  ==========
+
+The first four sit at one place of the lane's layout in every placement, so
+they are a fault of the lane's GDS, 3.3 um inside its east edge. The fifth
+lies 0.5 um inside lane 2's pin edge and has no twin in the other lanes, so
+it is likely a Metal3 piece where the top's wire meets a lane pin. Neither
+was fixed: the lane and the top would both have to be routed again. They
+stand open in ``signoff/pending`` (drc_extra_rules). The marker files of the
+earlier runs on releases 1.0 and 1.1 were not read again, and the lane's
+layout has not changed since release 1.1, so the first four were most
+likely there too.
