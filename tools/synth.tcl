@@ -29,7 +29,11 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -stages $out/stages -effort $effort
 
 # Reports
 report_results
