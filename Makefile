@@ -100,15 +100,24 @@ pool-route: $(POOL)/5_route.odb $(BUILD)/decoder_pool_routed.png
 pool-final: $(POOL)/6_final.odb $(POOL)/6_final.gds
 pictures: $(BUILD)/decoder_lane.png $(BUILD)/decoder_pool.png
 
+# Cell area by class, final database against the floorplan's netlist
+.PHONY: cell-area
+cell-area: $(LANE)/reports/cell_area_classes.txt $(POOL)/reports/cell_area_classes.txt
+$(BUILD)/%/reports/cell_area_classes.txt: $(BUILD)/%/6_final.odb scripts/cell_list.tcl scripts/cell_area_classes.py
+	DB=$(BUILD)/$*/1_floorplan.odb OUT=$(BUILD)/$*/reports/cells_floorplan.tsv $(PNR) $(PNR_FLAGS) scripts/cell_list.tcl > /dev/null
+	DB=$(BUILD)/$*/6_final.odb OUT=$(BUILD)/$*/reports/cells_final.tsv $(PNR) $(PNR_FLAGS) scripts/cell_list.tcl > /dev/null
+	python3 scripts/cell_area_classes.py $(BUILD)/$*/reports/cells_floorplan.tsv $(BUILD)/$*/reports/cells_final.tsv > $@
+	cat $@
+
 # Synthesis
 $(BUILD)/%/synth.sha: FORCE
-	@$(call stamp,$(RTL_$*) $(SYNTH_SCRIPT) constraints/$*_func.sdc $(SYNTH_LIBS_$*),$(DONT_USE) $(BLACKBOXES_$*) $(THREADS))
+	@$(call stamp,$(RTL_$*) $(SYNTH_SCRIPT) constraints/$*_func.sdc $(SYNTH_LIBS_$*),$(DONT_USE) $(BLACKBOXES_$*) $(SYNTH_EFFORT_$*) $(THREADS))
 
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	SYNTH_OUT=$(@D) SYNTH_TOP=$* SYNTH_SOURCES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
 	SYNTH_LIBS="$(SYNTH_LIBS_$*)" SYNTH_LEFS="$(CELL_LEF) $(filter $(KIT)/%,$(MACRO_LEFS_$*))" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$*_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT_$*) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$*_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	$(call synth_run,$(@D))
 
 # Floorplan, power grid and placement

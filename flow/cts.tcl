@@ -4,7 +4,11 @@ source flow/libraries.tcl
 open_stage 3_place
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set leaf_options {}
+if {[info exists cts_leaf_buffer]} {
+    lappend leaf_options -sink_clustering_buffer $cts_leaf_buffer
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$leaf_options
 
 # Port budgets count from the mean arrival at the registers, which the tree
 # has just set, so the constraints are read again.

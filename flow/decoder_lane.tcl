@@ -6,8 +6,9 @@
 # die of 588.96 x 593.46 um. Port buffers, the tree and repair added 5.9%
 # to the lane then (199,546 to 211,252 um2), well under the 15 to 20% usual
 # on this kit, because synthesis already meets the clock with a margin. The
-# outline stays fixed since, and the block schedule of release 1.1 fills it
-# a little more.
+# outline stays fixed since. The block schedule of release 1.1 added about
+# 1,050 um2 of logic to it, which synthesis at high effort and the smaller
+# leaf buffers of the tree take back.
 set core_rows 155
 set core_sites 1221
 set target_utilization 0.62
@@ -54,8 +55,12 @@ set utilization_tolerance 0.03
 
 # Clock tree
 # The kit's fanout limit of 8 binds clock nets too, so no leaf cluster may be
-# larger. The tree builder finds its own buffer distance on this kit.
+# larger. The tree builder finds its own buffer distance on this kit. Left
+# to choose, it drove most clusters with a four-fold buffer (211 of them in
+# lane-r4); the two-fold one drives eight clock pins within the slew limit
+# and takes 1,560 um2 less.
 set cts_cluster_size 8
+set cts_leaf_buffer sg13g2_buf_2
 set cts_max_skew 0.10
 
 # Timing repair after the tree

@@ -1,18 +1,18 @@
 name,figure,value
 decoder_lane,bench_dropped_symbols,0
 decoder_lane,bench_sustained_cycles,44578
-decoder_lane,cell_area_um2,215008
+decoder_lane,cell_area_um2,213627
 decoder_lane,core_area_um2,343384
 decoder_lane,die_area_um2,349524
 decoder_lane,excepted_endpoints,0
 decoder_lane,exceptions,4
-decoder_lane,hold_slack_ns,0.088364
+decoder_lane,hold_slack_ns,0.082201
 decoder_lane,period_ns,7.142
-decoder_lane,power_mw,17.0538
-decoder_lane,setup_slack_ns,1.54674
-decoder_lane,synth_cells,10226
+decoder_lane,power_mw,16.4137
+decoder_lane,setup_slack_ns,1.44004
+decoder_lane,synth_cells,10021
 decoder_lane,timed_endpoints,8344
-decoder_lane,wire_length_um,497339
+decoder_lane,wire_length_um,491344
 decoder_pool,bench_dropped_symbols,0
 decoder_pool,bench_sustained_cycles,44597
 decoder_pool,cell_area_um2,755580

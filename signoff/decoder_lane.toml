@@ -70,3 +70,8 @@ reason = "scan chains are swapped and stitched by the layout flow after the firs
 what = "constant_output"
 names = ["wr_data[60]", "wr_data[61]", "wr_data[62]", "wr_data[63]"]
 reason = "a bank word is 64 bits and a symbol's soft bits fill 60 of them (12 LLRs of 5 bits at SF12); the top four bits are written as zero"
+
+# The kit's extra rules run in every whole run of the lane, although it holds
+# over 10,000 cells, so that its GDS is checked against the whole deck.
+[decks]
+extra_rules = true
