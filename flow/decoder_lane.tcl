@@ -7,7 +7,7 @@
 # to the lane then (199,546 to 211,252 um2), well under the 15 to 20% usual
 # on this kit, because synthesis already meets the clock with a margin. The
 # outline stays fixed since. The block schedule of release 1.1 added about
-# 1,050 um2 of logic to it, which synthesis at high effort and the smaller
+# 1,400 um2 of logic to it, which synthesis at max effort and the smaller
 # leaf buffers of the tree take back.
 set core_rows 155
 set core_sites 1221

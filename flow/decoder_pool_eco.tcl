@@ -137,34 +137,6 @@ foreach name $marker_names {
 }
 puts "eco: [llength $marker_names] wires cleared at the route stage's markers: $marker_names"
 
-# Cells moved by hand
-# The sign-off's routing check, which reads the routes back from DEF,
-# found a Metal1 notch in pool-r10 where net3434 enters pin A1 of _45103_
-# beside its own access patches. The router's check and the kit's deck pass
-# it. Moved 5.76 um east, to the first free site there, the cell gets other
-# access points. Each entry is an instance and its offset in um, and its
-# nets lose their wires.
-set hand_moves {{_45103_ 5.76 0.0}}
-foreach move $hand_moves {
-    lassign $move name dx dy
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no instance $name to move"
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + round($dx * [$block getDbUnitsPerMicron])}] \
-        [expr {$y + round($dy * [$block getDbUnitsPerMicron])}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: $name moved from $x $y"
-}
-
 # Diodes
 set count 0
 foreach pin $pins {
@@ -206,6 +178,220 @@ puts "eco: nets at router markers left: [llength $marker_names]"
 if {[llength $marker_names] > 0} {
     error "eco: detailed route left markers on $marker_names, see $::env(RESULTS)/reports/7_eco_drc.rpt"
 }
+
+# Gaps at the pins
+# The sign-off's routing check reads the routes in windows, each with every
+# shape that reaches into it, so a window edge can keep a wire and a pin
+# rectangle but drop the patch that fills the gap between them. The check
+# then reports a slot that the merged metal does not have: in pool-r10 a
+# 10 nm gap under pin A1 of an a22oi_1 reached on the Metal1 track 0.09 um
+# below the pin's upper rectangle. So every gap under the spacing between
+# shapes of one net on the pin layer gets one rectangle over the gap and
+# both its sides, and every patch one rectangle of at least the minimum
+# width around it, each only where the net's own metal already covers it.
+# The metal stays as it was.
+proc box_covered {box boxes} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        foreach x [list $ox0 $ox1] {
+            if {$x > $x0 && $x < $x1} { lappend xs $x }
+        }
+        foreach y [list $oy0 $oy1] {
+            if {$y > $y0 && $y < $y1} { lappend ys $y }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            set inside 0
+            foreach other $boxes {
+                lassign $other ox0 oy0 ox1 oy1
+                if {2 * $ox0 < $xa + $xb && $xa + $xb < 2 * $ox1 && 2 * $oy0 < $ya + $yb && $ya + $yb < 2 * $oy1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc box_within {box boxes margin} {
+    lassign $box x0 y0 x1 y1
+    set found {}
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$ox0 <= $x1 + $margin && $x0 - $margin <= $ox1 && $oy0 <= $y1 + $margin && $y0 - $margin <= $oy1} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+proc box_held {box boxes width} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1 && min($ox1 - $ox0, $oy1 - $oy0) >= $width} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Rectangles that close the gaps and hold the patches of one net's shapes
+proc gap_rectangles {route patches pins spacing width} {
+    set found {}
+    for {set round 0} {$round < 3} {incr round} {
+        set routed [concat $route $found]
+        set shapes [concat $routed $pins]
+        set added {}
+        foreach a $routed {
+            lassign $a ax0 ay0 ax1 ay1
+            foreach b [box_within $a $shapes $spacing] {
+                if {$b eq $a} continue
+                lassign $b bx0 by0 bx1 by1
+                set x0 [expr {max($ax0, $bx0)}]
+                set x1 [expr {min($ax1, $bx1)}]
+                set y0 [expr {max($ay0, $by0)}]
+                set y1 [expr {min($ay1, $by1)}]
+                if {$x1 > $x0 && $y0 > $y1 && $y0 - $y1 < $spacing} {
+                    set gap [list $x0 $y1 $x1 $y0]
+                    set rectangle [list $x0 [expr {min($ay0, $by0)}] $x1 [expr {max($ay1, $by1)}]]
+                } elseif {$y1 > $y0 && $x0 > $x1 && $x0 - $x1 < $spacing} {
+                    set gap [list $x1 $y0 $x0 $y1]
+                    set rectangle [list [expr {min($ax0, $bx0)}] $y0 [expr {max($ax1, $bx1)}] $y1]
+                } else {
+                    continue
+                }
+                lassign $rectangle rx0 ry0 rx1 ry1
+                if {min($rx1 - $rx0, $ry1 - $ry0) < $width || [box_held $gap [concat $shapes $added] 0]} continue
+                if {[box_covered $rectangle [box_within $rectangle $shapes 0]] && $rectangle ni $added} {
+                    lappend added $rectangle
+                }
+            }
+        }
+        foreach patch $patches {
+            if {[box_held $patch [concat $shapes $added] $width]} continue
+            lassign $patch px0 py0 px1 py1
+            set best {}
+            foreach other [box_within $patch $shapes 0] {
+                lassign $other ox0 oy0 ox1 oy1
+                set rectangle [list [expr {min($px0, $ox0)}] [expr {min($py0, $oy0)}] [expr {max($px1, $ox1)}] [expr {max($py1, $oy1)}]]
+                lassign $rectangle rx0 ry0 rx1 ry1
+                set area [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]
+                if {min($rx1 - $rx0, $ry1 - $ry0) >= $width && ($best eq "" || $area < [lindex $best 0])
+                    && [box_covered $rectangle [box_within $rectangle $shapes 0]]} {
+                    set best [list $area $rectangle]
+                }
+            }
+            if {$best ne "" && [lindex $best 1] ni $added} {
+                lappend added [lindex $best 1]
+            }
+        }
+        if {![llength $added]} break
+        lappend found {*}$added
+    }
+    return $found
+}
+
+set pin_layer [[ord::get_db_tech] findLayer $bottom_layer]
+set half_width [expr {[$pin_layer getWidth] / 2}]
+set pin_spacing [$pin_layer getSpacing]
+set pin_width [$pin_layer getWidth]
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+set gap_count 0
+set gap_nets 0
+set unread_nets 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    # Pin layer shapes of the wire: segments, via enclosures and patches
+    set route {}
+    set patches {}
+    set point {}
+    set readable 1
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set point {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y extension
+            if {$extension eq ""} {
+                set extension $half_width
+            }
+            if {[llength $point] && [[$decoder getLayer] getName] eq $bottom_layer} {
+                lassign $point px py pe
+                lappend route [list [expr {min($px - $pe, $x - $extension)}] [expr {min($py - $pe, $y - $extension)}] \
+                    [expr {max($px + $pe, $x + $extension)}] [expr {max($py + $pe, $y + $extension)}]]
+            }
+            set point [list $x $y $extension]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            lassign $point x y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] eq $bottom_layer} {
+                    lappend route [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            set point [list $x $y $half_width]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            if {[[$decoder getLayer] getName] eq $bottom_layer} {
+                lassign $point x y
+                lassign [$decoder getRect] dx0 dy0 dx1 dy1
+                set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+                lappend route $patch
+                lappend patches $patch
+            }
+        } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set readable 0
+            break
+        }
+    }
+    if {![llength $route]} continue
+    if {!$readable} {
+        incr unread_nets
+        continue
+    }
+    # Pin shapes near the wire
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getBBox]
+        set cell [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+        if {![llength [box_within $cell $route $pin_spacing]]} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getName] eq $bottom_layer} {
+                lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    set rectangles [gap_rectangles $route $patches $pins $pin_spacing $pin_width]
+    if {[llength $rectangles]} {
+        $encoder append $wire
+        foreach rectangle $rectangles {
+            lassign $rectangle x0 y0 x1 y1
+            $encoder newPath $pin_layer ROUTED
+            $encoder addPoint $x0 $y0
+            $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+        }
+        $encoder end
+        incr gap_count [llength $rectangles]
+        incr gap_nets
+    }
+}
+if {$unread_nets} {
+    error "eco: $unread_nets nets with wires that the gap search can not read"
+}
+puts "eco: $gap_count rectangles over gaps and patches on $bottom_layer in $gap_nets nets"
 
 filler_placement $fill_cells
 global_connect
