@@ -62,3 +62,37 @@ pool-drc-extra: $(DRC_EXTRA_LAYOUT).gds
 	grep -qx 'patience = $(DRC_EXTRA_PATIENCE)' build/config/decoder_pool.toml
 	grep -qx 'gds = "$(DRC_EXTRA_LAYOUT).gds"' build/config/decoder_pool.toml
 	$(SIGNOFF) run build/config/decoder_pool.toml --only drc --out $(DRC_EXTRA_OUT) -j $(DRC_JOBS)
+	python3 scripts/drc_markers.py $(DRC_EXTRA_OUT)/drc/*.lyrdb --boxes $(DRC_EXTRA_LAYOUT).def
+
+# The kit's extra rule deck inside the lanes of the assembled GDS. The
+# sign-off's top run takes each lane as a black box, drawn from part of its
+# shapes, and counts no marker inside a lane's box, so this check clips the
+# assembled GDS around each lane, with 5 um of the top around it, and runs
+# the deck on the four clips side by side. A marker inside a lane's box
+# fails; one in the margin is listed, since the cut can make it and the
+# sign-off judges that part of the top. The banks lie 20 um away, outside
+# every clip. Each clip takes about 20 minutes on one core.
+DRC_ASSEMBLED_LAYOUT ?= $(DRC_EXTRA_LAYOUT)
+DRC_ASSEMBLED_OUT ?= build/checks/drc_assembled
+DRC_ASSEMBLED_MARGIN ?= 5.0
+DRC_ASSEMBLED_TIMEOUT_S ?= 5400
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+LANE_SIZE := 588.96 593.46
+LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+.PHONY: check-drc-assembled
+check-drc-assembled: $(DRC_ASSEMBLED_LAYOUT).gds
+	rm -rf $(DRC_ASSEMBLED_OUT) && mkdir -p $(DRC_ASSEMBLED_OUT)
+	$(KLAYOUT) -zz -r scripts/clip_boxes.py -rd gds=$(DRC_ASSEMBLED_LAYOUT).gds -rd top=decoder_pool \
+	    -rd layout_def=$(DRC_ASSEMBLED_LAYOUT).def -rd cell=decoder_lane -rd size="$(LANE_SIZE)" \
+	    -rd margin=$(DRC_ASSEMBLED_MARGIN) -rd out=$(DRC_ASSEMBLED_OUT)
+	pids=""; for lane in $(LANE_INSTANCES); do \
+	    timeout $(DRC_ASSEMBLED_TIMEOUT_S) $(KLAYOUT) -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc \
+	        -rd input=$(abspath $(DRC_ASSEMBLED_OUT))/$$lane.gds -rd topcell=clip_$$lane \
+	        -rd report=$(abspath $(DRC_ASSEMBLED_OUT))/$$lane.lyrdb -rd log=$(abspath $(DRC_ASSEMBLED_OUT))/$$lane.log \
+	        -rd threads=1 -rd run_mode=deep > $(DRC_ASSEMBLED_OUT)/$$lane.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { tail -3 $(DRC_ASSEMBLED_OUT)/*.out; echo "check-drc-assembled: the deck failed"; exit 1; }
+	python3 scripts/drc_markers.py $(foreach lane,$(LANE_INSTANCES),$(DRC_ASSEMBLED_OUT)/$(lane).lyrdb) \
+	    $(foreach lane,$(LANE_INSTANCES),--log $(DRC_ASSEMBLED_OUT)/$(lane).log) --last-line "completed in" \
+	    --boxes $(DRC_ASSEMBLED_LAYOUT).def --fail-on-any --inside-only
