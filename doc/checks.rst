@@ -202,9 +202,8 @@ script also counts the flip-flops in each netlist, which must all be scan
 flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
-The last run was ``make check-scan`` on the final netlists of runs lane-r4
-(sha256 e03cefdc852f) and pool-r10 with its ECO stage (``7_eco.v``, sha256
-2e88cafded8c), and passed:
+The last run was ``make check-scan`` on the final netlists of runs lane-r5
+and pool-r11 with its ECO stage, and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -403,10 +402,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r10
+The last run was ``make check-antenna`` on the top's GDS of run pool-r11
 with its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with
-no marker at all. It took 34 minutes on one core. The GDS of releases 1.0
-and 1.1 gave the same result:
+no marker at all, in 45 minutes on one core of a busy machine. The GDS of
+releases 1.0 to 1.2 gave the same result:
 
 .. code-block:: text
 
@@ -426,6 +425,49 @@ A first plate, 12 um wide and joined to the pin directly, touched the
 neighbouring nets' Metal4 as well, and one of them has a driver, so the
 deck took the joined net as protected and the check passed. That is the
 rule working as intended.
+
+DRC inside the lanes of the assembled top
+-----------------------------------------
+
+The top's sign-off takes each lane as a black box once the lane's own run
+has passed drc and lvs on the same GDS. It draws the box from part of the
+lane's shapes and counts no marker inside it, so no run of the command
+reads the assembled top with the lanes' insides (design review C24).
+``make check-drc-assembled`` stands in for that part. ``scripts/clip_boxes.py``
+cuts the assembled GDS around each lane instance of the top's DEF, with
+5 um of the top around the lane's box, and the kit's extra rule deck
+(``sg13g2_maximal.drc``) runs on the four clips side by side, each on one
+core. ``scripts/drc_markers.py`` then reads the four reports. A marker
+inside a lane's box fails the check. A marker in the 5 um margin is listed
+and not judged, since the cut can make it there and the sign-off's own run
+judges that part of the top. The check also fails when a deck run fails or
+ends after 90 minutes, when a report holds no rule category, and when a
+deck's log lacks its last line.
+
+To see it fail, a Metal3 square of 0.2 by 0.2 um was put into a copy of the
+assembled GDS inside ``u_lane1``'s box and the check ran on that lane alone
+(``LANE_INSTANCES=u_lane1``). It failed on the square and listed twelve
+markers of the margin::
+
+    u_lane1.lyrdb: M3.d at 249.900 292.900 (u_lane1)
+    drc_markers: 13 markers in 1 reports, 1 judged
+    drc_markers: FAIL 1 markers
+
+An earlier form of the check ran the deck on the whole assembled GDS. On
+the lane's GDS with the same square it failed alike after 20 minutes, but
+on the top of release 1.2 it had not ended when it was stopped after 1 hour
+and 52 minutes on one core. It also reads the banks'
+and the table's layouts, which the sign-off takes as the kit's black boxes.
+
+The last run was on a copy of the top of pool-r11 (``7_eco.gds``, sha256
+be1a44bf4e7f), and passed in 24 minutes, each clip on one core. Of its 49
+markers none lies inside a lane's box. 41 lie within 0.6 um of a clip's
+edge, where the cut leaves pieces of the top's wires and straps, and eight
+of the Metal3 and Metal5 endcap rules (M3.c1, M5.c1) lie near 0, 0,
+in no clip's area, the corner of a via's pads in the via's own frame; they
+were not traced further::
+
+    drc_markers: 49 markers in 4 reports, 0 judged
 
 Spare cells
 -----------
@@ -451,21 +493,22 @@ to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
 five worst paths of each path group (kept in ``runs/``). On the signed-off
-layouts of lane-r4 and pool-r10:
+layouts of lane-r5 and pool-r11:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.199      +0.271     +18.840          +0.500
-func   fast    +2.717      +0.095     +19.432          +0.169
-shift  slow    +5.280      +0.271     +18.840          +0.500
-shift  fast    +6.319      +0.095     +19.432          +0.169
+func   slow    +0.135      +0.291     +18.936          +0.494
+func   fast    +2.490      +0.019     +19.468          +0.168
+shift  slow    +5.174      +0.291     +18.936          +0.494
+shift  fast    +6.289      +0.019     +19.468          +0.168
 =====  ======  ==========  =========  ===============  ==============
 
-The worst hold is at the top, from bank 5's address register into its
-SRAM, at the fast corner; the worst inside a lane, from a deinterleaver into
-its block buffer, keeps +0.101 ns. Release 1.1 gave +0.315 ns setup and
-+0.101 ns hold in functional mode, and release 1.0 +0.313 ns and +0.049 ns.
+The worst hold is at the top's own output ports at the fast corner, from a
+read queue of lane 1's ingress into ``scan_out[16]``, then ``bin2_ready`` at
++0.035 ns. Release 1.2 gave +0.199 ns setup and +0.095 ns hold in
+functional mode, release 1.1 +0.315 ns and +0.101 ns, and release 1.0
++0.313 ns and +0.049 ns.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
 runs and holds the sum to 3% per rail. It fails when a run has no drop
@@ -473,8 +516,8 @@ figure, when its own ir check did not pass, and when the run ended neither
 SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
-report of a run that failed its sdc check). Last result, on lane-r4 and
-pool-r10: lane 0.121% + top 0.078% = 0.200%. Both drops are taken with the supplies fed over every pin
+report of a run that failed its sdc check). Last result, on lane-r5 and
+pool-r11: lane 0.129% + top 0.084% = 0.212%. Both drops are taken with the supplies fed over every pin
 shape of the grid's top layer, so they leave out the drop in the chip's
 grid above.
 
@@ -500,10 +543,9 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the signed-off layouts of lane-r4 and pool-r10 it passes: the top's
-side keeps at least +0.634 ns for setup (``bin_magnitude[27]`` of
-``u_lane2``) and +0.092 ns for hold (``rst_n`` of ``u_lane1``), the lane's
-side +1.443 ns and +0.090 ns.
+On the layouts of lane-r5 and pool-r11 it passes: the top's side keeps at
+least +0.286 ns for setup and +0.166 ns for hold, the lane's side +1.382 ns
+and +0.101 ns (release 1.2: +0.634, +0.092, +1.443 and +0.090 ns).
 
 .. code-block:: text
 

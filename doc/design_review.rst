@@ -532,3 +532,50 @@ the partition budget report of release 1.0 and from the work on release
      - The rule also names the reset synchronizers' first stage
        (``release_stages[0]``) of both clocks.
      - whole sign-off of the top (crossings), record pool-r10
+   * - C23
+     - The lane filled 62.6% of its frozen core after the tree and repair
+       (lane-r4), against the 62% of the requirements. Case: the cell area by
+       class (``make cell-area``) puts the gain over lane-r3 in the block
+       schedule's logic (1,404 um2 at synthesis), while the clock tree drove
+       211 leaf clusters of eight clock pins with the four-fold buffer where
+       the two-fold one meets the slew limit.
+     - medium
+     - The tree builder gets the two-fold buffer for its leaf clusters, and
+       the lane is synthesized at the highest effort. The lane is 62.2% full
+       (213,627 um2) on the same outline. Taking out input buffers before a
+       single register pin was tried and dropped, since the sign-off's
+       electrical check wants a buffer at every port.
+     - record lane-r5; sign-off placement check (utilization) and the
+       floorplan check in CI
+   * - C24
+     - The top's DRC with the kit's extra rules (release 1.2) held five M3.d
+       markers inside the lanes' boxes, which the sign-off does not count.
+       Case: the same shapes in the assembled GDS are one polygon each, of
+       1.86 and 0.145 um2; the markers come from the sign-off's drawing of
+       each lane as a black box from part of its shapes. The lane's own
+       sign-off ran without the extra rules, so no run read the assembled
+       GDS with them.
+     - medium
+     - No layout change. The lane's sign-off runs the extra rules in every
+       whole run, and ``make check-drc-assembled`` runs the kit's extra rule
+       deck on clips of the assembled GDS around each lane and fails on any
+       marker inside a lane's box. The item
+       stands in the pending list with a 'tool:' reason.
+     - lane sign-off (drc, 862 rules); ``make pool-drc-extra`` and ``make
+       check-drc-assembled``, seen to fail on a copy of the assembled top
+       with a Metal3 square of 0.04 um2 inside ``u_lane1``'s box; record
+       pool-drc-extra
+   * - C25
+     - The top's ECO stage moved one cell by its instance name, for a Metal1
+       notch that only the sign-off's routing check reported. Case: the
+       check reads the routes in windows, and a window edge at x 1845.70 to
+       1845.91 um kept the access wire and the upper pin rectangle of A1 of
+       an a22oi_1 but dropped the patch between them, so it saw a 10 nm slot
+       that the merged metal does not have.
+     - low
+     - The hand move is gone. The ECO stage covers every gap under the
+       spacing between shapes of one net on Metal1, and every patch, with
+       one rectangle inside the net's own metal (12,259 rectangles in 8,027
+       nets in pool-r11), so no window can split them. The check's fault
+       stands in the pending list with a 'tool:' reason.
+     - whole sign-off of the top (routing), record pool-r11

@@ -164,7 +164,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the signed-off layouts (lane-r4, pool-r10), as ``make
+The groups of the layouts of lane-r5 and pool-r11, as ``make
 check-spares`` lists them, with the box that each group's spares cover
 (um, lower left corner of each cell) and the area of each group with its
 ties:
@@ -172,28 +172,28 @@ ties:
 ==================  =============  =============  ==========
 group               x              y              area (um2)
 ==================  =============  =============  ==========
-lane ``q0``         120 to 168     136 to 159     580.6
-lane ``q1``         414 to 471     132 to 159     580.6
-lane ``q2``         117 to 178     427 to 450     580.6
-lane ``q3``         412 to 465     431 to 450     580.6
-manager_west        1097 to 1156   847 to 869     580.6
-manager_east        1218 to 1271   847 to 869     580.6
-ingress0            614 to 675     1096 to 1119   580.6
-ingress1            527 to 574     896 to 919     580.6
-ingress2            1233 to 1279   1179 to 1202   580.6
-ingress3            1222 to 1270   850 to 877     580.6
-stations_lanes01    320 to 363     990 to 1005    580.6
-stations_lanes23    440 to 482     983 to 1002    580.6
-merge               1849 to 1896   1017 to 1040   580.6
-register_port       2230 to 2280   960 to 983     580.6
-channel_north_west  753 to 799     1606 to 1652   580.6
-channel_north_east  1621 to 1668   1610 to 1637   580.6
-channel_south_west  755 to 798     378 to 401     580.6
-channel_south_east  1620 to 1667   374 to 401     580.6
+lane ``q0``         113 to 177     136 to 159     580.6
+lane ``q1``         410 to 464     136 to 159     580.6
+lane ``q2``         122 to 178     427 to 450     580.6
+lane ``q3``         412 to 481     427 to 454     580.6
+manager_west        1096 to 1151   847 to 869     580.6
+manager_east        1215 to 1277   847 to 869     580.6
+ingress0            621 to 675     1096 to 1119   580.6
+ingress1            525 to 579     892 to 915     580.6
+ingress2            1235 to 1281   1187 to 1210   580.6
+ingress3            1212 to 1274   850 to 881     580.6
+stations_lanes01    318 to 361     987 to 1005    580.6
+stations_lanes23    437 to 481     983 to 1002    580.6
+merge               1845 to 1897   1013 to 1040   580.6
+register_port       2242 to 2290   960 to 983     580.6
+channel_north_west  749 to 804     1606 to 1641   580.6
+channel_north_east  1619 to 1671   1614 to 1641   580.6
+channel_south_west  753 to 797     374 to 401     580.6
+channel_south_east  1621 to 1675   378 to 401     580.6
 ==================  =============  =============  ==========
 
 The lane's four groups take 2,322 um2, 0.68% of its core, and leave it
-62.6% full after repair. The top's fourteen take 8,129 um2.
+62.2% full after repair. The top's fourteen take 8,129 um2.
 
 Partition budgets
 -----------------
@@ -437,21 +437,22 @@ Results
 ~~~~~~~
 
 The tables below are the budget report of ``make pool-flat`` on the
-signed-off layouts of lane-r4 and pool-r10 with its ECO stage, made by
+layouts of lane-r5 and pool-r11 with its ECO stage, made by
 ``scripts/budget_table.py`` and kept in ``runs/``.
 
 .. include:: ../runs/pool-flat-budgets.rst
 
 Both sides keep their share in every placement, mode and corner, and ``make
 check-budgets`` passes. At the slow corner in functional mode the top's
-side keeps at least +0.634 ns (``bin_magnitude[27]`` of ``u_lane2``) and the
-lane's +1.443 ns (``pkt_ready`` of ``u_lane1``); for hold at the fast
-corner the top keeps +0.092 ns and the lane +0.090 ns. The top's worst
-setup margin of a group still differs between the placements, by 0.2 ns
-(``rd``, ``rst_n``) to 1.3 ns (``pkt``, whose merge input stages lie at the
-east end, beside lanes 2 and 3), but every placement keeps its share, so a
+side keeps at least +0.286 ns (``bin_magnitude[18]`` of ``u_lane3``) and the
+lane's +1.382 ns (``pkt_ready`` of ``u_lane1``); for hold at the fast
+corner the top keeps +0.166 ns (``bin_valid`` of ``u_lane1``) and the lane
++0.101 ns (``pkt_data[17]`` of ``u_lane3``). In release 1.2 the figures were
++0.634, +1.443, +0.092 and +0.090 ns. The top's worst setup margin of a
+group still differs between the placements, but every placement keeps its
+share, so a
 lane re-hardened within its own share cannot break the top. The mean clock
-arrival at the four lanes' registers lies within 0.04 ns at each corner.
+arrival at the four lanes' registers lies within 0.06 ns at each corner.
 
 The release 1.0 layouts (lane-r3, pool-r7) failed the same check with 38
 negative margins. There the top's side overran its then 2.86 ns by up to

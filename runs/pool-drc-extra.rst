@@ -86,3 +86,82 @@ stand open in ``signoff/pending`` (drc_extra_rules). The marker files of the
 earlier runs on releases 1.0 and 1.1 were not read again, and the lane's
 layout has not changed since release 1.1, so the first four were most
 likely there too.
+
+The markers of release 1.2, read in the layout
+----------------------------------------------
+
+The lane's GDS of release 1.2 was checked alone with the extra rules (the
+lane's configuration with ``extra_rules = true``, ``--only drc``): 862
+rules and no marker in 230 s, so the four markers at one place of the lane
+are not in the lane's GDS. The target then ran once more on the top of
+release 1.2, after a lane run in which drc and lvs passed, and gave the same
+five markers in 41 minutes on a shared machine. ``scripts/drc_markers.py``
+lists them with the lane box that holds each::
+
+    extra5.lyrdb: M3.d at 585.365 1574.270 (u_lane0)
+    extra5.lyrdb: M3.d at 585.365 447.830 (u_lane1)
+    extra5.lyrdb: M3.d at 1841.225 1574.270 (u_lane2)
+    extra5.lyrdb: M3.d at 1841.225 447.830 (u_lane3)
+    extra5.lyrdb: M3.d at 1877.915 1429.370 (u_lane2)
+
+The command checks a GDS of its own (``drc/checked.gds``), in which each
+lane is drawn as a black box from part of its shapes: the wires of its pin
+nets and some of its vias, and no via cuts. The shapes at the markers were
+compared there and in the assembled GDS (``7_eco.gds``):
+
+- At lane frame x 585.37, y 145.43 the lane has a Metal3 wire from x 576.62
+  to 585.61 that ends in the Metal3 pad of a Via2 (585.365 to 585.655), one
+  polygon of 1.86 um2. In the command's black box only the pad is drawn,
+  0.29 by 0.20 um, 0.058 um2. It is the same at all four lanes.
+- At lane frame x 548.45, y 0.53 the lane has a Metal3 wire of 0.52 um
+  that ends in a stacked Via2 and Via3 (Metal3 pads 548.255 to 548.545),
+  one polygon of 0.145 um2. The black boxes of u_lane0, u_lane1 and u_lane3
+  hold the wire and the Via3 pad; that of u_lane2 holds the wire alone,
+  0.104 um2. Why the command drops the pad at u_lane2 alone is not known;
+  the layouts of the four lanes are the same there.
+
+Merged flat, no Metal1 to Metal5 polygon of the assembled top is under its
+minimum area (Metal1 0.09 um2, the others 0.144 um2). The markers are
+therefore made by the command's drawing of the black boxes, and no fault
+of the lane's GDS or of the top's wiring. The command does not count them,
+and the lane's own sign-off now runs the extra rules in every whole run.
+Since no run of the command reads the assembled top with the lanes' insides,
+``make check-drc-assembled`` stands in: it runs the kit's extra rule deck
+(``sg13g2_maximal.drc``) on clips of the assembled GDS around each lane, and
+fails on any marker inside a lane's box, on a report without rule
+categories, and on a deck log without its last line (check notes). It was
+seen to fail on a copy of the assembled top with a Metal3 square of 0.04
+um2 inside ``u_lane1``'s box. The item stands in ``signoff/pending``
+(``drc_assembled``) with a reason that starts with 'tool:'.
+
+Release 1.3
+-----------
+
+Both checks ran on a copy of the top of pool-r11 with its ECO stage (DEF
+and GDS sha256 9bfed44fcb18 and be1a44bf4e7f), after the lane's whole
+sign-off had passed drc and lvs on its GDS with the extra rules. The
+sign-off's run passed in 45 minutes on 6 cores of a busy machine::
+
+    PASS  drc          3 of 3 items passed, 2673 s
+    note: black boxes, not checked inside: decoder_lane (passed in build/signoff/decoder_lane/report.json)
+
+Its marker files hold eight M3.d markers, all inside the lanes' boxes, two
+at one place of each lane (lane frame x 585.41, y 33.71 and 79.07). The
+lane's layout there is a Metal3 wire of 0.52 um that ends in a stacked Via2
+and Via3, one polygon of 0.145 um2 with the vias' pads; the command's black
+box draws the wire without the pads (0.104 um2), as at u_lane2's pin in
+release 1.2. Merged flat, no Metal1 to Metal5 polygon of the assembled GDS
+is under its minimum area, and ``make check-drc-assembled`` found no marker
+inside any lane's box (24 minutes, four clips side by side)::
+
+    drc_markers: 49 markers in 4 reports, 0 judged
+
+Its 49 markers lie in the 5 um margins of the clips or near 0, 0, outside
+every lane (check notes). That check reads every lane pin of the four
+placements with the top's wires at them, so no marker that the top's wiring
+makes at a lane pin is left unread. The lane's GDS passed the whole deck,
+extra rules included, in its own sign-off (record lane-r5). So the kit's
+whole deck gives no marker on the lane's GDS, none on the top outside the
+lanes, and none inside the lanes of the assembled top. Both merged polygons
+of 0.145 um2 are legal with 0.001 um2 to spare; the router left them, and
+no rule of the flow asks for more.

@@ -7,10 +7,10 @@ parentheses (ns):
 =======  =============  =============  =============  =============
 lane     func slow      func fast      shift slow     shift fast
 =======  =============  =============  =============  =============
-u_lane0  1.555 (0.768)  0.675 (0.334)  1.555 (0.768)  0.675 (0.334)
-u_lane1  1.549 (0.762)  0.670 (0.328)  1.549 (0.762)  0.670 (0.328)
-u_lane2  1.552 (0.775)  0.709 (0.369)  1.552 (0.775)  0.709 (0.369)
-u_lane3  1.579 (0.786)  0.710 (0.365)  1.579 (0.786)  0.710 (0.365)
+u_lane0  1.701 (0.862)  0.690 (0.339)  1.701 (0.862)  0.690 (0.339)
+u_lane1  1.715 (0.867)  0.703 (0.344)  1.715 (0.867)  0.703 (0.344)
+u_lane2  1.759 (0.915)  0.736 (0.381)  1.759 (0.915)  0.736 (0.381)
+u_lane3  1.722 (0.896)  0.729 (0.380)  1.722 (0.896)  0.729 (0.380)
 =======  =============  =============  =============  =============
 
 Functional mode, slow corner: worst slack through each port group and each
@@ -19,38 +19,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +3.281      +1.238     +0.685     +0.516    +1.618      +0.591
-u_lane0  wr     +4.219      +1.261     +1.797     +0.567    +2.283      +0.693
-u_lane0  blk    +3.639      +1.224     +1.299     +0.531    +1.650      +0.551
-u_lane0  rd     +3.536      +1.159     +0.860     +0.510    +2.091      +0.446
-u_lane0  done   +3.994      +1.236     +1.674     +0.673    +2.054      +0.460
-u_lane0  pkt    +2.735      +1.702     +0.819     +1.034    +1.480      +0.355
-u_lane0  scan   +2.821      +1.034     +0.875     +0.699    +1.835      +0.336
-u_lane0  rst_n  +3.542      +1.217     +1.901     +0.557    +1.642      +0.660
-u_lane1  bin    +3.601      +1.189     +1.011     +0.475    +1.622      +0.615
-u_lane1  wr     +3.933      +1.465     +1.526     +0.737    +2.327      +0.717
-u_lane1  blk    +3.672      +1.206     +0.937     +0.502    +1.784      +0.573
-u_lane1  rd     +3.582      +1.230     +0.875     +0.489    +2.056      +0.464
-u_lane1  done   +3.927      +1.089     +1.227     +0.577    +2.155      +0.479
-u_lane1  pkt    +2.779      +1.731     +0.770     +1.132    +1.443      +0.421
-u_lane1  scan   +3.000      +0.761     +0.870     +0.455    +2.129      +0.306
-u_lane1  rst_n  +3.672      +1.107     +2.083     +0.401    +1.589      +0.706
-u_lane2  bin    +2.381      +1.475     +0.634     +0.694    +1.552      +0.655
-u_lane2  wr     +3.476      +1.404     +0.937     +0.669    +2.062      +0.724
-u_lane2  blk    +3.541      +1.218     +1.098     +0.465    +1.666      +0.574
-u_lane2  rd     +3.700      +1.235     +1.054     +0.634    +2.028      +0.439
-u_lane2  done   +4.025      +1.298     +1.798     +0.654    +2.127      +0.441
-u_lane2  pkt    +3.793      +1.041     +2.078     +0.615    +1.608      +0.352
-u_lane2  scan   +2.979      +1.122     +1.127     +0.679    +1.789      +0.322
-u_lane2  rst_n  +3.584      +1.260     +1.898     +0.552    +1.664      +0.685
-u_lane3  bin    +2.851      +1.624     +0.635     +0.790    +1.460      +0.605
-u_lane3  wr     +3.530      +1.405     +1.256     +0.625    +2.152      +0.682
-u_lane3  blk    +3.124      +1.223     +0.916     +0.565    +1.795      +0.557
-u_lane3  rd     +3.646      +1.250     +1.048     +0.659    +2.050      +0.425
-u_lane3  done   +3.724      +1.101     +1.371     +0.582    +2.011      +0.466
-u_lane3  pkt    +3.879      +1.018     +1.845     +0.513    +1.571      +0.332
-u_lane3  scan   +2.794      +1.023     +1.031     +0.668    +1.763      +0.311
-u_lane3  rst_n  +3.549      +1.242     +1.987     +0.473    +1.561      +0.769
+u_lane0  bin    +3.247      +1.278     +0.721     +0.487    +1.525      +0.584
+u_lane0  wr     +3.560      +1.908     +1.127     +0.843    +2.350      +0.661
+u_lane0  blk    +3.552      +1.235     +1.242     +0.607    +1.523      +0.563
+u_lane0  rd     +3.072      +1.389     +0.453     +0.593    +2.106      +0.493
+u_lane0  done   +3.274      +1.481     +0.978     +0.755    +2.223      +0.485
+u_lane0  pkt    +2.352      +1.974     +0.412     +1.534    +1.397      +0.389
+u_lane0  scan   +2.640      +1.299     +0.593     +0.976    +2.009      +0.308
+u_lane0  rst_n  +3.682      +0.979     +2.063     +0.410    +1.617      +0.569
+u_lane1  bin    +3.585      +1.282     +1.002     +0.448    +1.511      +0.614
+u_lane1  wr     +3.334      +1.865     +0.926     +0.866    +2.335      +0.695
+u_lane1  blk    +3.112      +1.572     +0.597     +0.774    +1.595      +0.584
+u_lane1  rd     +3.267      +1.520     +0.494     +0.763    +2.030      +0.481
+u_lane1  done   +2.896      +1.557     +0.392     +0.880    +2.283      +0.467
+u_lane1  pkt    +2.401      +2.015     +0.423     +1.512    +1.382      +0.391
+u_lane1  scan   +2.606      +1.321     +0.588     +0.975    +1.952      +0.316
+u_lane1  rst_n  +3.538      +1.101     +1.936     +0.511    +1.592      +0.590
+u_lane2  bin    +2.127      +1.858     +0.382     +1.095    +1.507      +0.628
+u_lane2  wr     +2.882      +2.498     +0.381     +1.420    +2.112      +0.691
+u_lane2  blk    +2.968      +1.440     +0.520     +0.814    +1.511      +0.581
+u_lane2  rd     +3.081      +1.645     +0.414     +0.931    +1.992      +0.507
+u_lane2  done   +2.903      +1.545     +0.348     +0.883    +2.100      +0.460
+u_lane2  pkt    +3.033      +1.505     +0.403     +0.814    +1.451      +0.399
+u_lane2  scan   +2.542      +1.407     +0.563     +0.796    +1.820      +0.309
+u_lane2  rst_n  +3.326      +1.283     +1.711     +0.718    +1.613      +0.565
+u_lane3  bin    +2.689      +1.791     +0.286     +1.078    +1.449      +0.610
+u_lane3  wr     +2.978      +2.434     +0.553     +1.631    +2.281      +0.655
+u_lane3  blk    +2.331      +1.373     +0.549     +0.795    +1.628      +0.522
+u_lane3  rd     +2.714      +1.671     +0.439     +0.964    +1.999      +0.510
+u_lane3  done   +2.798      +1.951     +0.505     +1.259    +1.920      +0.476
+u_lane3  pkt    +3.283      +1.588     +0.555     +0.864    +1.420      +0.371
+u_lane3  scan   +2.546      +1.352     +0.636     +0.807    +1.763      +0.265
+u_lane3  rst_n  +3.334      +1.284     +1.723     +0.710    +1.606      +0.573
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Functional mode, fast corner: worst slack through each port group and each
@@ -59,38 +59,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +5.490      +0.442     +2.190     +0.137    +2.887      +0.174
-u_lane0  wr     +5.912      +0.422     +2.648     +0.212    +3.208      +0.210
-u_lane0  blk    +5.694      +0.445     +2.488     +0.149    +2.955      +0.249
-u_lane0  rd     +5.680      +0.391     +2.309     +0.130    +3.073      +0.128
-u_lane0  done   +5.823      +0.421     +2.595     +0.214    +3.097      +0.120
-u_lane0  pkt    +5.317      +0.543     +2.344     +0.348    +2.848      +0.099
-u_lane0  scan   +4.538      +0.474     +1.674     +0.260    +2.821      +0.107
-u_lane0  rst_n  +5.626      +0.432     +2.479     +0.145    +3.147      +0.287
-u_lane1  bin    +5.618      +0.421     +2.316     +0.122    +2.888      +0.191
-u_lane1  wr     +5.867      +0.478     +2.604     +0.256    +3.222      +0.218
-u_lane1  blk    +5.723      +0.406     +2.355     +0.115    +2.991      +0.196
-u_lane1  rd     +5.702      +0.401     +2.323     +0.119    +3.065      +0.135
-u_lane1  done   +5.852      +0.381     +2.495     +0.212    +3.127      +0.130
-u_lane1  pkt    +5.350      +0.576     +2.349     +0.392    +2.832      +0.120
-u_lane1  scan   +4.584      +0.388     +1.676     +0.241    +2.908      +0.100
-u_lane1  rst_n  +5.673      +0.391     +2.542     +0.092    +3.131      +0.300
-u_lane2  bin    +5.226      +0.502     +2.227     +0.274    +2.866      +0.228
-u_lane2  wr     +5.611      +0.497     +2.314     +0.278    +3.139      +0.217
-u_lane2  blk    +5.672      +0.426     +2.442     +0.102    +2.964      +0.168
-u_lane2  rd     +5.794      +0.427     +2.427     +0.158    +3.061      +0.123
-u_lane2  done   +5.838      +0.439     +2.634     +0.174    +3.139      +0.110
-u_lane2  pkt    +5.696      +0.366     +2.761     +0.153    +2.888      +0.096
-u_lane2  scan   +4.529      +0.533     +1.722     +0.276    +2.779      +0.116
-u_lane2  rst_n  +5.649      +0.443     +2.480     +0.133    +3.157      +0.298
-u_lane3  bin    +5.389      +0.566     +2.245     +0.270    +2.836      +0.249
-u_lane3  wr     +5.673      +0.482     +2.505     +0.244    +3.168      +0.205
-u_lane3  blk    +5.541      +0.436     +2.367     +0.133    +2.998      +0.194
-u_lane3  rd     +5.704      +0.437     +2.409     +0.162    +3.067      +0.121
-u_lane3  done   +5.772      +0.402     +2.534     +0.199    +3.117      +0.122
-u_lane3  pkt    +5.740      +0.360     +2.661     +0.111    +2.880      +0.090
-u_lane3  scan   +4.473      +0.503     +1.700     +0.262    +2.766      +0.114
-u_lane3  rst_n  +5.657      +0.418     +2.530     +0.095    +3.127      +0.323
+u_lane0  bin    +5.397      +0.537     +2.116     +0.203    +2.838      +0.206
+u_lane0  wr     +5.679      +0.619     +2.430     +0.304    +3.232      +0.199
+u_lane0  blk    +5.590      +0.516     +2.391     +0.243    +2.925      +0.238
+u_lane0  rd     +5.361      +0.462     +2.016     +0.234    +3.076      +0.147
+u_lane0  done   +5.604      +0.536     +2.380     +0.288    +3.144      +0.140
+u_lane0  pkt    +4.999      +0.467     +2.170     +0.335    +2.815      +0.110
+u_lane0  scan   +4.561      +0.515     +1.509     +0.273    +2.883      +0.105
+u_lane0  rst_n  +5.589      +0.429     +2.453     +0.172    +3.135      +0.257
+u_lane1  bin    +5.612      +0.514     +2.315     +0.166    +2.833      +0.202
+u_lane1  wr     +5.691      +0.609     +2.417     +0.304    +3.238      +0.209
+u_lane1  blk    +5.390      +0.701     +2.106     +0.372    +2.943      +0.174
+u_lane1  rd     +5.477      +0.556     +2.089     +0.262    +3.054      +0.142
+u_lane1  done   +5.514      +0.528     +2.202     +0.375    +3.160      +0.133
+u_lane1  pkt    +5.041      +0.492     +2.219     +0.341    +2.805      +0.109
+u_lane1  scan   +4.543      +0.539     +1.521     +0.299    +2.869      +0.106
+u_lane1  rst_n  +5.562      +0.449     +2.431     +0.187    +3.128      +0.262
+u_lane2  bin    +5.032      +0.703     +2.083     +0.413    +2.833      +0.186
+u_lane2  wr     +5.271      +0.774     +1.996     +0.462    +3.159      +0.207
+u_lane2  blk    +5.292      +0.689     +2.129     +0.421    +2.919      +0.182
+u_lane2  rd     +5.470      +0.508     +2.158     +0.347    +3.042      +0.150
+u_lane2  done   +5.483      +0.658     +2.185     +0.408    +3.163      +0.132
+u_lane2  pkt    +5.375      +0.678     +2.190     +0.383    +2.826      +0.110
+u_lane2  scan   +4.436      +0.468     +1.368     +0.166    +2.822      +0.120
+u_lane2  rst_n  +5.337      +0.638     +2.204     +0.384    +3.132      +0.254
+u_lane3  bin    +5.301      +0.709     +2.074     +0.388    +2.804      +0.268
+u_lane3  wr     +5.320      +0.766     +2.068     +0.504    +3.208      +0.195
+u_lane3  blk    +5.128      +0.607     +2.085     +0.344    +2.954      +0.189
+u_lane3  rd     +5.435      +0.460     +2.204     +0.308    +3.042      +0.152
+u_lane3  done   +5.442      +0.627     +2.205     +0.465    +3.129      +0.135
+u_lane3  pkt    +5.371      +0.683     +2.225     +0.379    +2.818      +0.101
+u_lane3  scan   +4.523      +0.428     +1.441     +0.169    +2.801      +0.106
+u_lane3  rst_n  +5.427      +0.564     +2.293     +0.308    +3.132      +0.257
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, slow corner: worst slack through each port group and each side's
@@ -99,38 +99,38 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +36.139     +1.238     +13.485    +0.516    +21.676     +0.591
-u_lane0  wr     +37.077     +1.261     +14.597    +0.567    +22.342     +0.693
-u_lane0  blk    +36.497     +1.224     +14.099    +0.531    +21.708     +0.551
-u_lane0  rd     +36.394     +1.160     +13.660    +0.510    +22.149     +0.446
-u_lane0  done   +36.852     +1.236     +14.474    +0.673    +22.112     +0.460
-u_lane0  pkt    +35.593     +1.702     +13.619    +1.034    +21.538     +0.355
-u_lane0  scan   +17.107     +1.034     +2.732     +0.535    +14.264     +0.500
-u_lane0  rst_n  +36.400     +1.217     +15.041    +0.557    +21.360     +0.660
-u_lane1  bin    +36.458     +1.189     +13.810    +0.475    +21.680     +0.615
-u_lane1  wr     +36.791     +1.465     +14.326    +0.737    +22.385     +0.717
-u_lane1  blk    +36.530     +1.206     +13.737    +0.502    +21.842     +0.573
-u_lane1  rd     +36.440     +1.230     +13.675    +0.489    +22.114     +0.464
-u_lane1  done   +36.785     +1.089     +14.027    +0.577    +22.213     +0.479
-u_lane1  pkt    +35.637     +1.731     +13.570    +1.132    +21.501     +0.421
-u_lane1  scan   +17.286     +0.761     +2.727     +0.291    +14.559     +0.470
-u_lane1  rst_n  +36.530     +1.107     +15.223    +0.401    +21.307     +0.706
-u_lane2  bin    +35.239     +1.475     +13.433    +0.694    +21.610     +0.655
-u_lane2  wr     +36.334     +1.404     +13.737    +0.669    +22.120     +0.724
-u_lane2  blk    +36.399     +1.218     +13.898    +0.465    +21.724     +0.574
-u_lane2  rd     +36.558     +1.235     +13.854    +0.634    +22.086     +0.439
-u_lane2  done   +36.883     +1.298     +14.598    +0.654    +22.185     +0.441
-u_lane2  pkt    +36.651     +1.041     +14.878    +0.615    +21.666     +0.352
-u_lane2  scan   +17.265     +1.122     +2.984     +0.598    +14.218     +0.486
-u_lane2  rst_n  +36.442     +1.260     +15.038    +0.552    +21.382     +0.685
-u_lane3  bin    +35.709     +1.624     +13.435    +0.790    +21.518     +0.605
-u_lane3  wr     +36.388     +1.405     +14.056    +0.625    +22.210     +0.682
-u_lane3  blk    +35.982     +1.222     +13.716    +0.565    +21.853     +0.557
-u_lane3  rd     +36.504     +1.250     +13.848    +0.659    +22.108     +0.425
-u_lane3  done   +36.582     +1.101     +14.171    +0.582    +22.069     +0.466
-u_lane3  pkt    +36.737     +1.018     +14.645    +0.513    +21.629     +0.332
-u_lane3  scan   +17.080     +1.023     +2.888     +0.536    +14.192     +0.475
-u_lane3  rst_n  +36.407     +1.242     +15.127    +0.473    +21.279     +0.769
+u_lane0  bin    +36.105     +1.278     +13.521    +0.487    +21.583     +0.584
+u_lane0  wr     +36.418     +1.908     +13.927    +0.844    +22.408     +0.661
+u_lane0  blk    +36.410     +1.235     +14.042    +0.607    +21.581     +0.563
+u_lane0  rd     +35.930     +1.389     +13.253    +0.592    +22.164     +0.493
+u_lane0  done   +36.132     +1.481     +13.778    +0.755    +22.281     +0.485
+u_lane0  pkt    +35.210     +1.974     +13.212    +1.534    +21.455     +0.389
+u_lane0  scan   +16.926     +1.299     +2.450     +0.812    +14.438     +0.472
+u_lane0  rst_n  +36.540     +0.979     +15.203    +0.410    +21.335     +0.569
+u_lane1  bin    +36.443     +1.282     +13.802    +0.447    +21.569     +0.614
+u_lane1  wr     +36.192     +1.865     +13.726    +0.866    +22.394     +0.695
+u_lane1  blk    +35.970     +1.572     +13.397    +0.774    +21.653     +0.584
+u_lane1  rd     +36.125     +1.520     +13.294    +0.763    +22.088     +0.481
+u_lane1  done   +35.754     +1.557     +13.192    +0.880    +22.341     +0.467
+u_lane1  pkt    +35.259     +2.015     +13.223    +1.512    +21.440     +0.391
+u_lane1  scan   +16.892     +1.321     +2.445     +0.811    +14.381     +0.480
+u_lane1  rst_n  +36.396     +1.101     +15.077    +0.511    +21.310     +0.590
+u_lane2  bin    +34.985     +1.858     +13.182    +1.095    +21.565     +0.628
+u_lane2  wr     +35.740     +2.498     +13.181    +1.420    +22.170     +0.691
+u_lane2  blk    +35.826     +1.440     +13.320    +0.814    +21.569     +0.581
+u_lane2  rd     +35.939     +1.645     +13.214    +0.931    +22.050     +0.507
+u_lane2  done   +35.761     +1.545     +13.148    +0.883    +22.158     +0.460
+u_lane2  pkt    +35.891     +1.505     +13.203    +0.814    +21.509     +0.399
+u_lane2  scan   +16.828     +1.407     +2.420     +0.796    +14.249     +0.473
+u_lane2  rst_n  +36.184     +1.283     +14.851    +0.718    +21.331     +0.565
+u_lane3  bin    +35.548     +1.791     +13.087    +1.078    +21.507     +0.610
+u_lane3  wr     +35.836     +2.434     +13.353    +1.631    +22.339     +0.655
+u_lane3  blk    +35.189     +1.373     +13.349    +0.795    +21.686     +0.522
+u_lane3  rd     +35.572     +1.671     +13.239    +0.964    +22.057     +0.510
+u_lane3  done   +35.656     +1.951     +13.305    +1.259    +21.978     +0.476
+u_lane3  pkt    +36.141     +1.587     +13.356    +0.864    +21.478     +0.371
+u_lane3  scan   +16.832     +1.352     +2.493     +0.807    +14.192     +0.429
+u_lane3  rst_n  +36.192     +1.284     +14.863    +0.710    +21.324     +0.573
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, fast corner: worst slack through each port group and each side's
@@ -139,59 +139,59 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +38.348     +0.442     +14.990    +0.137    +22.945     +0.174
-u_lane0  wr     +38.770     +0.422     +15.448    +0.212    +23.266     +0.210
-u_lane0  blk    +38.552     +0.445     +15.288    +0.149    +23.013     +0.249
-u_lane0  rd     +38.538     +0.391     +15.109    +0.130    +23.131     +0.128
-u_lane0  done   +38.681     +0.421     +15.395    +0.214    +23.155     +0.120
-u_lane0  pkt    +38.175     +0.543     +15.144    +0.348    +22.906     +0.099
-u_lane0  scan   +18.824     +0.474     +3.531     +0.203    +15.250     +0.204
-u_lane0  rst_n  +38.484     +0.432     +15.619    +0.145    +22.865     +0.287
-u_lane1  bin    +38.476     +0.421     +15.116    +0.122    +22.946     +0.191
-u_lane1  wr     +38.725     +0.478     +15.404    +0.256    +23.280     +0.218
-u_lane1  blk    +38.581     +0.406     +15.155    +0.115    +23.049     +0.196
-u_lane1  rd     +38.560     +0.401     +15.123    +0.119    +23.123     +0.135
-u_lane1  done   +38.710     +0.381     +15.295    +0.212    +23.185     +0.130
-u_lane1  pkt    +38.208     +0.576     +15.149    +0.392    +22.890     +0.120
-u_lane1  scan   +18.870     +0.388     +3.533     +0.124    +15.337     +0.198
-u_lane1  rst_n  +38.531     +0.391     +15.682    +0.092    +22.849     +0.300
-u_lane2  bin    +38.084     +0.502     +15.027    +0.274    +22.924     +0.228
-u_lane2  wr     +38.469     +0.497     +15.114    +0.278    +23.197     +0.217
-u_lane2  blk    +38.530     +0.426     +15.242    +0.102    +23.022     +0.168
-u_lane2  rd     +38.652     +0.427     +15.227    +0.158    +23.119     +0.123
-u_lane2  done   +38.696     +0.439     +15.434    +0.174    +23.197     +0.110
-u_lane2  pkt    +38.554     +0.366     +15.561    +0.153    +22.946     +0.096
-u_lane2  scan   +18.815     +0.533     +3.579     +0.250    +15.208     +0.234
-u_lane2  rst_n  +38.507     +0.443     +15.620    +0.133    +22.875     +0.298
-u_lane3  bin    +38.247     +0.566     +15.045    +0.270    +22.894     +0.249
-u_lane3  wr     +38.531     +0.482     +15.305    +0.244    +23.226     +0.205
-u_lane3  blk    +38.399     +0.436     +15.167    +0.133    +23.056     +0.194
-u_lane3  rd     +38.562     +0.437     +15.209    +0.162    +23.125     +0.121
-u_lane3  done   +38.630     +0.402     +15.334    +0.199    +23.175     +0.121
-u_lane3  pkt    +38.598     +0.360     +15.461    +0.111    +22.938     +0.090
-u_lane3  scan   +18.759     +0.503     +3.557     +0.222    +15.195     +0.273
-u_lane3  rst_n  +38.515     +0.418     +15.670    +0.095    +22.845     +0.323
+u_lane0  bin    +38.255     +0.537     +14.916    +0.203    +22.896     +0.206
+u_lane0  wr     +38.537     +0.619     +15.230    +0.304    +23.290     +0.199
+u_lane0  blk    +38.448     +0.516     +15.191    +0.243    +22.983     +0.238
+u_lane0  rd     +38.219     +0.462     +14.816    +0.234    +23.134     +0.147
+u_lane0  done   +38.462     +0.535     +15.180    +0.288    +23.202     +0.140
+u_lane0  pkt    +37.857     +0.467     +14.970    +0.335    +22.873     +0.110
+u_lane0  scan   +18.847     +0.515     +3.366     +0.273    +15.312     +0.220
+u_lane0  rst_n  +38.447     +0.429     +15.593    +0.172    +22.853     +0.257
+u_lane1  bin    +38.470     +0.514     +15.115    +0.166    +22.891     +0.202
+u_lane1  wr     +38.549     +0.609     +15.217    +0.304    +23.296     +0.209
+u_lane1  blk    +38.248     +0.701     +14.906    +0.372    +23.001     +0.174
+u_lane1  rd     +38.335     +0.556     +14.889    +0.262    +23.112     +0.142
+u_lane1  done   +38.372     +0.528     +15.002    +0.375    +23.218     +0.133
+u_lane1  pkt    +37.899     +0.492     +15.019    +0.341    +22.863     +0.109
+u_lane1  scan   +18.829     +0.539     +3.378     +0.299    +15.298     +0.230
+u_lane1  rst_n  +38.420     +0.449     +15.571    +0.187    +22.846     +0.262
+u_lane2  bin    +37.890     +0.703     +14.883    +0.413    +22.891     +0.186
+u_lane2  wr     +38.129     +0.774     +14.796    +0.462    +23.217     +0.207
+u_lane2  blk    +38.150     +0.689     +14.929    +0.421    +22.977     +0.182
+u_lane2  rd     +38.328     +0.508     +14.958    +0.347    +23.100     +0.150
+u_lane2  done   +38.341     +0.658     +14.985    +0.408    +23.221     +0.132
+u_lane2  pkt    +38.233     +0.678     +14.990    +0.383    +22.884     +0.110
+u_lane2  scan   +18.722     +0.468     +3.225     +0.166    +15.251     +0.191
+u_lane2  rst_n  +38.195     +0.638     +15.344    +0.384    +22.850     +0.254
+u_lane3  bin    +38.159     +0.709     +14.874    +0.388    +22.862     +0.268
+u_lane3  wr     +38.178     +0.766     +14.868    +0.504    +23.266     +0.195
+u_lane3  blk    +37.986     +0.607     +14.885    +0.344    +23.012     +0.189
+u_lane3  rd     +38.293     +0.460     +15.004    +0.308    +23.100     +0.152
+u_lane3  done   +38.300     +0.627     +15.005    +0.465    +23.187     +0.135
+u_lane3  pkt    +38.229     +0.683     +15.025    +0.379    +22.876     +0.101
+u_lane3  scan   +18.809     +0.428     +3.298     +0.169    +15.230     +0.257
+u_lane3  rst_n  +38.285     +0.564     +15.433    +0.307    +22.850     +0.257
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Worst margin of each side over the four lanes and the four runs (ns):
 
-=====  =====  ========  ====================================  =========  ==================================
+=====  =====  ========  ====================================  =========  =================================
 group  check  top side  where                                 lane side  where
-=====  =====  ========  ====================================  =========  ==================================
-bin    setup  +0.634    u_lane2/bin_magnitude[27], func slow  +1.460     u_lane3/bin_valid, func slow
-bin    hold   +0.122    u_lane1/bin_header, func fast         +0.174     u_lane0/bin_ready, func fast
-wr     setup  +0.937    u_lane2/wr_ready, func slow           +2.062     u_lane2/wr_valid, func slow
-wr     hold   +0.212    u_lane0/wr_data[58], func fast        +0.205     u_lane3/wr_data[52], func fast
-blk    setup  +0.916    u_lane3/blk_context[6], func slow     +1.650     u_lane0/blk_valid, func slow
-blk    hold   +0.102    u_lane2/blk_state[40], func fast      +0.168     u_lane2/blk_ready, func fast
-rd     setup  +0.860    u_lane0/rd_data[6], func slow         +2.028     u_lane2/rd_ready, func slow
-rd     hold   +0.119    u_lane1/rd_data_valid, func fast      +0.121     u_lane3/rd_valid, func fast
-done   setup  +1.227    u_lane1/done_state[21], func slow     +2.011     u_lane3/done_context[5], func slow
-done   hold   +0.174    u_lane2/done_ready, func fast         +0.110     u_lane2/done_state[43], func fast
-pkt    setup  +0.770    u_lane1/pkt_data[11], func slow       +1.443     u_lane1/pkt_ready, func slow
-pkt    hold   +0.111    u_lane3/pkt_ready, func fast          +0.090     u_lane3/pkt_data[20], func fast
-scan   setup  +0.870    u_lane1/scan_out[0], func slow        +1.763     u_lane3/scan_out[1], func slow
-scan   hold   +0.124    u_lane1/scan_in[3], shift fast        +0.100     u_lane1/scan_in[3], func fast
-rst_n  setup  +1.898    u_lane2/rst_n, func slow              +1.561     u_lane3/rst_n, func slow
-rst_n  hold   +0.092    u_lane1/rst_n, func fast              +0.287     u_lane0/rst_n, func fast
-=====  =====  ========  ====================================  =========  ==================================
+=====  =====  ========  ====================================  =========  =================================
+bin    setup  +0.286    u_lane3/bin_magnitude[18], func slow  +1.449     u_lane3/bin_valid, func slow
+bin    hold   +0.166    u_lane1/bin_valid, func fast          +0.186     u_lane2/bin_ready, func fast
+wr     setup  +0.381    u_lane2/wr_data[53], func slow        +2.112     u_lane2/wr_valid, func slow
+wr     hold   +0.304    u_lane0/wr_ready, func fast           +0.195     u_lane3/wr_data[49], func fast
+blk    setup  +0.520    u_lane2/blk_ready, func slow          +1.511     u_lane2/blk_valid, func slow
+blk    hold   +0.243    u_lane0/blk_state[57], func fast      +0.174     u_lane1/blk_ready, func fast
+rd     setup  +0.414    u_lane2/rd_bank[0], func slow         +1.992     u_lane2/rd_ready, func slow
+rd     hold   +0.234    u_lane0/rd_data_valid, func fast      +0.142     u_lane1/rd_valid, func fast
+done   setup  +0.348    u_lane2/done_state[38], func slow     +1.920     u_lane3/done_state[33], func slow
+done   hold   +0.288    u_lane0/done_ready, func fast         +0.132     u_lane2/done_state[61], func fast
+pkt    setup  +0.403    u_lane2/pkt_data[21], func slow       +1.382     u_lane1/pkt_ready, func slow
+pkt    hold   +0.335    u_lane0/pkt_context[6], func fast     +0.101     u_lane3/pkt_data[17], func fast
+scan   setup  +0.563    u_lane2/scan_out[3], func slow        +1.763     u_lane3/scan_out[3], func slow
+scan   hold   +0.166    u_lane2/scan_out[2], func fast        +0.105     u_lane0/scan_in[2], func fast
+rst_n  setup  +1.711    u_lane2/rst_n, func slow              +1.592     u_lane1/rst_n, func slow
+rst_n  hold   +0.172    u_lane0/rst_n, func fast              +0.254     u_lane2/rst_n, func fast
+=====  =====  ========  ====================================  =========  =================================

@@ -18,3 +18,5 @@ lane-r4,2026-12-21,decoder_lane,final,1.351,0.000,0.087,7,0,215008,"Block schedu
 pool-r9,2026-12-21,decoder_pool,eco,0.041,0.000,0.087,649,0,2997064,"Stations of release 1.1 on lane-r4's budget views; ECO stage repaired 2 setup endpoints and added 97 hold buffers; flat timing and the budget check pass."
 eco-metal-pool-proof,2026-12-22,decoder_pool,eco-metal,0.144,0.000,0.087,,0,2997064,"Trial metal-only ECO on a copy of pool-r9 (out_crc_ok inverted through a spare): two nets rerouted, no marker, base layers unchanged; equivalence with the lane netlists fails on the unchanged RTL and passes on the patched one. Slacks are the stage's own."
 pool-r10,2026-12-22,decoder_pool,eco,0.279,0.000,0.056,1166,0,2998448,"Register file read result without reset; three passes: the ECO stage moves a tie cell off a bank pin marker and one cell by hand, repairs slew on the routed wires, and no chain ends on a reset synchronizer; whole sign-off open on the control mutants only."
+lane-r5,2026-12-22,decoder_lane,final,1.259,0.000,0.054,4,0,213627,"Two-fold leaf buffers in the tree and synthesis at max effort: 62.2% full on the frozen outline; whole sign-off with the kit's extra DRC rules passes."
+pool-r11,2026-12-22,decoder_pool,eco,0.286,0.000,0.102,993,0,3033633,"On lane-r5's views; ECO stage covers Metal1 gaps and patches of each net inside its metal (12,259 rectangles) and moves no cell by name; 3,686 hold cells; slacks are the sign-off's; open on the control mutants only."
