@@ -494,21 +494,21 @@ constraints            each of the twelve constraints files, read into a fresh
 The sign-off judges no block's Liberty against its layout, so the 10 ps
 are our own choice. The known fault of such a view, a port driving cell
 counted into every arc, moves arcs by about 25 ps. The largest gap on a good
-view was 7.1 ps (``scan_out[4]`` setup, on the layouts of release 1.1), so
+view was 7.3 ps (``scan_out[15]`` setup, on the layouts of release 1.3), so
 10 ps separates the two. The
 clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r4 and pool-r9 with its
+Results of ``make handoff`` on the layouts of lane-r5 and pool-r11 with its
 ECO stage:
 
 .. code-block:: text
 
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
-   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.9 ps (done_state[19] setup); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.1 ps (scan_out[4] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -2.2 ps (done_context[5] setup); clock ports clk and no other port left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.3 ps (scan_out[15] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to
