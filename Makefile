@@ -109,6 +109,17 @@ $(BUILD)/%/reports/cell_area_classes.txt: $(BUILD)/%/6_final.odb scripts/cell_li
 	python3 scripts/cell_area_classes.py $(BUILD)/$*/reports/cells_floorplan.tsv $(BUILD)/$*/reports/cells_final.tsv > $@
 	cat $@
 
+# Hold cells of the top by the stage that added them and the pins they serve
+HOLD_STAGES := 4_cts 5_route 6_final 7_eco
+.PHONY: hold-cells
+hold-cells: $(POOL)/reports/hold_cells.txt
+$(POOL)/reports/hold_cells.txt: $(foreach stage,$(HOLD_STAGES),$(POOL)/$(stage).odb) scripts/hold_cell_groups.tcl \
+                                scripts/hold_cell_groups.py
+	$(foreach stage,$(HOLD_STAGES),DB=$(POOL)/$(stage).odb OUT=$(POOL)/reports/hold_cells_$(stage).tsv \
+	    $(PNR) $(PNR_FLAGS) -log $(POOL)/logs/hold_cells_$(stage).log scripts/hold_cell_groups.tcl > /dev/null &&) true
+	python3 scripts/hold_cell_groups.py $(foreach stage,$(HOLD_STAGES),$(stage)=$(POOL)/reports/hold_cells_$(stage).tsv) > $@
+	cat $@
+
 # Synthesis
 $(BUILD)/%/synth.sha: FORCE
 	@$(call stamp,$(RTL_$*) $(SYNTH_SCRIPT) constraints/$*_func.sdc $(SYNTH_LIBS_$*),$(DONT_USE) $(BLACKBOXES_$*) $(SYNTH_EFFORT_$*) $(THREADS))
