@@ -73,6 +73,7 @@ set cts_root_buffer sg13g2_buf_16
 set sram_clock_pins {*u_sram/A_CLK *u_sram/B_CLK}
 set sram_clock_advance 0.5
 set sram_clock_buffer sg13g2_buf_8
+set sram_clock_branch_buffer sg13g2_buf_16
 set sram_clock_delay_buffer sg13g2_buf_2
 set sram_clock_tolerance 0.1
 

@@ -33,13 +33,17 @@ puts [format "clock taps: clk registers at %.3f ns on average, SRAM clock pins a
     $register_mean $sram_target]
 
 # SRAM clock taps
-# Each SRAM clock pin gets a buffer of its own beside it, so that the long
-# wire from an earlier net stays off the SRAM pin's slew limit. The buffer's
-# input climbs the tree to the first net that brings the pin to the target
-# or earlier, and further buffers in front of the pin then take up what the
-# step overshot, because near the root the tree's nets lie up to 0.8 ns
-# apart. Nets that already drive the fanout limit are passed over, and tree
-# buffers left without loads are removed.
+# Each SRAM clock pin gets a buffer of its own beside it, so that the pin
+# stays within its slew limit. A branch buffer drives the long wire from the
+# tree to that tap. The branch buffer's input climbs the tree to the first
+# net that brings the pin to the target or earlier, and it is placed at
+# that net's driver, so the tree net sees one buffer input and never the
+# long wire. Hung on the upper nets directly, the wires of pool-r11 made
+# every register below those nets up to 0.35 ns late. Further buffers in
+# front of the pin then take up what the step overshot, because near the
+# root the tree's nets lie up to 0.8 ns apart. Nets that already drive the
+# fanout limit are passed over, and tree buffers left without loads are
+# removed.
 proc pin_arrival {pin_name} {
     get_property [get_pins $pin_name] arrival_max_rise
 }
@@ -52,51 +56,70 @@ proc insert_tap_buffer {pin_name cell} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_tap -net_name ${name}_tap]
     estimate_parasitics -placement
-    return $buffer
+    return [get_full_name $buffer]
 }
 
 proc move_to_earlier_tap {pin_name target} {
     set block [ord::get_db_block]
-    set buffer [insert_tap_buffer $pin_name $::sram_clock_buffer]
-    set iterm [buffer_input [$block findInst [get_full_name $buffer]]]
-    set leaf [$iterm getNet]
+    set tap [insert_tap_buffer $pin_name $::sram_clock_buffer]
+    set tap_input [buffer_terminal [$block findInst $tap] input]
+    set leaf [$tap_input getNet]
+
+    # Branch buffer between the tree and the tap
+    set name [string map {. _ / _} $pin_name]
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_branch_buffer] ${name}_branch]
+    set branch_net [odb::dbNet_create $block ${name}_branch_net]
+    $branch_net setSigType CLOCK
+    [buffer_terminal $branch output] connect $branch_net
+    $tap_input disconnect
+    $tap_input connect $branch_net
+    set branch_input [buffer_terminal $branch input]
+    $branch_input connect $leaf
+    $branch setLocation {*}[[$block findInst $tap] getLocation]
+    $branch setPlacementStatus PLACED
+
     set net $leaf
     while {[pin_arrival $pin_name] > $target && [set driver [$net getFirstOutput]] ne "NULL"} {
-        set net [[buffer_input [$driver getInst]] getNet]
+        set net [[buffer_terminal [$driver getInst] input] getNet]
         if {[llength [$net getITerms]] - 1 >= 8} {
             continue
         }
-        $iterm disconnect
-        $iterm connect $net
+        $branch_input disconnect
+        $branch_input connect $net
+        set source [$net getFirstOutput]
+        if {$source ne "NULL"} {
+            lassign [$source getAvgXY] found x y
+            $branch setLocation $x $y
+        }
         estimate_parasitics -placement
     }
     if {$net ne $leaf} {
         remove_empty_tree_buffers $leaf
     }
-    set buffers [list $buffer]
-    while {[pin_arrival $pin_name] < $target - $::sram_clock_tolerance && [llength $buffers] < 8} {
+    set buffers [list $tap [$branch getName]]
+    while {[pin_arrival $pin_name] < $target - $::sram_clock_tolerance && [llength $buffers] < 9} {
         lappend buffers [insert_tap_buffer $pin_name $::sram_clock_delay_buffer]
     }
     foreach cell $buffers {
-        set_dont_touch $cell
+        set_dont_touch [get_cells $cell]
     }
-    puts [format "clock taps: %s from %s through %d buffers at %.3f ns" $pin_name [[$iterm getNet] getName] \
+    puts [format "clock taps: %s from %s through %d buffers at %.3f ns" $pin_name [$net getName] \
         [llength $buffers] [pin_arrival $pin_name]]
 }
 
-proc buffer_input {inst} {
+proc buffer_terminal {inst direction} {
     foreach term [$inst getITerms] {
-        if {[$term isInputSignal]} {
+        if {($direction eq "input" && [$term isInputSignal]) || ($direction eq "output" && [$term isOutputSignal])} {
             return $term
         }
     }
-    error "clock taps: [$inst getName] has no input"
+    error "clock taps: [$inst getName] has no $direction"
 }
 
 proc remove_empty_tree_buffers {net} {
     while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         set buffer [[$net getFirstOutput] getInst]
-        set upper [[buffer_input $buffer] getNet]
+        set upper [[buffer_terminal $buffer input] getNet]
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
         set net $upper
