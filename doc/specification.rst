@@ -639,9 +639,11 @@ corners: ``u_lane0`` north-west as drawn (R0), ``u_lane1`` south-west (MX),
 ``u_lane2`` north-east (MY) and ``u_lane3`` south-east (R180). The banks are
 turned by 90 degrees and placed in face-to-face pairs, two pairs in a north
 row and two in a south row, each pair sharing one vertical pin channel. The
-band between the rows holds the bin stations at its west end, the hub (crossbar
-ingress, arbiters, return registers, context engine, table and queue) in
-the middle, and the output merge and register port at its east end.
+band between the rows holds the bin stations at its west end, the hub
+(crossbar ingress, arbiters, return registers, context engine and queue) in
+the middle, and the output merge and register port at its east end. The
+hub spreads into the column between the pairs, and the context table
+stands in that column's north part.
 
 The lane is near-square, its side set by its cell area at 62% utilization
 after the clock tree and repair. Its pins lie on its two inner edges only:
@@ -650,17 +652,71 @@ on the edge that faces the middle band. Each mirror maps the inner corner
 onto the hub, so one pin plan and one set of port budgets serve all four
 placements.
 
+Outline of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros take 2,239,806 um2: four lanes of 588.96 by 593.46 um
+(349,524 um2 each), eight banks of 784.48 by 118.78 um (93,180 um2 each)
+and the table, 702.83 by 136.97 um (96,267 um2). The top's own cells in the
+sign-off of pool-r11 were 793,825 um2, which filled 29.8% of the
+2,668,073 um2 that the release 1.3 die leaves around the macros.
+
+The height is still two bank lengths and the hub band, and the aspect's
+lower limit sets the width. With a band of 320 um the die is 2,268.00 by
+1,890.00 um (aspect 1.200, 4.29 mm2, 12.7% under release 1.3). The macros
+leave 2,046,714 um2, and pool-r11's cell area fills 38.8% of it. The
+column between the pairs is then 295 um wide.
+
+Two changes make the smaller band routable. In the 450 um band the table
+lay across the middle of the band, in front of the four channel mouths.
+With a band of 250 to 324 um that left about 60 to 90 um above and below
+it for every wire between the hub and the banks, and the global route
+overflowed by 10,000 to 15,000 tracks at the mouths. The table is now
+turned by 90 degrees (its supply pins then run east to west like the
+banks', so TopMetal1 joins them directly) and stands 20 um from the north
+west pair, its pins facing east into the column. The pin channels are
+140 um wide instead of 100, because the remaining overflow ran up Metal2 and
+Metal4 in the first 200 um of each channel. Each bank's pins face its
+channel. Metal5 runs east to west over the banks, at right angles to their
+pin edges, so wires from the column and the band reach any point of a
+channel over the inner bank of each pair. The TopMetal1 straps' via stacks
+to the banks' Metal4 supply pins take some of those Metal5 tracks.
+
+===============================  ======================  ======================
+place                            x (um)                  y (um)
+===============================  ======================  ======================
+lanes, inner corners             588.96 and 1,679.04     593.46 and 1,296.54
+west pair, its channel           608.96 to 986.52,       0 to 784.48 and
+                                 727.74 to 867.74        1,105.52 to 1,890.00
+east pair, its channel           1,281.48 to 1,659.04,   as above
+                                 1,400.26 to 1,540.26
+column between the pairs         986.52 to 1,281.48      0 to 1,890.00
+hub band                         608.96 to 1,659.04      784.48 to 1,105.52
+context table (R90)              1,006.52 to 1,143.49    1,115.52 to 1,818.35
+bin stations                     0 to 588.96             593.46 to 1,296.54
+output merge, register port      1,679.04 to 2,268.00    593.46 to 1,296.54
+===============================  ======================  ======================
+
+A read crosses the die once each way. From a lane's inner corner to the
+mouth of the farthest channel, at the far side of the band, is 881 um across
+and 512 um up or down, 1,393 um in all, against 1,705 um in release 1.3.
+The farthest pin lies a further 784 um along the channel. The read
+pipeline gives that hop one cycle with repeaters, so the latency stays at 6
+cycles for every lane and bank and the 7-cycle bound keeps its spare cycle.
+
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that declares it in the README. The outline
-follows from the measured lane: the lane is 588.96 by 593.46 um, which its
-cells fill to 61.6% after the clock tree and repair, and the top is
-2,426.88 by 2,022.30 um (aspect 1.20, 4.91 mm2). The height is two bank
-lengths (784.48 um each) and the hub band, and the width is set by the
-aspect, which widens the gap between the bank pairs. A lane stands 20 um
-from its bank column. After the freeze, an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at the commit that declares it in the README. The freeze
+outline follows from the measured lane: the lane is 588.96 by 593.46 um,
+which its cells fill to 61.6% after the clock tree and repair, and the top
+is 2,426.88 by 2,022.30 um (aspect 1.20, 4.91 mm2), two bank lengths and a
+450 um hub band high. That outline is the locked die-area goal, and
+releases 1.0 to 1.3 are built on it. Release 1.4 is a derivative outline of
+2,268.00 by 1,890.00 um (4.29 mm2), because the top's cells fill under a
+third of what the freeze die leaves around the macros. The RTL and the
+lane's layout do not change with it. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test.
 
 Clocks and test
 ---------------
@@ -669,8 +725,11 @@ Clocks and test
 to the hub and branches to the four lane clock pins, the bank channels and
 the port registers. The banks' clock pins are taken about 0.5 ns earlier
 than the channel registers, because the SRAM inputs need about 1.0 ns of
-hold at the slow corner while their setup is negative. ``reg_clk`` has its
-own small tree at the east end.
+hold at the slow corner while their setup is negative. Each SRAM clock pin
+is taken from an upper net of the tree through a branch buffer placed at
+that net's driver, so the long wire to the SRAM never loads the tree net
+and the registers below it stay balanced. ``reg_clk`` has its own small
+tree at the east end.
 
 Every flip-flop is scanned. Each lane has four chains on ``scan_in[3:0]``
 and ``scan_out[3:0]``. The top has three chains on ``clk`` and one on

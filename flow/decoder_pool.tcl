@@ -7,10 +7,10 @@
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set lane_master decoder_lane
-set bank_channel 100.0
+set bank_channel 140.0
 set lane_gap 20.0
 set pair_gap 40.0
-set hub_band 450.0
+set hub_band 320.0
 set aspect_limits {1.2 1.4}
 set macro_halo 10.0
 set core_margin {0.0 0.0}
@@ -56,7 +56,8 @@ set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set empty_channel_limit 40.0
 set macro_orientations {u_lane0 R0 u_lane1 MX u_lane2 MY u_lane3 R180
     u_bank0.u_sram R90 u_bank1.u_sram R270 u_bank2.u_sram R90 u_bank3.u_sram R270
-    u_bank4.u_sram MYR90 u_bank5.u_sram MXR90 u_bank6.u_sram MYR90 u_bank7.u_sram MXR90}
+    u_bank4.u_sram MYR90 u_bank5.u_sram MXR90 u_bank6.u_sram MYR90 u_bank7.u_sram MXR90
+    u_context_ram.u_sram R90}
 
 # Clock tree
 # The tree is balanced against the lanes' own insertion delay, which their

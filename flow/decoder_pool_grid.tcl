@@ -1,9 +1,9 @@
 # decoder_pool power grid
 # TopMetal1 (vertical) and TopMetal2 (horizontal) over the whole die, the
 # Metal1 rails of the standard cells joined to TopMetal1 by via stacks. The
-# turned banks' Metal4 supply pins run east to west, so TopMetal1 crosses
-# them directly. The lanes' Metal5 straps are their supply pins. The context
-# table is not turned, so Metal5 stripes over it carry its upright pins.
+# turned banks' and context table's Metal4 supply pins run east to west, so
+# TopMetal1 crosses them directly. The lanes' Metal5 straps are their supply
+# pins.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -31,6 +31,4 @@ add_pdn_connect -grid lanes -layers {Metal5 TopMetal1}
 
 # Context table
 define_pdn_grid -name table -macro -cells $table_master -halo 2.0
-add_pdn_stripe -grid table -layer Metal5 -width 2.6 -pitch 12.6 -offset 6.3
-add_pdn_connect -grid table -layers {Metal4 Metal5}
-add_pdn_connect -grid table -layers {Metal5 TopMetal1}
+add_pdn_connect -grid table -layers {Metal4 TopMetal1}

@@ -2,7 +2,8 @@
 # Lanes at the corners, mirrored so that each inner corner faces the hub.
 # Banks turned by 90 degrees in face-to-face pairs around a vertical pin
 # channel, banks 0 to 3 in the north row and 4 to 7 in the south row. The
-# context table lies in the middle of the hub band.
+# context table is turned as well and stands in the column between the
+# north pairs.
 
 # Lanes
 set lanes [instances_of $lane_master]
@@ -32,10 +33,14 @@ foreach bank $banks pair_x [list $west_pair $west_pair $east_pair $east_pair $we
 }
 
 # Context table
+# Lying in the hub band, the table took the height that the crossbar's
+# wires need where they enter the pin channels. Turned, it stands against
+# the west pair in the north part of the column, its pins facing east into
+# the rest of the column.
 lassign [master_size $table_master] table_width table_height
 set table [instances_of $table_master]
-place_macro -macro_name $table -location [list [expr {($width - $table_width) / 2}] \
-    [expr {($height - $table_height) / 2}]] -orientation R0
+place_macro -macro_name $table -location [list [expr {$west_pair + $pair_width + 2 * $macro_halo}] \
+    [expr {$north + $macro_halo}]] -orientation R90 -exact
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
