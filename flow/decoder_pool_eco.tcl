@@ -302,96 +302,105 @@ proc gap_rectangles {route patches pins spacing width} {
     return $found
 }
 
-set pin_layer [[ord::get_db_tech] findLayer $bottom_layer]
-set half_width [expr {[$pin_layer getWidth] / 2}]
-set pin_spacing [$pin_layer getSpacing]
-set pin_width [$pin_layer getWidth]
-set decoder [odb::dbWireDecoder]
-set encoder [odb::dbWireEncoder]
-set gap_count 0
-set gap_nets 0
-set unread_nets 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    # Pin layer shapes of the wire: segments, via enclosures and patches
-    set route {}
-    set patches {}
-    set point {}
-    set readable 1
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_PATH} {
-            set point {}
-        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y extension
-            if {$extension eq ""} {
-                set extension $half_width
+# Gaps of one layer, over every signal net's wire
+proc cover_same_net_gaps {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set width [$layer getWidth]
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    set gap_count 0
+    set gap_nets 0
+    set unread_nets 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        # Shapes of the wire on the layer: segments, via enclosures and patches
+        set route {}
+        set patches {}
+        set point {}
+        set readable 1
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_PATH} {
+                set point {}
+            } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y extension
+                if {$extension eq ""} {
+                    set extension $half_width
+                }
+                if {[llength $point] && [[$decoder getLayer] getName] eq $layer_name} {
+                    lassign $point px py pe
+                    lappend route [list [expr {min($px - $pe, $x - $extension)}] [expr {min($py - $pe, $y - $extension)}] \
+                        [expr {max($px + $pe, $x + $extension)}] [expr {max($py + $pe, $y + $extension)}]]
+                }
+                set point [list $x $y $extension]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+                set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+                lassign $point x y
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getName] eq $layer_name} {
+                        lappend route [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+                set point [list $x $y $half_width]
+            } elseif {$op == $odb::dbWireDecoder_RECT} {
+                if {[[$decoder getLayer] getName] eq $layer_name} {
+                    lassign $point x y
+                    lassign [$decoder getRect] dx0 dy0 dx1 dy1
+                    set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+                    lappend route $patch
+                    lappend patches $patch
+                }
+            } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                set readable 0
+                break
             }
-            if {[llength $point] && [[$decoder getLayer] getName] eq $bottom_layer} {
-                lassign $point px py pe
-                lappend route [list [expr {min($px - $pe, $x - $extension)}] [expr {min($py - $pe, $y - $extension)}] \
-                    [expr {max($px + $pe, $x + $extension)}] [expr {max($py + $pe, $y + $extension)}]]
-            }
-            set point [list $x $y $extension]
-        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-            lassign $point x y
-            foreach box [$via getBoxes] {
-                if {[[$box getTechLayer] getName] eq $bottom_layer} {
-                    lappend route [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        if {![llength $route]} continue
+        if {!$readable} {
+            incr unread_nets
+            continue
+        }
+        # Pin shapes near the wire
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            set cell [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+            if {![llength [box_within $cell $route $spacing]]} continue
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry pin_layer rect
+                if {[$pin_layer getName] eq $layer_name} {
+                    lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
                 }
             }
-            set point [list $x $y $half_width]
-        } elseif {$op == $odb::dbWireDecoder_RECT} {
-            if {[[$decoder getLayer] getName] eq $bottom_layer} {
-                lassign $point x y
-                lassign [$decoder getRect] dx0 dy0 dx1 dy1
-                set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-                lappend route $patch
-                lappend patches $patch
+        }
+        set rectangles [gap_rectangles $route $patches $pins $spacing $width]
+        if {[llength $rectangles]} {
+            $encoder append $wire
+            foreach rectangle $rectangles {
+                lassign $rectangle x0 y0 x1 y1
+                $encoder newPath $layer ROUTED
+                $encoder addPoint $x0 $y0
+                $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
             }
-        } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set readable 0
-            break
+            $encoder end
+            incr gap_count [llength $rectangles]
+            incr gap_nets
         }
     }
-    if {![llength $route]} continue
-    if {!$readable} {
-        incr unread_nets
-        continue
+    if {$unread_nets} {
+        error "eco: $unread_nets nets with wires that the gap search can not read on $layer_name"
     }
-    # Pin shapes near the wire
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set cell [[$iterm getInst] getBBox]
-        set cell [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-        if {![llength [box_within $cell $route $pin_spacing]]} continue
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer rect
-            if {[$layer getName] eq $bottom_layer} {
-                lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-            }
-        }
-    }
-    set rectangles [gap_rectangles $route $patches $pins $pin_spacing $pin_width]
-    if {[llength $rectangles]} {
-        $encoder append $wire
-        foreach rectangle $rectangles {
-            lassign $rectangle x0 y0 x1 y1
-            $encoder newPath $pin_layer ROUTED
-            $encoder addPoint $x0 $y0
-            $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
-        }
-        $encoder end
-        incr gap_count [llength $rectangles]
-        incr gap_nets
-    }
+    puts "eco: $gap_count rectangles over gaps and patches on $layer_name in $gap_nets nets"
 }
-if {$unread_nets} {
-    error "eco: $unread_nets nets with wires that the gap search can not read"
-}
-puts "eco: $gap_count rectangles over gaps and patches on $bottom_layer in $gap_nets nets"
+
+# The pin layer, and Metal2 above it, where the router's patches and via
+# enclosures can leave the same gaps
+cover_same_net_gaps $bottom_layer
+cover_same_net_gaps Metal2
 
 filler_placement $fill_cells
 global_connect
