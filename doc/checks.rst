@@ -203,7 +203,7 @@ flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
 The last run was ``make check-scan`` on the final netlists of runs lane-r5
-and pool-r11 with its ECO stage, and passed:
+and pool-r12 with its ECO stage, and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -402,10 +402,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r11
+The last run was ``make check-antenna`` on the top's GDS of run pool-r12
 with its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with
-no marker at all, in 45 minutes on one core of a busy machine. The GDS of
-releases 1.0 to 1.2 gave the same result:
+no marker at all, in 37 minutes on one core of a busy machine. The GDS of
+releases 1.0 to 1.3 gave the same result:
 
 .. code-block:: text
 
@@ -459,15 +459,15 @@ on the top of release 1.2 it had not ended when it was stopped after 1 hour
 and 52 minutes on one core. It also reads the banks'
 and the table's layouts, which the sign-off takes as the kit's black boxes.
 
-The last run was on a copy of the top of pool-r11 (``7_eco.gds``, sha256
-be1a44bf4e7f), and passed in 24 minutes, each clip on one core. Of its 49
-markers none lies inside a lane's box. 41 lie within 0.6 um of a clip's
-edge, where the cut leaves pieces of the top's wires and straps, and eight
-of the Metal3 and Metal5 endcap rules (M3.c1, M5.c1) lie near 0, 0,
-in no clip's area, the corner of a via's pads in the via's own frame; they
-were not traced further::
+The last run was on the top of pool-r12 (``7_eco.gds``, sha256
+cdd5a6b078a5), and passed in 23 minutes, each clip on one core. Of its 34
+markers none lies inside a lane's box. 28 lie within 0.6 um of a clip's
+edge, where the cut leaves pieces of the top's wires and straps, and six of
+the Metal3 and Metal5 rules lie near 0, 0, in no clip's area, the corner of
+a via's pads in the via's own frame, as on pool-r11 (49 markers there, 0
+judged); they were not traced further::
 
-    drc_markers: 49 markers in 4 reports, 0 judged
+    drc_markers: 34 markers in 4 reports, 0 judged
 
 Spare cells
 -----------
@@ -492,23 +492,23 @@ slack line is missing (seen on a copy of the log with the setup slack set
 to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
-five worst paths of each path group (kept in ``runs/``). On the signed-off
-layouts of lane-r5 and pool-r11:
+five worst paths of each path group (kept in ``runs/``). On the layouts of
+lane-r5 and pool-r12:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.135      +0.291     +18.936          +0.494
-func   fast    +2.490      +0.019     +19.468          +0.168
-shift  slow    +5.174      +0.291     +18.936          +0.494
-shift  fast    +6.289      +0.019     +19.468          +0.168
+func   slow    +0.295      +0.319     +18.959          +0.459
+func   fast    +2.734      +0.108     +19.470          +0.167
+shift  slow    +5.746      +0.319     +18.959          +0.459
+shift  fast    +6.504      +0.108     +19.470          +0.167
 =====  ======  ==========  =========  ===============  ==============
 
-The worst hold is at the top's own output ports at the fast corner, from a
-read queue of lane 1's ingress into ``scan_out[16]``, then ``bin2_ready`` at
-+0.035 ns. Release 1.2 gave +0.199 ns setup and +0.095 ns hold in
-functional mode, release 1.1 +0.315 ns and +0.101 ns, and release 1.0
-+0.313 ns and +0.049 ns.
+The worst hold is now inside the lanes at the fast corner, from the
+deinterleaver into the block buffer of each lane's decoder. Release 1.3 gave
++0.135 ns setup and +0.019 ns hold in functional mode, on the top's own
+output port ``scan_out[16]``, release 1.2 +0.199 ns and +0.095 ns, release
+1.1 +0.315 ns and +0.101 ns, and release 1.0 +0.313 ns and +0.049 ns.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
 runs and holds the sum to 3% per rail. It fails when a run has no drop
@@ -517,7 +517,7 @@ SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
 report of a run that failed its sdc check). Last result, on lane-r5 and
-pool-r11: lane 0.129% + top 0.084% = 0.212%. Both drops are taken with the supplies fed over every pin
+pool-r12: lane 0.129% + top 0.070% = 0.199%. Both drops are taken with the supplies fed over every pin
 shape of the grid's top layer, so they leave out the drop in the chip's
 grid above.
 
@@ -543,9 +543,10 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the layouts of lane-r5 and pool-r11 it passes: the top's side keeps at
-least +0.286 ns for setup and +0.166 ns for hold, the lane's side +1.382 ns
-and +0.101 ns (release 1.2: +0.634, +0.092, +1.443 and +0.090 ns).
+On the layouts of lane-r5 and pool-r12 it passes: the top's side keeps at
+least +0.487 ns for setup and +0.093 ns for hold, the lane's side +1.376 ns
+and +0.090 ns (release 1.3: +0.286, +0.166, +1.382 and +0.101 ns; release
+1.2: +0.634, +0.092, +1.443 and +0.090 ns).
 
 .. code-block:: text
 

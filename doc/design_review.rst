@@ -579,3 +579,98 @@ the partition budget report of release 1.0 and from the work on release
        nets in pool-r11), so no window can split them. The check's fault
        stands in the pending list with a 'tool:' reason.
      - whole sign-off of the top (routing), record pool-r11
+
+Review of the smaller outline
+-----------------------------
+
+The plan for release 1.4, a derivative outline of the top, was read once
+more against the budgets and at the limits. Rows R12 to R15 come from that
+reading, and rows C26 to C29 from the work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R12
+     - A bound of 3.9 mm2 chose the floorplan before any candidate was
+       judged. Case: at aspect 1.2 such a die is at most 1,803 um high. Two
+       rows of turned banks then leave a band of about 230 um, where the
+       band was sized at 450 um from its content, and four unturned pairs
+       in a centre column leave gaps of about 99 um beside the lanes, with
+       Metal1 to Metal4 blocked over the banks.
+     - high
+     - The bound is 4.3 mm2, and the outline is as small as the chosen plan
+       closes at. Both kinds of plan were judged at placement and global
+       route, and the chosen one routes with less overflow than release 1.3.
+     - records pool-p3 and pool-r12
+   * - R13
+     - A cap on all hold cells invited cutting hold margins. Case: the SRAM
+       inputs need about 1.05 ns of hold at the slow corner against a
+       clock taken 0.5 ns early, so about 620 bank and table inputs need
+       delay by design.
+     - medium
+     - Hold cells are counted by capture group and by stage, and only the
+       groups that the traced cause explains must come back to release
+       1.2's counts. The SRAM and ECO hold margins, the banks' early clock
+       and the lane's leaf buffers stay.
+     - records pool-tree-trace and pool-r12, ``scripts/hold_cell_groups.tcl``
+   * - R14
+     - A port skew bound of 0.10 ns was met in one of six top sign-offs.
+       Case: the top's port skew was 0.272, 0.136, 0.142, 0.333, 0.068 and
+       0.267 ns.
+     - low
+     - The bound is 0.15 ns, with clock skew at most 0.30 ns.
+     - sign-off of the release 1.4 top
+   * - R15
+     - The plan called the top signed off. Case: the release 1.3 top is
+       SIGNOFF OPEN on its control mutants, and with the RTL and benches
+       unchanged it stays so.
+     - medium
+     - The release runs the whole sign-off, and the top is called open on
+       its control mutants, not signed off.
+     - record release-1.4
+   * - C26
+     - The top's clock arrivals spread by 0.46 ns in release 1.3. Case: the
+       step that takes each SRAM clock pin early hung a tap buffer's input
+       on an upper net of the tree, so the tree net drove the long wire to
+       the SRAM. Five taps on one level-3 net and three on a level-2 net
+       made every register below them up to 0.35 ns late in the east, and
+       the top's registers clocked 0.29 ns after the lanes' on average at
+       the fast corner. 2,953 of the 3,686 hold cells sat on paths from
+       lane outputs.
+     - high
+     - A branch buffer at the tree net's driver now drives the long wire,
+       so the tree net sees one buffer input.
+     - records pool-tree-trace and pool-r12, sign-off clock and port skew
+   * - C27
+     - The context table lay across the middle of the hub band, in front of
+       all four channel mouths. Case: with a band of 250 to 324 um it left
+       60 to 90 um above and below for the wires into the channels, and
+       the global route overflowed by 9,000 to 15,000 tracks there.
+     - high
+     - The table is turned and stands in the column between the north
+       pairs, and the channels are 140 um wide.
+     - record pool-p3 (global route of each trial), pool-r12
+   * - C28
+     - The ECO stage covered same-net gaps on Metal1 only, for the sign-off's
+       windowed routing check. Case: on Metal2 the router leaves the same
+       shapes, and nothing covered them.
+     - low
+     - The ECO stage runs the same cover on Metal2: 21,701 rectangles in
+       12,745 nets of pool-r12, each inside the net's own metal.
+     - record pool-r12, whole sign-off of the top (routing)
+   * - C29
+     - Found on the way: the output merge needs more hold cells than in
+       release 1.2 (201 against 131), and the lanes' registers lead the top's
+       by 0.08 ns on average at the slow corner. Case: the merge's
+       registers clock 0.034 ns after the lanes' at the fast corner, as in
+       release 1.2, so the tree does not explain the difference.
+     - low
+     - None in the flow. The shorter paths from the east lanes' ``pkt_``
+       outputs on the smaller die are a likely cause and were not traced.
+     - record pool-r12 (``make hold-cells``)

@@ -6,6 +6,34 @@ IHP SG13G2 from its own RTL, constraints and flow. This page is for the chip
 team that places it. The function and the ports are given in the
 specification and the interface description.
 
+Footprint and pins
+------------------
+
+From release 1.4 the macro is 2,268.00 by 1,890.00 um (4.29 mm2, aspect
+1.200), against 2,426.88 by 2,022.30 um in releases 1.0 to 1.3. Its supply
+is the TopMetal1 and TopMetal2 grid over the whole die (4 um straps at a
+50 um pitch), given as the ``VDD`` and ``VSS`` pins of the abstract. Every
+signal pin is on Metal3, on the west or the east edge, at a pitch of 0.84 um.
+
+====================  =====  ======  ======================  ======================
+pins                  count  edge    y (um), release 1.4     y (um), release 1.3
+====================  =====  ======  ======================  ======================
+``bin0_*``            49     west    1,246.35 to 1,286.67    1,378.65 to 1,418.97
+``bin2_*``            49     west    1,195.11 to 1,235.43    1,327.41 to 1,367.73
+clock, reset, test    42     west    927.99 to 964.53        993.93 to 1,030.89
+``bin3_*``            49     west    654.57 to 694.89        654.57 to 694.89
+``bin1_*``            49     west    603.33 to 643.65        603.33 to 643.65
+``out_*``             43     east    946.89 to 982.17        1,013.25 to 1,048.53
+register port         79     east    877.59 to 943.11        943.53 to 1,009.05
+====================  =====  ======  ======================  ======================
+
+The clock, reset and test pins (``clk``, ``rst_n``, ``scan_en``,
+``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``) and the register port
+(``reg_*`` with ``scan_in[19]`` and ``scan_out[19]``) keep their place
+relative to the middle of their edge, 66 um lower than before, and ``bin1``
+and ``bin3`` keep their height above the south edge. The abstract of ``make handoff`` (``decoder_pool.lef``) gives
+every pin's exact shape.
+
 Views
 -----
 
@@ -164,7 +192,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the layouts of lane-r5 and pool-r11, as ``make
+The groups of the layouts of lane-r5 and pool-r12, as ``make
 check-spares`` lists them, with the box that each group's spares cover
 (um, lower left corner of each cell) and the area of each group with its
 ties:
@@ -176,20 +204,20 @@ lane ``q0``         113 to 177     136 to 159     580.6
 lane ``q1``         410 to 464     136 to 159     580.6
 lane ``q2``         122 to 178     427 to 450     580.6
 lane ``q3``         412 to 481     427 to 454     580.6
-manager_west        1096 to 1151   847 to 869     580.6
-manager_east        1215 to 1277   847 to 869     580.6
-ingress0            621 to 675     1096 to 1119   580.6
-ingress1            525 to 579     892 to 915     580.6
-ingress2            1235 to 1281   1187 to 1210   580.6
-ingress3            1212 to 1274   850 to 881     580.6
-stations_lanes01    318 to 361     987 to 1005    580.6
-stations_lanes23    437 to 481     983 to 1002    580.6
-merge               1845 to 1897   1013 to 1040   580.6
-register_port       2242 to 2290   960 to 983     580.6
-channel_north_west  749 to 804     1606 to 1641   580.6
-channel_north_east  1619 to 1671   1614 to 1641   580.6
-channel_south_west  753 to 797     374 to 401     580.6
-channel_south_east  1621 to 1675   378 to 401     580.6
+manager_west        997 to 1020    699 to 745     580.6
+manager_east        1075 to 1125   711 to 733     580.6
+ingress0            476 to 527     1047 to 1070   580.6
+ingress1            570 to 614     771 to 801     580.6
+ingress2            1222 to 1266   1002 to 1021   580.6
+ingress3            1210 to 1264   786 to 813     580.6
+stations_lanes01    177 to 220     922 to 941     580.6
+stations_lanes23    300 to 350     915 to 934     580.6
+merge               1771 to 1825   934 to 956     580.6
+register_port       2172 to 2232   911 to 934     580.6
+channel_north_west  773 to 819     1482 to 1504   580.6
+channel_north_east  1446 to 1489   1486 to 1504   580.6
+channel_south_west  772 to 825     378 to 404     580.6
+channel_south_east  1440 to 1492   378 to 397     580.6
 ==================  =============  =============  ==========
 
 The lane's four groups take 2,322 um2, 0.68% of its core, and leave it
@@ -437,7 +465,7 @@ Results
 ~~~~~~~
 
 The tables below are the budget report of ``make pool-flat`` on the
-layouts of lane-r5 and pool-r11 with its ECO stage, made by
+layouts of lane-r5 and pool-r12 with its ECO stage, made by
 ``scripts/budget_table.py`` and kept in ``runs/``.
 
 .. include:: ../runs/pool-flat-budgets.rst
@@ -500,15 +528,15 @@ clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r5 and pool-r11 with its
-ECO stage:
+Results of ``make handoff`` on the layouts of lane-r5 and pool-r12 with its
+ECO stage (the top's abstract is 2,268 by 1,890 um):
 
 .. code-block:: text
 
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -2.2 ps (done_context[5] setup); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.3 ps (scan_out[15] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -2.3 ps (scan_out[10] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to

@@ -20,3 +20,7 @@ eco-metal-pool-proof,2026-12-22,decoder_pool,eco-metal,0.144,0.000,0.087,,0,2997
 pool-r10,2026-12-22,decoder_pool,eco,0.279,0.000,0.056,1166,0,2998448,"Register file read result without reset; three passes: the ECO stage moves a tie cell off a bank pin marker and one cell by hand, repairs slew on the routed wires, and no chain ends on a reset synchronizer; whole sign-off open on the control mutants only."
 lane-r5,2026-12-22,decoder_lane,final,1.259,0.000,0.054,4,0,213627,"Two-fold leaf buffers in the tree and synthesis at max effort: 62.2% full on the frozen outline; whole sign-off with the kit's extra DRC rules passes."
 pool-r11,2026-12-22,decoder_pool,eco,0.286,0.000,0.102,993,0,3033633,"On lane-r5's views; ECO stage covers Metal1 gaps and patches of each net inside its metal (12,259 rectangles) and moves no cell by name; 3,686 hold cells; slacks are the sign-off's; open on the control mutants only."
+pool-p3-turned,2026-12-22,decoder_pool,place,-1.347,-302.6,,709,,2998006,"Candidate plan: turned banks, 320 um band, 140 um channels, table turned in the north column; 2,268.00 x 1,890.00 um; overflow from a global route with the route stage's settings on the placed design; chosen."
+pool-p3-column,2026-12-22,decoder_pool,place,-5.517,-1352.6,,45244,,3015052,"Candidate plan: unturned banks in four face-to-face pairs in a centre column; 2,272.80 x 1,893.78 um; read path -0.867 ns; overflow in the strips beside the column; not routed."
+pool-tree-trace,2026-12-22,decoder_pool,eco,,,,,,,"pool-r10 rebuilt and read beside pool-r11: the SRAM clock taps loaded upper tree nets and spread the top's arrivals by 0.46 ns; hold cells by stage and capture group."
+pool-r12,2026-12-22,decoder_pool,eco,0.485,0.000,0.130,383,0,2985203,"Smaller outline 2,268.00 x 1,890.00 um, table turned in the column, 140 um channels; SRAM taps on branch buffers; 1,344 hold cells; clock skew 0.244, port skew 0.094 ns; ECO covers Metal2 gaps too; slacks are the sign-off's; open on the control mutants only."
