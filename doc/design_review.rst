@@ -671,6 +671,7 @@ reading, and rows C26 to C29 from the work on it.
        registers clock 0.034 ns after the lanes' at the fast corner, as in
        release 1.2, so the tree does not explain the difference.
      - low
-     - None in the flow. The shorter paths from the east lanes' ``pkt_``
-       outputs on the smaller die are a likely cause and were not traced.
+     - None in the flow. All 201 cells sit on paths from the east lanes'
+       ``pkt_`` outputs (116 of 131 in release 1.2); their path delays are a
+       likely cause and were not traced.
      - record pool-r12 (``make hold-cells``)

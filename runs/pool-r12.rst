@@ -68,8 +68,12 @@ counts. The output merge is not: 201 cells against 131, of which the ECO
 stage added 56 with its 0.05 ns margin on the extracted wires. Its
 registers clock 0.034 ns after the lanes' at the fast corner, as in
 pool-r10 (0.035 ns), so the spread does not explain the difference. The
-merge now lies nearer the east lanes, and the shorter paths from their
-``pkt_`` outputs are a likely cause that was not traced.
+merge's 201 cells all sit on paths launched by the east lanes (91 from
+``u_lane2``, 110 from ``u_lane3``), against 116 of pool-r10's 131, and the
+flat timing gives the same offset between those lanes' registers and the
+merge's at the fast corner in both releases (about 0.09 ns). The path
+delays from the east lanes' ``pkt_`` outputs are a likely cause that was not
+traced.
 
 Layout
 ------
