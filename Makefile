@@ -58,6 +58,8 @@ PLACE_decoder_pool := flow/decoder_pool_scan.tcl flow/spares.tcl flow/decoder_po
                       $(LANE)/views/decoder_lane_budget_slow.lib $(LANE)/views/decoder_lane_budget_fast.lib
 CTS_SCRIPT_decoder_lane := flow/cts.tcl
 CTS_SCRIPT_decoder_pool := flow/decoder_pool_cts.tcl
+CTS_INPUTS_decoder_lane :=
+CTS_INPUTS_decoder_pool = $(LANE)/views/decoder_lane_slow_budget.csv
 ROUTE_SCRIPT_decoder_lane := flow/route.tcl
 ROUTE_SCRIPT_decoder_pool := flow/decoder_pool_route.tcl
 FINAL_SCRIPT_decoder_lane := flow/final.tcl
@@ -157,11 +159,11 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.sha
 # Clock tree and timing repair, with the slow and the fast corner loaded.
 # Both can share a session because neither level has a generated clock, whose
 # latency would mix the corners.
-$(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb $$(FAST_LIBS_$$*) FORCE
-	@$(call stamp,$(BUILD)/$*/3_place.odb $(CTS_SCRIPT_$*) flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc,$(THREADS))
+$(BUILD)/%/cts.sha: $(BUILD)/%/3_place.odb $$(FAST_LIBS_$$*) $$(CTS_INPUTS_$$*) FORCE
+	@$(call stamp,$(BUILD)/$*/3_place.odb $(CTS_SCRIPT_$*) flow/$*.tcl $(FLOW_COMMON) constraints/$*_func.sdc $(CTS_INPUTS_$*),$(THREADS))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.sha
-	$(stage_env) CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/4_cts.log $(CTS_SCRIPT_$*)
+	$(stage_env) LANE_BUDGET_FIGURES="$(CTS_INPUTS_$*)" CORNERS="slow fast" $(PNR) $(PNR_FLAGS) -log $(@D)/logs/4_cts.log $(CTS_SCRIPT_$*)
 	$(PNR_LOG_CHECK) $(@D)/logs/4_cts.log
 
 # Global route, antennas and detailed route

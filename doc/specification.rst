@@ -728,8 +728,12 @@ than the channel registers, because the SRAM inputs need about 1.0 ns of
 hold at the slow corner while their setup is negative. Each SRAM clock pin
 is taken from an upper net of the tree through a branch buffer placed at
 that net's driver, so the long wire to the SRAM never loads the tree net
-and the registers below it stay balanced. ``reg_clk`` has its own small
-tree at the east end.
+and the registers below it stay balanced. Each lane clock pin gets a delay
+buffer beside it, so that the lane's registers, at the pin's arrival plus
+the insertion delay that the lane's budget figures give, clock with the
+mean of the top's registers at the slow corner; the lanes' outputs and
+inputs are budgeted from that instant. ``reg_clk`` has its own small tree
+at the east end.
 
 Every flip-flop is scanned. Each lane has four chains on ``scan_in[3:0]``
 and ``scan_out[3:0]``. The top has three chains on ``clk`` and one on

@@ -77,6 +77,13 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_branch_buffer sg13g2_buf_16
 set sram_clock_delay_buffer sg13g2_buf_2
 set sram_clock_tolerance 0.1
+# Each lane's clk pin is delayed until the lane's registers, at the clk pin's
+# arrival plus the lane's insertion under the constraints' late cell derate,
+# are within 0.05 ns of the mean of the top's registers
+set late_cell_derate 1.05
+set lane_clock_delay_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set lane_clock_tolerance 0.05
+set lane_clock_buffer_limit 8
 
 # Timing repair after the tree
 # Hold into the SRAMs needs a margin of 0.1 ns, where the lane does with 0.05.

@@ -131,6 +131,78 @@ foreach pin [get_pins -hierarchical $sram_clock_pins] {
 }
 estimate_parasitics -placement
 
+# Lane clock pins
+# A lane's outputs launch and its inputs capture at the lane's registers,
+# which the budget views place at the lane's mean clock arrival (the
+# insertion of its budget figures) after the clk pin. The tree builder
+# balances the pin against the view's max_clock_tree_path at its own
+# estimates, and on the routed pool-r12 the lanes' registers led the top's
+# by 0.10 to 0.20 ns at the slow corner, which every path from a lane output
+# into a top register paid for in hold cells. Each lane's clk pin gets delay
+# buffers beside it until the lane's registers are within the tolerance of
+# the top's mean, at the late arrival that the taps use.
+proc lane_insertion {figures} {
+    set channel [open $figures r]
+    set header [gets $channel]
+    close $channel
+    if {![regexp {insertion_ns ([0-9.]+)} $header -> insertion]} {
+        error "lane clock: no insertion in the first line of $figures"
+    }
+    return $insertion
+}
+
+# One delay buffer beside the pin, of the strength that brings the pin
+# nearest to the target: the pin's load is the lane's whole clock input,
+# which a small buffer drives slowly
+proc insert_lane_delay {pin_name target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+    set name [string map {. _ / _} $pin_name]
+    set buffer [insert_buffer -buffer_cell [lindex $::lane_clock_delay_buffers 0] -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_delay -net_name ${name}_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    set best ""
+    foreach cell $::lane_clock_delay_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([pin_arrival $pin_name] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $cell
+            set best_miss $miss
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    return [$inst getName]
+}
+
+set arrivals {}
+foreach pin [register_clock_pins clk] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set lane_late [expr {[lane_insertion $::env(LANE_BUDGET_FIGURES)] * $late_cell_derate}]
+set lane_target [expr {$register_mean - $lane_late}]
+foreach lane [instances_of $lane_master] {
+    set pin $lane/clk
+    set before [pin_arrival $pin]
+    set buffers {}
+    while {[pin_arrival $pin] < $lane_target - $lane_clock_tolerance && [llength $buffers] < $lane_clock_buffer_limit} {
+        lappend buffers [insert_lane_delay $pin $lane_target]
+    }
+    if {[pin_arrival $pin] < $lane_target - $lane_clock_tolerance} {
+        error [format "lane clock: %s at %.3f ns after %d buffers, aimed at %.3f" $pin [pin_arrival $pin] [llength $buffers] $lane_target]
+    }
+    foreach cell $buffers {
+        set_dont_touch [get_cells $cell]
+    }
+    puts [format "lane clock: %s from %.3f to %.3f ns through %s, registers %.3f against %.3f" $pin $before \
+        [pin_arrival $pin] [lmap cell $buffers {[[[ord::get_db_block] findInst $cell] getMaster] getName}] \
+        [expr {[pin_arrival $pin] + $lane_late}] $register_mean]
+}
+estimate_parasitics -placement
+
 # Port buffers
 # Setup repair takes out buffers that it finds slow, those at the ports
 # too, and every switching port needs one before it meets logic.
