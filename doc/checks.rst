@@ -203,7 +203,7 @@ flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
 The last run was ``make check-scan`` on the final netlists of runs lane-r5
-and pool-r12 with its ECO stage, and passed:
+and pool-r13 with its ECO stage, and passed:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -402,10 +402,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r12
+The last run was ``make check-antenna`` on the top's GDS of run pool-r13
 with its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with
-no marker at all, in 37 minutes on one core of a busy machine. The GDS of
-releases 1.0 to 1.3 gave the same result:
+no marker at all, in 30 minutes on one core of a busy machine. The GDS of
+releases 1.0 to 1.4 gave the same result:
 
 .. code-block:: text
 
@@ -459,15 +459,15 @@ on the top of release 1.2 it had not ended when it was stopped after 1 hour
 and 52 minutes on one core. It also reads the banks'
 and the table's layouts, which the sign-off takes as the kit's black boxes.
 
-The last run was on the top of pool-r12 (``7_eco.gds``, sha256
-cdd5a6b078a5), and passed in 23 minutes, each clip on one core. Of its 34
-markers none lies inside a lane's box. 28 lie within 0.6 um of a clip's
-edge, where the cut leaves pieces of the top's wires and straps, and six of
+The last run was on the top of pool-r13 (``7_eco.gds``, sha256
+f7934f58c3e3), and passed in 25 minutes, each clip on one core. Of its 38
+markers none lies inside a lane's box. 33 lie within 0.6 um of a clip's
+edge, where the cut leaves pieces of the top's wires and straps, and five of
 the Metal3 and Metal5 rules lie near 0, 0, in no clip's area, the corner of
-a via's pads in the via's own frame, as on pool-r11 (49 markers there, 0
-judged); they were not traced further::
+a via's pads in the via's own frame, as on pool-r12 (34 markers there, 0
+judged) and pool-r11 (49, 0 judged); they were not traced further::
 
-    drc_markers: 34 markers in 4 reports, 0 judged
+    drc_markers: 38 markers in 4 reports, 0 judged
 
 Spare cells
 -----------
@@ -493,15 +493,15 @@ to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
 five worst paths of each path group (kept in ``runs/``). On the layouts of
-lane-r5 and pool-r12:
+lane-r5 and pool-r13:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.295      +0.319     +18.959          +0.459
-func   fast    +2.734      +0.108     +19.470          +0.167
-shift  slow    +5.746      +0.319     +18.959          +0.459
-shift  fast    +6.504      +0.108     +19.470          +0.167
+func   slow    +0.232      +0.327     +18.965          +0.459
+func   fast    +2.758      +0.106     +19.472          +0.168
+shift  slow    +5.728      +0.327     +18.965          +0.459
+shift  fast    +6.498      +0.106     +19.472          +0.168
 =====  ======  ==========  =========  ===============  ==============
 
 The worst hold is now inside the lanes at the fast corner, from the
@@ -517,7 +517,7 @@ SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
 report of a run that failed its sdc check). Last result, on lane-r5 and
-pool-r12: lane 0.129% + top 0.070% = 0.199%. Both drops are taken with the supplies fed over every pin
+pool-r13: lane 0.129% + top 0.070% = 0.199%. Both drops are taken with the supplies fed over every pin
 shape of the grid's top layer, so they leave out the drop in the chip's
 grid above.
 
@@ -543,10 +543,13 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the layouts of lane-r5 and pool-r12 it passes: the top's side keeps at
-least +0.487 ns for setup and +0.093 ns for hold, the lane's side +1.376 ns
-and +0.090 ns (release 1.3: +0.286, +0.166, +1.382 and +0.101 ns; release
-1.2: +0.634, +0.092, +1.443 and +0.090 ns).
+On the layouts of lane-r5 and pool-r13 it passes: the top's side keeps at
+least +0.586 ns for setup and +0.045 ns for hold, the lane's side +1.373 ns
+and +0.088 ns (release 1.4: +0.487, +0.093, +1.376 and +0.090 ns; release
+1.3: +0.286, +0.166, +1.382 and +0.101 ns; release 1.2: +0.634, +0.092,
++1.443 and +0.090 ns). The top side's hold margin is least at the scan
+input of ``u_lane0`` in shift mode at the fast corner, since the lanes now
+capture with the top's registers (design review C30).
 
 .. code-block:: text
 

@@ -585,7 +585,7 @@ Review of the smaller outline
 
 The plan for release 1.4, a derivative outline of the top, was read once
 more against the budgets and at the limits. Rows R12 to R15 come from that
-reading, and rows C26 to C29 from the work on it.
+reading, and rows C26 to C30 from the work on it.
 
 .. list-table::
    :header-rows: 1
@@ -669,9 +669,29 @@ reading, and rows C26 to C29 from the work on it.
        release 1.2 (201 against 131), and the lanes' registers lead the top's
        by 0.08 ns on average at the slow corner. Case: the merge's
        registers clock 0.034 ns after the lanes' at the fast corner, as in
-       release 1.2, so the tree does not explain the difference.
-     - low
-     - None in the flow. All 201 cells sit on paths from the east lanes'
-       ``pkt_`` outputs (116 of 131 in release 1.2); their path delays are a
-       likely cause and were not traced.
-     - record pool-r12 (``make hold-cells``)
+       release 1.2, so the tree's spread does not explain the difference.
+     - medium
+     - Traced in pool-r13. The top's cells on the paths from the east
+       lanes' ``pkt_`` outputs to the merge are 0.06 to 0.11 ns faster on
+       the smaller outline, which left their slack without hold cells at
+       0.11 ns on average against the flow's 0.1 ns margin; and the lanes'
+       registers clocked 0.10 to 0.20 ns ahead of the top's at the slow
+       corner, which every path from a lane output paid for (row C30). With
+       C30 fixed the merge carries 68 hold cells.
+     - records pool-r12 and pool-r13 (``make hold-cells``)
+   * - C30
+     - The tree builder balances each lane's ``clk`` pin against the view's
+       ``max_clock_tree_path`` at its own estimates, while the budget views
+       launch and capture at the lane's mean register arrival. Case: on the
+       routed pool-r12 the lanes' registers led the top's by 0.10 to 0.20
+       ns at the slow corner (pool-r10: 0.20 to 0.23), so the hold cells of
+       the four groups that capture lane outputs covered the lead.
+     - medium
+     - The tree stage puts a delay buffer beside each lane's ``clk`` pin,
+       of the strength that brings the lane's registers (pin plus the
+       budgeted insertion) nearest to the top's mean at the slow corner.
+       On the routed pool-r13 the lead is -0.004 to +0.054 ns at slow and
+       -0.016 to +0.017 ns at fast; those four groups hold 788 cells against
+       1,164, and the lane input pins 118 against 56, with both sides' budget
+       margins kept.
+     - record pool-r13, ``make hold-cells``, ``make check-budgets``

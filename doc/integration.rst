@@ -192,7 +192,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the layouts of lane-r5 and pool-r12, as ``make
+The groups of the layouts of lane-r5 and pool-r13, as ``make
 check-spares`` lists them, with the box that each group's spares cover
 (um, lower left corner of each cell) and the area of each group with its
 ties:
@@ -208,13 +208,13 @@ manager_west        997 to 1020    699 to 745     580.6
 manager_east        1075 to 1125   711 to 733     580.6
 ingress0            476 to 527     1047 to 1070   580.6
 ingress1            570 to 614     771 to 801     580.6
-ingress2            1222 to 1266   1002 to 1021   580.6
-ingress3            1210 to 1264   786 to 813     580.6
+ingress2            1218 to 1266   1002 to 1021   580.6
+ingress3            1210 to 1263   786 to 813     580.6
 stations_lanes01    177 to 220     922 to 941     580.6
-stations_lanes23    300 to 350     915 to 934     580.6
+stations_lanes23    300 to 351     915 to 934     580.6
 merge               1771 to 1825   934 to 956     580.6
 register_port       2172 to 2232   911 to 934     580.6
-channel_north_west  773 to 819     1482 to 1504   580.6
+channel_north_west  771 to 819     1482 to 1504   580.6
 channel_north_east  1446 to 1489   1486 to 1504   580.6
 channel_south_west  772 to 825     378 to 404     580.6
 channel_south_east  1440 to 1492   378 to 397     580.6
@@ -465,18 +465,22 @@ Results
 ~~~~~~~
 
 The tables below are the budget report of ``make pool-flat`` on the
-layouts of lane-r5 and pool-r12 with its ECO stage, made by
+layouts of lane-r5 and pool-r13 with its ECO stage, made by
 ``scripts/budget_table.py`` and kept in ``runs/``.
 
 .. include:: ../runs/pool-flat-budgets.rst
 
 Both sides keep their share in every placement, mode and corner, and ``make
 check-budgets`` passes. At the slow corner in functional mode the top's
-side keeps at least +0.286 ns (``bin_magnitude[18]`` of ``u_lane3``) and the
-lane's +1.382 ns (``pkt_ready`` of ``u_lane1``); for hold at the fast
-corner the top keeps +0.166 ns (``bin_valid`` of ``u_lane1``) and the lane
-+0.101 ns (``pkt_data[17]`` of ``u_lane3``). In release 1.2 the figures were
-+0.634, +1.443, +0.092 and +0.090 ns. The top's worst setup margin of a
+side keeps at least +0.586 ns (``bin_magnitude[19]`` of ``u_lane2``) and the
+lane's +1.373 ns (``bin_valid`` of ``u_lane2``); for hold at the fast corner
+the top keeps +0.045 ns and the lane +0.088 ns, both at ``scan_in[0]`` of
+``u_lane0``. In release 1.4 the figures were +0.487, +1.376, +0.093 and
++0.090 ns, in release 1.3 +0.286, +1.382, +0.166 and +0.101 ns, and in
+release 1.2 +0.634, +1.443, +0.092 and +0.090 ns. Since release 1.4.1 the
+lanes' registers clock with the top's (design review C30), so paths from
+the top into a lane hold less hold margin than before and paths from a
+lane into the top more. The top's worst setup margin of a
 group still differs between the placements, but every placement keeps its
 share, so a
 lane re-hardened within its own share cannot break the top. The mean clock
@@ -528,7 +532,7 @@ clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r5 and pool-r12 with its
+Results of ``make handoff`` on the layouts of lane-r5 and pool-r13 with its
 ECO stage (the top's abstract is 2,268 by 1,890 um):
 
 .. code-block:: text
@@ -536,7 +540,7 @@ ECO stage (the top's abstract is 2,268 by 1,890 um):
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -2.2 ps (done_context[5] setup); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -2.3 ps (scan_out[10] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -2.3 ps (scan_out[7] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to

@@ -15,16 +15,16 @@ decoder_lane,timed_endpoints,8344
 decoder_lane,wire_length_um,491344
 decoder_pool,bench_dropped_symbols,0
 decoder_pool,bench_sustained_cycles,44597
-decoder_pool,cell_area_um2,745395
+decoder_pool,cell_area_um2,742347
 decoder_pool,core_area_um2,4.28652e+06
 decoder_pool,die_area_um2,4.28652e+06
 decoder_pool,excepted_endpoints,216
 decoder_pool,exceptions,15
-decoder_pool,hold_slack_ns,0.130157
+decoder_pool,hold_slack_ns,0.12652
 decoder_pool,max_delays_ns,7
 decoder_pool,period_ns,7.142
-decoder_pool,power_mw,117.095
-decoder_pool,setup_slack_ns,0.48482
+decoder_pool,power_mw,117.092
+decoder_pool,setup_slack_ns,0.426141
 decoder_pool,synth_cells,33996
 decoder_pool,timed_endpoints,28690
-decoder_pool,wire_length_um,4.31611e+06
+decoder_pool,wire_length_um,4.23797e+06
