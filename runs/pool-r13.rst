@@ -38,9 +38,11 @@ hold cells on the paths                 63, 53         92, 111        31, 37
 
 Two things made the cells. First, on the smaller outline the merge's
 registers sit as close to the east lanes' pins as before (wire delay 3 ps),
-but the cells between them are 0.06 to 0.11 ns faster: the same two or
-three gates (a buffer, an ``a22oi`` and an inverter) drive lighter loads, so
-the slack that the paths have without any hold cell fell to 0.11 ns on
+but the cells between them are 0.06 to 0.11 ns faster. They are the same
+two or three gates (a buffer, an ``a22oi`` and an inverter); on the path to
+``g_stage[3].u_stage.out_data[5]`` from ``u_lane3`` the buffer takes 0.057
+against 0.085 ns and the ``a22oi`` 0.048 against 0.062 ns, whose loads were
+not read further. So the slack that the paths have without any hold cell fell to 0.11 ns on
 average, against the flow's hold margin of 0.1 ns at the tree and route
 stages. That is the smaller die, and no fault. Second, the lanes' registers
 clock ahead of the top's: the budget views place a lane's outputs at the
@@ -63,8 +65,8 @@ and fast                               0.789             0.770
 =====================================  ================  ================
 
 The lead was there in every release (pool-r10: 0.20 to 0.23 ns at the slow
-corner, read with the flow's extraction), and every path from a lane output into a top
-register paid for it in hold margin; on the merge's short paths of the new
+corner, read with the flow's extraction), and every path from a lane
+output into a top register paid for it in hold margin; on the merge's short paths of the new
 outline it tipped them under the flow's margin. The flow now removes the
 lead, and the hold cells are not asked to cover it.
 
