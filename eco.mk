@@ -69,19 +69,46 @@ $(ECO_DIR)/reports/eco_base_layers.rpt: $(ECO_DIR)/eco.gds
 	    -rd top=$(ECO_LEVEL) -rd report=$@ > $(ECO_DIR)/logs/eco_base_layers.log 2>&1 || \
 	    { tail -5 $(ECO_DIR)/logs/eco_base_layers.log; rm -f $@; exit 1; }
 
-# Equivalence of the ECO netlist with a patched copy of the RTL
+# Patched copies of the RTL and the bench. rtl/ and tb/ stay as released,
+# so that make still rebuilds the released level from them.
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_$(ECO_LEVEL)))
+ECO_PATCHES = $(wildcard $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/tb.patch)
 
-$(ECO_DIR)/equivalence.sha: $(ECO_DIR)/eco.odb FORCE
-	@$(call stamp,$(ECO_DIR)/eco.v $(RTL_$(ECO_LEVEL)) $(wildcard $(ECO_SOURCE)/rtl.patch) $(EQUIV_RUN) \
+$(ECO_DIR)/sources.sha: FORCE
+	@$(call stamp,$(RTL_$(ECO_LEVEL)) $(wildcard tb/*) $(ECO_PATCHES),)
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && cp -r rtl tb $(ECO_DIR)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	    patch --batch --forward --no-backup-if-mismatch -d $(ECO_DIR) -p1 -i $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL, with the level's own settings, as the
+# reference that the change list is read against
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/sources.done FORCE
+	@$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) constraints/$(ECO_LEVEL)_func.sdc $(SYNTH_LIBS_$(ECO_LEVEL)),$(DONT_USE) \
+	    $(BLACKBOXES_$(ECO_LEVEL)) $(SYNTH_EFFORT_$(ECO_LEVEL)) $(THREADS))
+
+$(ECO_DIR)/synth/netlist.v: $(ECO_DIR)/synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(ECO_LEVEL) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(ECO_LEVEL))" \
+	SYNTH_LIBS="$(SYNTH_LIBS_$(ECO_LEVEL))" SYNTH_LEFS="$(CELL_LEF) $(filter $(KIT)/%,$(MACRO_LEFS_$(ECO_LEVEL)))" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT_$(ECO_LEVEL)) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$(ECO_LEVEL)_func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff $(call synth_run,$(@D))
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DIR)/sources.done
+eco-synth: $(ECO_DIR)/synth/netlist.v
+
+# Equivalence of the ECO netlist with the patched copy of the RTL
+$(ECO_DIR)/equivalence.sha: $(ECO_DIR)/eco.odb $(ECO_DIR)/sources.done FORCE
+	@$(call stamp,$(ECO_DIR)/eco.v $(ECO_RTL) $(EQUIV_RUN) \
 	    $(ECO_EQUIV_BLOCKS_$(ECO_LEVEL)),$(ECO_EQUIV_LIBS_$(ECO_LEVEL)) $(ECO_EQUIV_CLOCKS_$(ECO_LEVEL)))
 
 $(ECO_DIR)/equivalence.pass: $(ECO_DIR)/equivalence.sha
 	@rm -f $@
 	@test -n "$(ECO_EQUIV_LIBS_$(ECO_LEVEL))" || { echo "eco: no equivalence set-up for $(ECO_LEVEL)"; exit 1; }
-	rm -rf $(ECO_DIR)/rtl && cp -r rtl $(ECO_DIR)/rtl
-	test ! -f $(ECO_SOURCE)/rtl.patch || \
-	    patch --batch --forward --no-backup-if-mismatch -d $(ECO_DIR) -p1 -i $(abspath $(ECO_SOURCE)/rtl.patch)
 	EQUIV_BLOCKS="$(ECO_EQUIV_BLOCKS_$(ECO_LEVEL))" EQUIV_BLOCK_STAGES="$(ECO_EQUIV_BLOCK_STAGES_$(ECO_LEVEL))" \
 	EQUIV_CLOCKS="$(ECO_EQUIV_CLOCKS_$(ECO_LEVEL))" \
 	$(EQUIV_RUN) $(ECO_LEVEL) $(ECO_DIR)/equivalence $(ECO_DIR)/eco.v $(BUILD)/$(ECO_LEVEL)/synth/stages \

@@ -176,14 +176,18 @@ handshake, since each edge crosses a two-flop synchronizer.
 Register map
 ~~~~~~~~~~~~
 
+This is the map of release 1.5 (metal revision 1). The parts of release
+1.4.1 and earlier differ at two points, given after the table.
+
 ==========  =====================  ======  ==========  ==========================================
 address     name                   access  reset       content
 ==========  =====================  ======  ==========  ==========================================
 0x00        IDENTITY               RO      0x434F5744  fixed identification
-0x02        PACKETS_GOOD           RO/WC   0           last words sent with ``out_crc_ok`` = 1
-0x03        PACKETS_FAILED         RO/WC   0           last words sent with ``out_crc_ok`` = 0
-0x04        ILLEGAL_TAGS           RO/WC   0           symbols dropped for an illegal tag
-0x05        DISCARDED_SYMBOLS      RO/WC   0           symbols discarded by the context engine
+0x01        REVISION               RO      0x00000001  metal revision of the part
+0x02        PACKETS_GOOD           RO/RC   0           last words sent with ``out_crc_ok`` = 1
+0x03        PACKETS_FAILED         RO/RC   0           last words sent with ``out_crc_ok`` = 0
+0x04        ILLEGAL_TAGS           RO/RC   0           symbols dropped for an illegal tag
+0x05        DISCARDED_SYMBOLS      RO/RC   0           symbols discarded by the context engine
 0x08        TABLE_ADDRESS          RW      0           bits 7 to 0: context table word address
 0x09        TABLE_DATA             RO      \-          context table word at TABLE_ADDRESS
 ==========  =====================  ======  ==========  ==========================================
@@ -192,15 +196,40 @@ DISCARDED_SYMBOLS counts symbols that were accepted and then discarded by
 the rules under "Bin streams". The earlier columns of a partial block that
 is dropped were written and are not counted.
 
-RO/WC counters count up and wrap at 2^32. A write of any value clears one.
-A count event in the cycle of its clear is lost. Other addresses read zero,
-and writes to them and to RO registers are ignored. Unused bits read zero.
+The four RO/RC counters count up and wrap at 2^32. A read returns the count
+and restarts it from the events of the read's own cycle, so a series of
+reads counts every event exactly once: an event is either in the value that
+a read returns or in the count that the read leaves behind. A write of any
+value clears a counter in the same way, with the events of its cycle
+counted. One cycle brings at most one event to PACKETS_GOOD, PACKETS_FAILED
+and DISCARDED_SYMBOLS, and 0 to 4 to ILLEGAL_TAGS (one for each lane). The
+read or write takes effect at the ``clk`` edge at which the register file
+performs it, which is one edge for each access, before the acknowledge
+rises. Other addresses read zero, and writes to them and to RO registers are
+ignored. Unused bits read zero.
+
+For example, with PACKETS_FAILED at 5 and a failed packet's last word sent
+in the cycle of a read, the read returns 5 and the counter holds 1 after it.
+The next read with no event in between returns 1.
+
+Release 1.4.1 and earlier (metal revision 0) read 0 at 0x01, and their
+counters are RO/WC: a read leaves the count as it is, a write of any value
+clears it to 0, and an event in the cycle of that write is lost. Software
+that serves both reads REVISION once after reset and picks the rule.
 
 TABLE_DATA is the word of the context table at TABLE_ADDRESS, which is
 state bits 31 to 0 of context ``address >> 1`` for an even address, and bits
 63 to 32 for an odd one (see "Decoder state" in the specification). A read
 that meets the table's state write at the same word returns the new word.
 The value is a snapshot: a context being decoded can change right after.
+Reads of TABLE_DATA, TABLE_ADDRESS, IDENTITY and REVISION clear nothing.
+
+Accesses to one address meet only in the order that the requester gives
+them, because the port carries one access at a time: a read and a write
+of the same counter are performed in the order of their requests, each
+after the previous acknowledge has fallen. Scan shift moves the counters
+along their chains like any flip-flop, and no access is performed during
+it; functional operation restarts from ``rst_n``, which clears them.
 
 Registers are in the ``clk`` domain and are reset by ``rst_n``.
 
@@ -223,12 +252,29 @@ its way to ``reg_clk``       and a read returns the value it read before the
                              reset, or the access is performed again after the
                              sweep. A write made before the reset is cleared
                              by it, so TABLE_ADDRESS then reads 0 in the first
-                             case and the written value in the second.
+                             case and the written value in the second. A
+                             counter read returns the count k that it read in
+                             the first case. In the second it returns the
+                             events counted since the sweep ended (0 with no
+                             traffic), since the reset clears the counters.
+                             Either way k is reported at most once.
+a counter read after the     returns the events counted since the sweep ended,
+sweep                        and restarts the count as any read does.
 ``reg_rst_n`` asserted       ``reg_ack`` falls and stays low until release.
                              Decoding goes on. An access that the ``clk`` domain
                              had already seen has been performed once; its
                              acknowledge is lost unless ``reg_req`` is still high
-                             after release.
+                             after release, and then it is acknowledged with
+                             the value it read, without a second perform. A
+                             lost acknowledge of a counter read loses the
+                             count k that it read, since the read has already
+                             restarted the counter: the next read of that
+                             counter returns the events after it. If the read
+                             was not performed, the next read returns k and
+                             the later events. Software that must not lose
+                             counts keeps ``reg_req`` high through a
+                             ``reg_rst_n`` reset, or else takes the counter as
+                             unknown up to its next read.
 ===========================  ===================================================
 
 After ``rst_n`` is released, beats of a symbol whose first beat was sent
