@@ -18,6 +18,7 @@ PNR_LOG_CHECK := tools/hooks/check_pnr_log.sh
 
 # Equivalence: eqcheck against gatesyn's reference of the RTL
 EQUIV_RUN := tools/hooks/equivalence.sh
+CHANGED_REGISTERS := tools/hooks/changed_registers.sh
 export EQUIV_THREADS := $(THREADS)
 export EQUIV_WALL_S := 1800
 
