@@ -3,6 +3,7 @@
 CHECKS ?= build/checks
 CHECK_RTL_DIR ?= rtl
 CHECK_RTL = $(CHECK_RTL_DIR)/decoder_pkg.sv $(filter-out %/decoder_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
+CHECK_BENCH ?= tb/decoder_pool_tb.sv
 SCAN_STAGE ?= 7_eco
 SCAN_POOL_NETLIST ?= $(POOL)/$(SCAN_STAGE).v
 SCAN_LANE_NETLIST ?= $(LANE)/6_final.v
@@ -27,7 +28,7 @@ LATENCY_TRAFFIC ?= sustained bank_contention
 
 check-latency:
 	@$(call file_list,$(CHECKS)/latency/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/latency_tb.sv)
-	@$(call file_list,$(CHECKS)/latency/traffic.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tb/decoder_pool_tb.sv \
+	@$(call file_list,$(CHECKS)/latency/traffic.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_BENCH) \
 	    tests/latency_probe.sv)
 	status=0; \
 	$(SIM_RUN) $(CHECKS)/latency/simulation.log latency_tb $(CHECKS)/latency/files.f || status=1; \
@@ -57,7 +58,7 @@ check-scan:
 checks: check-ir-sum
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py build/signoff/decoder_lane/report.json build/signoff/decoder_pool/report.json
+	python3 scripts/check_ir_sum.py $(SIGNOFF_LANE)/report.json $(SIGNOFF_POOL)/report.json
 
 # Cycles from a lane's block descriptor to its block-done beat, every SF and rate, on the RTL
 BLOCK_TIME_BOUND ?= 32
@@ -71,15 +72,19 @@ check-block-time:
 	python3 scripts/check_block_time.py $(CHECKS)/block_time/simulation.log --bound $(BLOCK_TIME_BOUND) \
 	    --table $(CHECKS)/block_time/table.rst && test $$status -eq 0
 
-# Spare cell groups of both final layouts: names, mix, ties and area
+# Spare cell groups of both final layouts: names, mix, ties and area. On an
+# ECO layout the spares that its change list names are listed as taken.
 SPARE_LEF := $(CELL_LEF)
+SPARE_POOL_DEF ?= $(POOL)/7_eco.def
+SPARE_CHANGES ?=
 
 .PHONY: check-spares
 checks: check-spares
 
 check-spares:
 	python3 scripts/spare_cells.py $(LANE)/6_final.def --lef $(SPARE_LEF) --expect-groups 4 --expect-per-group 25
-	python3 scripts/spare_cells.py $(POOL)/7_eco.def --lef $(SPARE_LEF) --expect-groups 14 --expect-per-group 25
+	python3 scripts/spare_cells.py $(SPARE_POOL_DEF) --lef $(SPARE_LEF) --expect-groups 14 --expect-per-group 25 \
+	    $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
 # Antenna ratios on the top's GDS by a stricter copy of the kit's deck, which
 # sees faults at the lanes' pins that the kit's deck and the sign-off pass: a

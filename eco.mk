@@ -97,7 +97,26 @@ $(ECO_DIR)/synth/netlist.v: $(ECO_DIR)/synth.sha
 	SYNTH_EFFORT=$(SYNTH_EFFORT_$(ECO_LEVEL)) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=constraints/$(ECO_LEVEL)_func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff $(call synth_run,$(@D))
 
-.PHONY: eco-sources eco-synth
+# Parasitics of the ECO layout, one SPEF a corner
+ECO_PARASITICS = $(foreach corner,slow typical fast,$(ECO_DIR)/parasitics/$(ECO_LEVEL)_$(corner).spef)
+
+$(ECO_DIR)/parasitics.sha: $(ECO_DIR)/eco.odb FORCE
+	@$(call stamp,$(ECO_DIR)/eco.odb flow/extract.tcl $(FLOW_COMMON) $(KIT_RCX) $(TECH_LEF),$(THREADS))
+
+$(ECO_PARASITICS) &: $(ECO_DIR)/parasitics.sha
+	$(call stage_env_of,$(ECO_LEVEL)) RESULTS=$(ECO_DIR) LAYOUT=$(ECO_DIR)/eco.odb PARASITICS=$(ECO_DIR)/parasitics \
+	$(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/logs/extract.log flow/extract.tcl
+	$(PNR_LOG_CHECK) $(ECO_DIR)/logs/extract.log
+
+# Registers whose next state the patch changes: the level's released
+# synthesis against that of the patched RTL, register by register
+$(ECO_DIR)/cones/changed_registers.txt: $(ECO_DIR)/synth/netlist.v $(CHANGED_REGISTERS)
+	$(CHANGED_REGISTERS) $(ECO_LEVEL) $(@D) $(BUILD)/$(ECO_LEVEL)/synth/netlist.v $(ECO_DIR)/synth/netlist.v \
+	    "$(ECO_EQUIV_LIBS_$(ECO_LEVEL))" $(ECO_EQUIV_BLOCKS_$(ECO_LEVEL))
+
+.PHONY: eco-sources eco-synth eco-parasitics eco-cones
+eco-cones: $(ECO_DIR)/cones/changed_registers.txt
+eco-parasitics: $(ECO_PARASITICS)
 eco-sources: $(ECO_DIR)/sources.done
 eco-synth: $(ECO_DIR)/synth/netlist.v
 

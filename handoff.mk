@@ -8,6 +8,9 @@ HANDOFF_CORNERS := slow typical fast
 
 HANDOFF_LAYOUT_decoder_lane := $(LANE)/6_final.odb
 HANDOFF_LAYOUT_decoder_pool := $(POOL)/7_eco.odb
+HANDOFF_GDS_decoder_pool := $(POOL)/7_eco.gds
+HANDOFF_SPEF_decoder_lane = $(call parasitic_files,decoder_lane)
+HANDOFF_SPEF_decoder_pool = $(call parasitic_files,decoder_pool)
 
 # Liberty of each corner
 HANDOFF_CELL_LIB_slow := $(CELL_LIB)
@@ -48,21 +51,21 @@ handoff-views: $(HANDOFF_FILES)
 # Netlists and parasitics
 # Both netlists come from one session on the final database, and the three
 # SPEF files from the flow's extraction stage.
-$(HANDOFF_WORK)/%/layout.sha: $$(call handoff_layout,$$(HANDOFF_LAYOUT_$$*) $$(call parasitic_files,$$*)) FORCE
-	@$(call stamp,$(HANDOFF_LAYOUT_$*) $(call parasitic_files,$*) flow/handoff_layout.tcl flow/$*.tcl $(FLOW_COMMON),$(THREADS))
+$(HANDOFF_WORK)/%/layout.sha: $$(call handoff_layout,$$(HANDOFF_LAYOUT_$$*) $$(HANDOFF_SPEF_$$*)) FORCE
+	@$(call stamp,$(HANDOFF_LAYOUT_$*) $(HANDOFF_SPEF_$*) flow/handoff_layout.tcl flow/$*.tcl $(FLOW_COMMON),$(THREADS))
 
 $(HANDOFF_WORK)/%/layout.done: $(HANDOFF_WORK)/%/layout.sha
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/logs
 	$(call stage_env_of,$*) LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_OUT=$(HANDOFF)/$* \
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/logs/$*_layout.log flow/handoff_layout.tcl
 	$(PNR_LOG_CHECK) $(HANDOFF_WORK)/logs/$*_layout.log
-	cp $(call parasitic_files,$*) $(HANDOFF)/$*/
+	cp $(HANDOFF_SPEF_$*) $(HANDOFF)/$*/
 	touch $@
 
 # Views of the flow, copied
 HANDOFF_COPIES_decoder_lane = $(LANE)/6_final.gds $(LANE)/views/decoder_lane.lef \
                               $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/views/decoder_lane_$(corner).lib)
-HANDOFF_COPIES_decoder_pool = $(POOL)/7_eco.gds
+HANDOFF_COPIES_decoder_pool = $(HANDOFF_GDS_decoder_pool)
 
 $(HANDOFF_WORK)/%/copies.sha: $$(call handoff_layout,$$(HANDOFF_COPIES_$$*)) FORCE
 	@$(call stamp,$(HANDOFF_COPIES_$*),)
@@ -76,20 +79,20 @@ $(HANDOFF)/decoder_lane/decoder_lane.gds: $(HANDOFF_WORK)/decoder_lane/copies.sh
 
 $(HANDOFF)/decoder_pool/decoder_pool.gds: $(HANDOFF_WORK)/decoder_pool/copies.sha scripts/handoff_gds.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_gds.py $(POOL)/7_eco.gds --top decoder_pool --cells decoder_lane $(BANK) $(TABLE)
-	cp $(POOL)/7_eco.gds $@
+	python3 scripts/handoff_gds.py $(HANDOFF_GDS_decoder_pool) --top decoder_pool --cells decoder_lane $(BANK) $(TABLE)
+	cp $(HANDOFF_GDS_decoder_pool) $@
 
 # Abstracts: the lane's as the top was built with, the top's written here
 $(HANDOFF)/decoder_lane/decoder_lane.lef: $(HANDOFF_WORK)/decoder_lane/copies.sha
 	@mkdir -p $(@D)
 	cp $(LANE)/views/decoder_lane.lef $@
 
-$(HANDOFF_WORK)/decoder_pool/abstract.sha: $(call handoff_layout,$(POOL)/7_eco.odb) FORCE
-	@$(call stamp,$(POOL)/7_eco.odb flow/handoff_abstract.tcl flow/decoder_pool.tcl $(FLOW_COMMON) $(MACRO_LEFS_decoder_pool),$(THREADS))
+$(HANDOFF_WORK)/decoder_pool/abstract.sha: $(call handoff_layout,$(HANDOFF_LAYOUT_decoder_pool)) FORCE
+	@$(call stamp,$(HANDOFF_LAYOUT_decoder_pool) flow/handoff_abstract.tcl flow/decoder_pool.tcl $(FLOW_COMMON) $(MACRO_LEFS_decoder_pool),$(THREADS))
 
 $(HANDOFF)/decoder_pool/decoder_pool.lef: $(HANDOFF_WORK)/decoder_pool/abstract.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	$(call stage_env_of,decoder_pool) LAYOUT=$(POOL)/7_eco.odb HANDOFF_OUT=$(@D) \
+	$(call stage_env_of,decoder_pool) LAYOUT=$(HANDOFF_LAYOUT_decoder_pool) HANDOFF_OUT=$(@D) \
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/logs/decoder_pool_abstract.log flow/handoff_abstract.tcl
 	$(PNR_LOG_CHECK) $(HANDOFF_WORK)/logs/decoder_pool_abstract.log
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cell groups of a placed or routed DEF: cells by kind, the group's box, and their area from the cell LEF."""
+"""Spare cell groups of a placed or routed DEF: cells by kind, the group's box, their area from the cell LEF,
+and the spares that an ECO has taken into the function (a pin on a net other than the spare's own tie net)."""
 
 import argparse
 import re
@@ -7,6 +8,8 @@ import sys
 from collections import defaultdict
 
 SPARE = re.compile(r"^spare_(\w+?)_(nand2|nor2|inv|mux2|flop)_(\d+)(_tie)?$")
+NET_START = re.compile(r"^\s*-\s+(\S+)")
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
@@ -30,6 +33,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--expect-groups", type=int, required=True)
     parser.add_argument("--expect-per-group", type=int, required=True)
+    parser.add_argument("--changes", help="change list whose spares must be the taken ones")
     args = parser.parse_args()
 
     areas = lef_areas(args.lef)
@@ -67,10 +71,30 @@ def main():
     if units is None:
         sys.exit("spare_cells: no UNITS line")
 
+    # Taken spares
+    taken = set()
+    with open(args.def_file) as design:
+        text = design.read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        sys.exit("spare_cells: no NETS section")
+    for statement in text[start:end].split(";")[1:]:
+        name = NET_START.match(statement)
+        if not name:
+            continue
+        for inst, pin in NET_PIN.findall(statement.split("+")[0]):
+            spare = SPARE.match(inst)
+            # The flip-flops' clock pins are on the tree from the start
+            if spare and not spare.group(4) and pin != "CLK" and name.group(1) != f"{inst}_low":
+                taken.add(inst)
+    for inst in taken:
+        groups[SPARE.match(inst).group(1)]["taken"] = groups[SPARE.match(inst).group(1)].get("taken", 0) + 1
+
     failures = []
     if len(groups) != args.expect_groups:
         failures.append(f"{len(groups)} groups, expected {args.expect_groups}")
-    print(f"{'group':<20} {'nand2':>5} {'nor2':>4} {'inv':>4} {'mux2':>4} {'flop':>4} {'ties':>4} "
+    print(f"{'group':<20} {'nand2':>5} {'nor2':>4} {'inv':>4} {'mux2':>4} {'flop':>4} {'ties':>4} {'taken':>5} "
           f"{'x um':>14} {'y um':>14} {'area um2':>9}")
     total_cells = total_area = 0
     for name in sorted(groups):
@@ -82,10 +106,27 @@ def main():
         ys = f"{min(group['ys']) / units:.0f}-{max(group['ys']) / units:.0f}"
         kinds = group["kinds"]
         print(f"{name:<20} {kinds['nand2']:>5} {kinds['nor2']:>4} {kinds['inv']:>4} {kinds['mux2']:>4} "
-              f"{kinds['flop']:>4} {group['ties']:>4} {xs:>14} {ys:>14} {group['area']:>9.1f}")
+              f"{kinds['flop']:>4} {group['ties']:>4} {group.get('taken', 0):>5} {xs:>14} {ys:>14} {group['area']:>9.1f}")
         total_cells += cells + group["ties"]
         total_area += group["area"]
-    print(f"total: {len(groups)} groups, {total_cells} cells, {total_area:.1f} um2")
+    print(f"total: {len(groups)} groups, {total_cells} cells, {total_area:.1f} um2, {len(taken)} spares taken")
+    for inst in sorted(taken):
+        print(f"taken: {inst}")
+    if args.changes:
+        named = set()
+        with open(args.changes) as changes:
+            for line in changes:
+                words = line.split("#")[0].split()
+                for word in words[1:]:
+                    spare = SPARE.match(word.split("/")[0])
+                    if spare and not spare.group(4) and "/" in word:
+                        named.add(word.split("/")[0])
+        for inst in sorted(named - taken):
+            failures.append(f"{inst} is in the change list but not taken in the layout")
+        for inst in sorted(taken - named):
+            failures.append(f"{inst} is taken in the layout but not in the change list")
+    elif taken:
+        failures.append(f"{len(taken)} spares are taken, and no change list names them")
     for failure in failures:
         print(f"spare_cells: {failure}")
     return 1 if failures else 0
