@@ -614,6 +614,20 @@ the register file in the ``clk`` domain through a two-flop synchronizer,
 with address and data held by the requester. The acknowledge returns the
 same way. The register map is in the interface description.
 
+The register file performs an access at one ``clk`` edge and then raises
+its acknowledge. Its four counters add the event pulses of the output merge
+(a last word sent with a good or failed CRC), the bin stations (an illegal
+tag, up to one a lane) and the context engine (a discarded symbol). From
+metal revision 1 (release 1.5) a read of a counter returns the count before
+that edge and restarts the counter from the events of the same cycle, and a
+write does the same without returning it, so that a series of reads sees
+every event once. A counter at 5 that meets a failed packet in its read's
+cycle is read as 5 and holds 1 after it. REVISION at 0x01 reads 1. In
+revision 0 (release 1.4.1 and earlier) only a write clears, to 0, and an
+event in its cycle is lost, and 0x01 reads 0. The model of both revisions
+is ``model/registers.py``. The change is made in metal alone on the
+released layout (integration notes, section Metal revision 1).
+
 Resets
 ------
 

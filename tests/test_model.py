@@ -16,6 +16,7 @@ from case_format import (  # noqa: E402
     read_symbols,
 )
 from channel import noise_magnitudes, symbol_magnitudes  # noqa: E402
+from registers import Counter  # noqa: E402
 from coding import (  # noqa: E402
     bin_of_value,
     block_shape,
@@ -424,6 +425,58 @@ class ContextRules(unittest.TestCase):
         for n in range(4):
             fill.take(n, 7, 0, header=True)
         self.assertEqual(fill.column, 4)
+
+
+class RegisterCounters(unittest.TestCase):
+    def run_cycles(self, revision, seed, cycles=2000):
+        rng = random.Random(seed)
+        counter = Counter(revision)
+        total = reported = 0
+        for _ in range(cycles):
+            events = rng.choice([0, 0, 1, 2, 4])
+            total += events
+            if rng.random() < 0.05:
+                reported += counter.cycle(events, read=True)
+            else:
+                counter.cycle(events)
+        reported += counter.cycle(0, read=True)
+        return total, reported
+
+    def test_reads_count_every_event_once(self):
+        for seed in range(5):
+            total, reported = self.run_cycles(1, seed)
+            self.assertEqual(reported, total)
+
+    def test_revision_0_reads_count_again(self):
+        total, reported = self.run_cycles(0, 1)
+        self.assertGreater(reported, total)
+
+    def test_event_in_read_cycle_starts_new_count(self):
+        counter = Counter(1)
+        counter.cycle(1)
+        counter.cycle(1)
+        self.assertEqual(counter.cycle(4, read=True), 2)
+        self.assertEqual(counter.cycle(0, read=True), 4)
+        self.assertEqual(counter.cycle(0, read=True), 0)
+
+    def test_write_clear_keeps_its_cycle_in_revision_1_only(self):
+        for revision, left in ((0, 0), (1, 1)):
+            counter = Counter(revision)
+            counter.cycle(3)
+            counter.cycle(1, write=True)
+            self.assertEqual(counter.cycle(0, read=True), left)
+
+    def test_revision_0_read_keeps_the_count(self):
+        counter = Counter(0)
+        counter.cycle(2)
+        self.assertEqual(counter.cycle(1, read=True), 2)
+        self.assertEqual(counter.cycle(0, read=True), 3)
+
+    def test_counter_wraps(self):
+        counter = Counter(1)
+        counter.value = (1 << 32) - 1
+        counter.cycle(2)
+        self.assertEqual(counter.cycle(0, read=True), 1)
 
 
 class CommittedCases(unittest.TestCase):
