@@ -79,9 +79,9 @@
       "+test=lane_hop",
       "+test=backpressure +then=pool_halves +hold",
       "+test=bank_contention",
-      "+test=errors +then=pool_tags",
-      "+test=reset_clk",
-      "+test=reset_reg",
+      "+test=errors +then=pool_tags +read_clear",
+      "+test=reset_clk +read_clear",
+      "+test=reset_reg +read_clear",
       "+test=registers",
       "+test=bank_hopping +then=pool_words",
       "+test=lane_rotation +then=pool_contention",

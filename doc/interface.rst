@@ -194,7 +194,9 @@ address     name                   access  reset       content
 
 DISCARDED_SYMBOLS counts symbols that were accepted and then discarded by
 the rules under "Bin streams". The earlier columns of a partial block that
-is dropped were written and are not counted.
+is dropped were written and are not counted. A discarded symbol is counted
+when the context engine takes its tag, a few cycles after its first beat
+moves, so a first beat alone is counted.
 
 The four RO/RC counters count up and wrap at 2^32. A read returns the count
 and restarts it from the events of the read's own cycle, so a series of
@@ -202,11 +204,12 @@ reads counts every event exactly once: an event is either in the value that
 a read returns or in the count that the read leaves behind. A write of any
 value clears a counter in the same way, with the events of its cycle
 counted. One cycle brings at most one event to PACKETS_GOOD, PACKETS_FAILED
-and DISCARDED_SYMBOLS, and 0 to 4 to ILLEGAL_TAGS (one for each lane). The
-read or write takes effect at the ``clk`` edge at which the register file
-performs it, which is one edge for each access, before the acknowledge
-rises. Other addresses read zero, and writes to them and to RO registers are
-ignored. Unused bits read zero.
+and DISCARDED_SYMBOLS, and 0 to 4 to ILLEGAL_TAGS (one for each lane). An
+access takes effect at the ``clk`` edge at which the register file performs
+it, one edge for each access, before the acknowledge rises. Reads and writes
+are performed the same number of ``clk`` edges after their request is seen
+through the synchronizer. Other addresses read zero, and writes to them, to
+IDENTITY, REVISION and TABLE_DATA are ignored. Unused bits read zero.
 
 For example, with PACKETS_FAILED at 5 and a failed packet's last word sent
 in the cycle of a read, the read returns 5 and the counter holds 1 after it.
@@ -262,10 +265,14 @@ a counter read after the     returns the events counted since the sweep ended,
 sweep                        and restarts the count as any read does.
 ``reg_rst_n`` asserted       ``reg_ack`` falls and stays low until release.
                              Decoding goes on. An access that the ``clk`` domain
-                             had already seen has been performed once; its
-                             acknowledge is lost unless ``reg_req`` is still high
-                             after release, and then it is acknowledged with
-                             the value it read, without a second perform. A
+                             has seen is performed once, even if ``reg_req``
+                             falls during the reset; one that it has not seen
+                             when ``reg_req`` falls is not performed, and which
+                             of the two happens is free near that point. The
+                             acknowledge of a performed access is lost unless
+                             ``reg_req`` is still high after release, and then
+                             it is acknowledged with the value it read, without
+                             a second perform. A
                              lost acknowledge of a counter read loses the
                              count k that it read, since the read has already
                              restarted the counter: the next read of that
