@@ -15,6 +15,10 @@ ECO_EQUIV_BLOCKS_decoder_pool := $(LANE)/6_final.v
 ECO_EQUIV_BLOCK_STAGES_decoder_pool := $(LANE)/synth/stages
 ECO_EQUIV_CLOCKS_decoder_lane := clk
 ECO_EQUIV_CLOCKS_decoder_pool := clk reg_clk
+# Layers that an ECO leaves as released. The stage draws new wire on Metal1
+# to Metal3, and the DEF comparison fails on any shape that changed on these
+# layers, except on nets that the change list names on an upper line.
+ECO_HELD_LAYERS ?= Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 
 .PHONY: eco-metal eco-metal-layout eco-metal-equivalence
 
@@ -34,7 +38,7 @@ eco-metal-equivalence: $(ECO_DIR)/equivalence.pass
 # nets into a hardened block.
 $(ECO_DIR)/eco.sha: FORCE
 	@$(call stamp,$(ECO_SOURCE)/changes.txt $(ECO_BASE).odb $(ECO_BASE).def flow/eco_metal.tcl flow/$(ECO_LEVEL).tcl \
-	    $(FLOW_COMMON) constraints/$(ECO_LEVEL)_func.sdc scripts/eco_compare.py,$(ECO_LEVEL) $(THREADS))
+	    $(FLOW_COMMON) constraints/$(ECO_LEVEL)_func.sdc scripts/eco_compare.py $(TECH_LEF),$(ECO_LEVEL) $(THREADS) $(ECO_HELD_LAYERS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha
 	rm -rf $(ECO_DIR)/logs $(ECO_DIR)/reports && mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
@@ -43,7 +47,8 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha
 	$(call stage_env_of,$(ECO_LEVEL)) RESULTS=$(ECO_DIR) CORNERS="slow fast" ECO_CHANGES=$(ECO_SOURCE)/changes.txt \
 	$(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/logs/eco.log flow/eco_metal.tcl
 	$(PNR_LOG_CHECK) $(ECO_DIR)/logs/eco.log
-	python3 scripts/eco_compare.py --touched $(ECO_DIR)/touched_nets.txt --out $(ECO_DIR)/reports/eco_compare.rpt \
+	python3 scripts/eco_compare.py --touched $(ECO_DIR)/touched_nets.txt --upper $(ECO_DIR)/upper_nets.txt \
+	    --lef $(TECH_LEF) --held "$(ECO_HELD_LAYERS)" --out $(ECO_DIR)/reports/eco_compare.rpt \
 	    $(ECO_DIR)/base.def $(ECO_DIR)/eco.def
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(ECO_LEVEL))" DEF=$(ECO_DIR)/eco.def \
 	ANTENNA_REPORT=$(ECO_DIR)/reports/eco_antenna_open.rpt ANTENNA_PINS=$(ECO_DIR)/eco_antenna_pins.txt \
@@ -66,7 +71,7 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco_gds.sha
 # can start a rebuild of a released level.
 $(ECO_DIR)/reports/eco_base_layers.rpt: $(ECO_DIR)/eco.gds
 	$(KLAYOUT) -zz -r scripts/eco_base_layers.py -rd before=$(ECO_BASE).gds -rd after=$(ECO_DIR)/eco.gds \
-	    -rd top=$(ECO_LEVEL) -rd report=$@ > $(ECO_DIR)/logs/eco_base_layers.log 2>&1 || \
+	    -rd top=$(ECO_LEVEL) -rd report=$@ -rd threads=$(THREADS) > $(ECO_DIR)/logs/eco_base_layers.log 2>&1 || \
 	    { tail -5 $(ECO_DIR)/logs/eco_base_layers.log; rm -f $@; exit 1; }
 
 # Patched copies of the RTL and the bench. rtl/ and tb/ stay as released,

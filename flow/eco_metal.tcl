@@ -6,6 +6,7 @@ open_stage base
 
 set block [ord::get_db_block]
 
+# Cells by name and place
 proc placement_of_cells {} {
     set rows {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -15,12 +16,21 @@ proc placement_of_cells {} {
     return [lsort -index 0 $rows]
 }
 
+# A netlist name keeps its leading backslash and plain brackets, where the
+# database escapes the brackets instead.
+proc database_name {name} {
+    if {[string index $name 0] eq "\\"} {
+        set name [string map {[ \\[ ] \\]} [string range $name 1 end]]
+    }
+    return $name
+}
+
 proc find_pin {spec line_number} {
     set slash [string last / $spec]
     if {$slash < 1} {
         error "eco: line $line_number: $spec is not INSTANCE/PIN"
     }
-    set inst_name [string range $spec 0 [expr {$slash - 1}]]
+    set inst_name [database_name [string range $spec 0 [expr {$slash - 1}]]]
     set pin_name [string range $spec [expr {$slash + 1}] end]
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -36,19 +46,124 @@ proc find_pin {spec line_number} {
     return $iterm
 }
 
+# Wire as steps, and back
+proc wire_steps {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch $opcode \
+            $odb::dbWireDecoder_PATH {lappend steps [list path [$decoder getLayer]]} \
+            $odb::dbWireDecoder_JUNCTION {lappend steps [list junction [$decoder getJunctionValue]]} \
+            $odb::dbWireDecoder_SHORT {lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_VWIRE {lappend steps [list virtual [$decoder getJunctionValue] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_POINT {lappend steps [list point $id {*}[$decoder getPoint]]} \
+            $odb::dbWireDecoder_POINT_EXT {lappend steps [list point $id {*}[$decoder getPoint_ext]]} \
+            $odb::dbWireDecoder_VIA {lappend steps [list via $id [$decoder getVia] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_TECH_VIA {lappend steps [list tech_via $id [$decoder getTechVia] [$decoder getLayer]]} \
+            $odb::dbWireDecoder_RECT {lappend steps [list rect {*}[$decoder getRect]]} \
+            $odb::dbWireDecoder_ITERM {lappend steps [list iterm [$decoder getITerm]]} \
+            $odb::dbWireDecoder_BTERM {lappend steps [list bterm [$decoder getBTerm]]} \
+            $odb::dbWireDecoder_RULE {lset steps end end+1 [$decoder getRule]} \
+            default {error "eco: wire of [$net getName] holds step $opcode, which this stage cannot copy"}
+    }
+    $decoder -delete
+    return $steps
+}
+
+# The encoder numbers junctions anew, so the decoder's ids are mapped.
+proc write_wire {net steps status {mode begin}} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set wire [odb::dbWire_create $net]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder $mode $wire
+    set ids {}
+    foreach step $steps {
+        set values [lrange $step 1 end]
+        switch [lindex $step 0] {
+            path {$encoder newPath [lindex $values 0] $status {*}[lrange $values 1 end]}
+            junction {$encoder newPath [dict get $ids [lindex $values 0]] $status {*}[lrange $values 1 end]}
+            short {$encoder newPathShort [dict get $ids [lindex $values 0]] [lindex $values 1] $status {*}[lrange $values 2 end]}
+            virtual {$encoder newPathVirtualWire [dict get $ids [lindex $values 0]] [lindex $values 1] $status \
+                {*}[lrange $values 2 end]}
+            point {dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 end]]}
+            via {dict set ids [lindex $values 0] [$encoder addVia [lindex $values 1]]}
+            tech_via {dict set ids [lindex $values 0] [$encoder addTechVia [lindex $values 1]]}
+            rect {$encoder addRect {*}$values}
+            iterm {$encoder addITerm {*}$values}
+            bterm {$encoder addBTerm {*}$values}
+        }
+    }
+    $encoder end
+    $encoder -delete
+}
+
+# Wire status, ROUTED or FIXED
+proc set_wire_status {net status} {
+    set steps [wire_steps $net]
+    if {[llength $steps]} {
+        write_wire $net $steps $status
+    }
+}
+
+# Highest routing level of a wire
+proc wire_top_level {steps} {
+    set top 0
+    foreach step $steps {
+        switch [lindex $step 0] {
+            path {set layer [lindex $step 1]}
+            short - virtual {set layer [lindex $step 2]}
+            via - tech_via {set layer [[lindex $step 2] getTopLayer]}
+            default {continue}
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    return $top
+}
+
+# Patches by layer and box
+proc wire_patches {steps} {
+    set patches {}
+    foreach step $steps {
+        switch [lindex $step 0] {
+            path {set layer [lindex $step 1]}
+            short - virtual {set layer [lindex $step 2]}
+            via - tech_via {set layer [lindex $step 3]}
+            point {lassign [lrange $step 2 3] x y}
+            rect {
+                lassign [lrange $step 1 end] x1 y1 x2 y2
+                lappend patches [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+        }
+    }
+    return $patches
+}
+
 # Change list, read whole before anything is edited. A line is one of
 #   level LEVEL             the level that the list was written for
 #   net NAME                a new net
 #   connect INSTANCE/PIN NET
 #   disconnect INSTANCE/PIN
 #   reroute NET             an untouched net whose wire goes too (DRT-1231)
-# and # starts a comment.
+#   upper NET               a net whose wire may change on the held layers
+#                           (ECO_HELD_LAYERS), with the reason in a comment
+# and # starts a comment. Names are as the database spells them, or as the
+# netlist does, with the leading backslash and plain brackets.
 set handle [open $::env(ECO_CHANGES) r]
 set lines [split [read $handle] \n]
 close $handle
 
 set changes {}
 set new_nets {}
+set upper_nets {}
+set pins_named {}
 set line_number 0
 foreach line $lines {
     incr line_number
@@ -71,29 +186,38 @@ foreach line $lines {
             lappend changes [list net $name]
         }
         connect/3 {
-            find_pin [lindex $words 1] $line_number
-            set name [lindex $words 2]
+            set iterm [find_pin [lindex $words 1] $line_number]
+            set name [database_name [lindex $words 2]]
             if {[$block findNet $name] eq "NULL" && $name ni $new_nets} {
                 error "eco: line $line_number: no net $name (create it with a net line first)"
             }
-            lappend changes [list connect [lindex $words 1] $name]
+            if {[dict exists $pins_named $iterm]} {
+                error "eco: line $line_number: [lindex $words 1] is named twice"
+            }
+            dict set pins_named $iterm $line_number
+            lappend changes [list connect $iterm $name]
         }
         disconnect/2 {
-            find_pin [lindex $words 1] $line_number
-            lappend changes [list disconnect [lindex $words 1]]
-        }
-        reroute/2 {
-            if {[$block findNet [lindex $words 1]] eq "NULL"} {
-                error "eco: line $line_number: no net [lindex $words 1]"
+            set iterm [find_pin [lindex $words 1] $line_number]
+            if {[dict exists $pins_named $iterm]} {
+                error "eco: line $line_number: [lindex $words 1] is named twice"
             }
-            lappend changes [list reroute [lindex $words 1]]
+            dict set pins_named $iterm $line_number
+            lappend changes [list disconnect $iterm]
+        }
+        reroute/2 - upper/2 {
+            set name [database_name [lindex $words 1]]
+            if {[$block findNet $name] eq "NULL" && ([lindex $words 0] eq "reroute" || $name ni $new_nets)} {
+                error "eco: line $line_number: no net $name"
+            }
+            lappend changes [list [lindex $words 0] $name]
         }
         default {
             error "eco: line $line_number: cannot read '[string trim $line]'"
         }
     }
 }
-if {![llength $changes]} {
+if {![llength [lsearch -all -inline -not -regexp $changes {^upper }]]} {
     error "eco: $::env(ECO_CHANGES) holds no change"
 }
 
@@ -110,8 +234,58 @@ proc rewire {iterm net} {
     $inst setDoNotTouch $held
 }
 
-set placed_before [placement_of_cells]
+# Edit helpers
+proc net_name {net} {
+    expr {$net eq "NULL" ? "no net" : [$net getName]}
+}
 
+proc is_tie_net {name} {
+    string match spare_*_low $name
+}
+
+# Nets that gain or lose pins
+# A net that only gains pins keeps its whole released wire. A pin that joins
+# it from a spare's tie or from no net is connected after the global route,
+# so the router only adds a branch. A pin that leaves a signal net moves
+# inside the session, where the router hands the wire that reached the pin
+# over to the new net.
+set losing {}
+set gaining {}
+foreach change $changes {
+    lassign $change action iterm name
+    if {$action ni {connect disconnect}} {
+        continue
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set losing [$old getName] 1
+    }
+    if {$action eq "connect" && $name ni $new_nets} {
+        dict set gaining $name 1
+    }
+}
+set gaining [lmap name [dict keys $gaining] {
+    if {[dict exists $losing $name]} continue
+    set name
+}]
+
+# Released state
+set released_wires {}
+set released_tops {}
+foreach name [lsort -unique [concat [dict keys $losing] $gaining]] {
+    set steps [wire_steps [$block findNet $name]]
+    dict set released_tops $name [wire_top_level $steps]
+    if {$name in $gaining} {
+        dict set released_wires $name $steps
+    }
+}
+
+set placed_before [placement_of_cells]
+with_output_to_variable wiring_before {
+    check_wiring -verbose
+}
+
+# Global route session
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
@@ -119,6 +293,8 @@ global_route -start_incremental
 # Edits
 set touched {}
 set rerouted {}
+set joining {}
+set taking {}
 foreach change $changes {
     lassign $change action first second
     switch $action {
@@ -128,33 +304,46 @@ foreach change $changes {
             puts "eco: new net $first"
         }
         connect - disconnect {
-            set iterm [find_pin $first 0]
-            set old [$iterm getNet]
+            set old [$first getNet]
+            set spec "[[$first getInst] getName]/[[$first getMTerm] getName]"
             if {$old ne "NULL"} {
                 lappend touched [$old getName]
             }
-            if {$action eq "connect"} {
-                rewire $iterm [$block findNet $second]
-                lappend touched $second
-                puts "eco: $first from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $second"
+            if {$action eq "disconnect"} {
+                rewire $first NULL
+                puts "eco: $spec off [net_name $old]"
+                continue
+            }
+            lappend touched $second
+            if {$second in $gaining && ($old eq "NULL" || [is_tie_net [$old getName]])} {
+                rewire $first NULL
+                lappend joining [list $first $second]
+                puts "eco: $spec from [net_name $old] to $second, after the global route"
             } else {
-                rewire $iterm NULL
-                puts "eco: $first off [expr {$old eq "NULL" ? "no net" : [$old getName]}]"
+                rewire $first [$block findNet $second]
+                if {$old ne "NULL" && ![is_tie_net [$old getName]]} {
+                    dict lappend taking $second [$old getName]
+                }
+                puts "eco: $spec from [net_name $old] to $second"
             }
         }
         reroute {
             lappend rerouted $first
+        }
+        upper {
+            lappend upper_nets $first
         }
     }
 }
 set touched [lsort -unique $touched]
 
 # A spare's tie net with no load left goes. The tie cell itself stays in
-# place with its output open, since taking it out would change the base layers.
+# place with its output open, since taking it out would change the base
+# layers.
 set removed_ties {}
 foreach name $touched {
     set net [$block findNet $name]
-    if {![string match spare_*_low $name]} {
+    if {![is_tie_net $name]} {
         continue
     }
     set loads 0
@@ -176,6 +365,65 @@ set touched [lmap name $touched {
     if {$name in $removed_ties} continue
     set name
 }]
+
+# Wires held in place
+# Every net whose pins the session leaves alone is FIXED until routing ends.
+# The router otherwise moves wires of other nets to make way, even under
+# dont_touch, and takes patches off nets that only gain a branch.
+set session_nets [lsort -unique [concat [lmap name $touched {
+    if {$name in $gaining && ![dict exists $taking $name]} continue
+    set name
+}] $rerouted]]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getName] ni $session_nets && [$net getWire] ne "NULL"} {
+        set_wire_status $net FIXED
+        lappend held_nets $net
+    }
+}
+puts "eco: [llength $held_nets] wires held, [llength $session_nets] nets in the global route: $session_nets"
+
+# Nets named for rerouting
+foreach name $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Layers of new wire
+# New wire stays on the branch layers, but on nets named on upper lines and
+# on nets in the session with wire above those layers, which the router
+# would otherwise route again. A net that only gains pins keeps its wire
+# fixed, so its limit bounds the new branch alone. A net that takes pins
+# keeps the limit too: the router hands it the wire that reached a pin only
+# if that wire lies within its layers, and else routes the pin anew, which
+# the held-layer check then shows.
+set branch_layers Metal1-Metal3
+set branch_top [[[ord::get_db_tech] findLayer [lindex [split $branch_layers -] 1]] getRoutingLevel]
+set upper_wires $upper_nets
+dict for {name top} $released_tops {
+    if {$top > $branch_top && $name in $session_nets} {
+        lappend upper_wires $name
+    }
+}
+set branch_nets [lmap name $touched {
+    if {$name in $upper_wires} continue
+    set name
+}]
+if {[llength $branch_nets]} {
+    set_net_routing -layers $branch_layers [get_nets $branch_nets]
+}
+puts "eco: new wire on $branch_layers for [expr {[llength $branch_nets] ? $branch_nets : "no net"}]"
+puts "eco: new wire on $signal_layers for [expr {[llength $upper_wires] ? [lsort -unique $upper_wires] : "no net"}]"
+
+global_route -end_incremental
+
+# Pins joining after the session
+foreach pair $joining {
+    lassign $pair iterm name
+    rewire $iterm [$block findNet $name]
+}
 
 # Every touched net needs exactly one driver
 foreach name $touched {
@@ -204,42 +452,95 @@ foreach name $touched {
     }
 }
 
-# Old wires of the touched nets, and of nets named for rerouting
-set rerouting [lsort -unique [concat $touched $rerouted]]
-foreach name $rerouting {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# Nets for the DEF comparison
 set handle [open $::env(RESULTS)/touched_nets.txt w]
-puts $handle [join [lsort -unique [concat $rerouting $removed_ties]] \n]
+puts $handle [join [lsort -unique [concat $touched $rerouted $removed_ties]] \n]
 close $handle
-puts "eco: rerouting [llength $rerouting] nets: $rerouting"
+set handle [open $::env(RESULTS)/upper_nets.txt w]
+puts $handle [join [lsort -unique $upper_nets] \n]
+close $handle
 
-global_route -end_incremental
-
+# Detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 set drc_report $::env(RESULTS)/reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# Wire status as released
+foreach net $held_nets {
+    set_wire_status $net ROUTED
+}
+
+# Released patches back
+# A net that took pins inside the session can lose a patch where a branch
+# joins; it is drawn again, and the rule check below judges it.
+foreach name $gaining {
+    set net [$block findNet $name]
+    set present [wire_patches [wire_steps $net]]
+    foreach patch [wire_patches [dict get $released_wires $name]] {
+        if {$patch in $present} {
+            continue
+        }
+        lassign $patch layer x1 y1 x2 y2
+        write_wire $net [list [list path $layer] [list point 0 $x1 $y1] \
+            [list rect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]]] ROUTED append
+        puts "eco: patch on [$layer getName] at $x1 $y1 $x2 $y2 of $name drawn again"
+    }
+}
+
 # Checks
 # The router writes its report only when markers are left; an empty or
 # missing report is a clean route.
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report r]
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report r]
     set markers [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
-    if {!$markers && [file size $drc_report] > 0} {
-        error "eco: $drc_report is not empty, but no marker in it could be read"
+    if {!$markers && [file size $report] > 0} {
+        error "eco: $report is not empty, but no marker in it could be read"
     }
+    return $markers
 }
+# Router markers
+set markers [count_markers $drc_report]
 puts "eco: router DRC markers $markers"
 if {$markers} {
     error "eco: detailed route left $markers DRC markers, see $drc_report"
 }
 
+# Rule check of the final wires
+set rule_report $::env(RESULTS)/reports/eco_rules.rpt
+file delete $rule_report
+drt::check_drc -output_file $rule_report
+if {![file exists $rule_report]} {
+    error "eco: the rule check wrote no report"
+}
+set markers [count_markers $rule_report]
+puts "eco: rule check of the final wires: $markers markers"
+if {$markers} {
+    error "eco: the final wires break $markers rules, see $rule_report"
+}
+
+# Wiring faults against release
+with_output_to_variable wiring_after {
+    check_wiring -verbose
+}
+set faults_before [lsearch -all -inline -not -regexp [split $wiring_before \n] {^\[|^\s*$}]
+set faults_after [lsearch -all -inline -not -regexp [split $wiring_after \n] {^\[|^\s*$}]
+if {![regexp {check_wiring: (\d+) fault} $wiring_after -> fault_count] || $fault_count != [llength $faults_after]} {
+    error "eco: cannot read the wiring check"
+}
+set new_faults [lmap fault $faults_after {
+    if {$fault in $faults_before} continue
+    set fault
+}]
+puts "eco: wiring faults [llength $faults_before] released, [llength $faults_after] now, [llength $new_faults] new"
+if {[llength $new_faults]} {
+    error "eco: new wiring faults: [lrange $new_faults 0 9]"
+}
+
+# Antennas
 with_output_to_variable antenna_text {
     check_antennas
 }
@@ -254,6 +555,7 @@ if {$antenna_nets} {
     error "eco: $antenna_nets nets break the antenna rule after the ECO"
 }
 
+# Cells in place
 set placed_after [placement_of_cells]
 if {$placed_after ne $placed_before} {
     set moved 0

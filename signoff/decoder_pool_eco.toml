@@ -38,8 +38,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets of the change list: those that gain or lose a pin, the new ones
-# and the spares' emptied tie nets
+# The nets of the change list, 60: 24 released nets that gain or lose a
+# pin, 19 new nets and 17 tie nets of taken spares that lose all loads
 [[goal]]
 figure = "nets_rerouted"
 max = 60

@@ -4,13 +4,19 @@
 level decoder_pool
 
 # Clear on read or write
-# _17742_ is NAND(EXECUTE, command_write) and _17740_ is NOT EXECUTE. The four
-# counter clears leave the first for the second. The TABLE_ADDRESS load
-# (_45761_) stays, so that only a write sets it.
-connect _50432_/A _17740_
-connect _50546_/A _17740_
-connect _50688_/A _17740_
-connect _50831_/A _17740_
+# _17742_ is NAND(EXECUTE, command_write), the clear of the four counters
+# and, through _45761_, the write enable of TABLE_ADDRESS. Its NAND takes a
+# constant high instead of command_write (a spare NAND with its inputs on its
+# tie), so the counters clear on any access, and another spare NAND rebuilds
+# the old term for TABLE_ADDRESS alone, so that only a write sets it.
+net eco_command_high
+connect spare_register_port_nand2_1/Y eco_command_high
+connect _45753_/B eco_command_high
+net eco_table_write_n
+connect spare_register_port_nand2_0/A _17741_
+connect spare_register_port_nand2_0/B u_register_file.command_write
+connect spare_register_port_nand2_0/Y eco_table_write_n
+connect _45761_/A eco_table_write_n
 
 # Bit 0 of PACKETS_GOOD, PACKETS_FAILED and DISCARDED_SYMBOLS
 # A mux after the old next state takes the event when the counter clears.
@@ -29,36 +35,53 @@ connect spare_merge_mux2_3/X eco_packets_failed_d0
 connect u_register_file.packets_failed\[0\]$_DFFE_PP0P_/D eco_packets_failed_d0
 
 net eco_discarded_symbols_d0
-connect spare_register_port_mux2_1/S _22535_
-connect spare_register_port_mux2_1/A0 _22536_
-connect spare_register_port_mux2_1/A1 net6281
-connect spare_register_port_mux2_1/X eco_discarded_symbols_d0
+connect spare_merge_mux2_2/S _22535_
+connect spare_merge_mux2_2/A0 _22536_
+connect spare_merge_mux2_2/A1 u_block_manager.u_context_engine.discard_event
+connect spare_merge_mux2_2/X eco_discarded_symbols_d0
 connect u_register_file.discarded_symbols\[0\]$_DFFE_PP0P_/D eco_discarded_symbols_d0
 
 # ILLEGAL_TAGS bits 0 to 2
-# The adder sees bits 0 to 2 of the count gated off while the counter
-# clears (_22421_ is low then), so the sum is the cycle's event count. Bits
-# 0 to 2 no longer force zero on a clear; bits 3 and up still do, and the
-# gated sum of at most 4 carries nothing into them.
-net eco_illegal_tags_n0
+# The adder sees bits 0 to 2 of the count as zero while the counter clears
+# (_22421_ low, _22433_ high), so the sum is the cycle's event count. Bits 1
+# and 2 are gated at the adder's inputs. Bit 0's first stage, NAND and XNOR
+# of the count's bit 0 with lane 3's event (_22419_, _22420_), is replaced
+# by the values it takes for a zero count: 1 and the inverted event. The
+# event is inverted from those two nets by a mux on the count's bit 0, since
+# its own wire comes from the west on Metal4 and Metal5. Bits 0 to 2 no
+# longer force zero on a clear; bits 3 and up still do, and the sum of at
+# most 4 carries nothing into them.
+net eco_high
 net eco_illegal_tags_n1
 net eco_illegal_tags_n2
-net eco_illegal_tags_g0
 net eco_illegal_tags_g1
 net eco_illegal_tags_g2
-connect spare_merge_nand2_3/A u_register_file.illegal_tags\[0\]
+net eco_illegal_tags_carry0_n
+net eco_illegal_tags_carry0
+net eco_illegal_tags_sum0
+net eco_illegal_event3_n
+connect spare_merge_inv_3/A _22419_
+connect spare_merge_inv_3/Y eco_illegal_tags_carry0_n
+connect spare_merge_nand2_3/A eco_illegal_tags_carry0_n
 connect spare_merge_nand2_3/B _22421_
-connect spare_merge_nand2_3/Y eco_illegal_tags_n0
-connect spare_merge_inv_3/A eco_illegal_tags_n0
-connect spare_merge_inv_3/Y eco_illegal_tags_g0
-connect _50430_/A eco_illegal_tags_g0
-connect _50431_/A2 eco_illegal_tags_g0
+connect spare_merge_nand2_3/Y eco_illegal_tags_carry0
+connect _50436_/B eco_illegal_tags_carry0
+connect spare_merge_mux2_0/S u_register_file.illegal_tags\[0\]
+connect spare_merge_mux2_0/A0 _22420_
+connect spare_merge_mux2_0/A1 _22419_
+connect spare_merge_mux2_0/X eco_illegal_event3_n
+connect spare_merge_mux2_1/S _22433_
+connect spare_merge_mux2_1/A0 _22420_
+connect spare_merge_mux2_1/A1 eco_illegal_event3_n
+connect spare_merge_mux2_1/X eco_illegal_tags_sum0
+connect _50433_/A_N eco_illegal_tags_sum0
+connect _50435_/A2 eco_illegal_tags_sum0
 
 connect spare_merge_nand2_4/A u_register_file.illegal_tags\[1\]
 connect spare_merge_nand2_4/B _22421_
 connect spare_merge_nand2_4/Y eco_illegal_tags_n1
-connect spare_merge_inv_2/A eco_illegal_tags_n1
-connect spare_merge_inv_2/Y eco_illegal_tags_g1
+connect spare_merge_inv_0/A eco_illegal_tags_n1
+connect spare_merge_inv_0/Y eco_illegal_tags_g1
 connect _50439_/B eco_illegal_tags_g1
 connect _50440_/A2 eco_illegal_tags_g1
 connect remap20470/A1 eco_illegal_tags_g1
@@ -73,12 +96,14 @@ connect _50455_/C eco_illegal_tags_g2
 connect remap20529/C eco_illegal_tags_g2
 
 # A spare NAND with its inputs on its tie stays high: it holds the clear
-# inputs of bits 0 and 2 inactive. Bit 1's clear input takes a tie low.
-net eco_high
+# inputs of bits 0 and 2 inactive, and through a spare inverter that of bit 1.
+net eco_low
 connect spare_merge_nand2_2/Y eco_high
 connect _50434_/A eco_high
 connect _50450_/A eco_high
-connect _50445_/C spare_merge_nand2_1_low
+connect spare_merge_inv_4/A eco_high
+connect spare_merge_inv_4/Y eco_low
+connect _50445_/C eco_low
 
 # REVISION reads 1 at 0x01
 # _17747_ is address bits 7 to 4 all low and _22080_ is NOT (bits 1 to 0 are
