@@ -295,6 +295,8 @@ FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
 
 FLAT_DIR := $(POOL)
+# Registers whose slack each run also gives by name, those of the release ECO
+FLAT_CHANGED_REGISTERS ?= eco/read_clear/registers.txt
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_$(run).rpt)
 FLAT_BUDGETS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_budgets_$(run).csv)
@@ -305,13 +307,15 @@ flat_corner = $(lastword $(subst _, ,$(1)))
 
 $(FLAT_DIR)/reports/flat_%.rpt $(FLAT_DIR)/reports/flat_budgets_%.csv: scripts/flat_timing.tcl flow/lane_budgets.tcl \
         constraints/decoder_pool_func.sdc constraints/decoder_pool_shift.sdc constraints/decoder_lane_func.sdc \
-        constraints/decoder_lane_shift.sdc $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v
+        constraints/decoder_lane_shift.sdc $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_POOL)/layout/final.v \
+        $(FLAT_CHANGED_REGISTERS)
 	@mkdir -p $(FLAT_DIR)/reports $(FLAT_DIR)/logs
 	MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v POOL_NETLIST=$(SIGNOFF_POOL)/layout/final.v \
 	LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) \
 	POOL_SPEF=$(SIGNOFF_POOL)/parasitics/$(FLAT_SPEF_$(call flat_corner,$*)) \
 	REPORT=$(FLAT_DIR)/reports/flat_$*.rpt BUDGETS=$(FLAT_DIR)/reports/flat_budgets_$*.csv \
+	CHANGED_REGISTERS=$(FLAT_CHANGED_REGISTERS) \
 	$(PNR) $(PNR_FLAGS) -log $(FLAT_DIR)/logs/flat_$*.log scripts/flat_timing.tcl
 	$(PNR_LOG_CHECK) $(FLAT_DIR)/logs/flat_$*.log
 	@awk '/^worst slack (max|min)/ { n++; if ($$4 < 0) bad++ } END { exit (n == 2 && !bad) ? 0 : 1 }' $(FLAT_DIR)/logs/flat_$*.log || \

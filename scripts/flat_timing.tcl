@@ -141,3 +141,34 @@ foreach lane $lane_names {
     }
 }
 close $budgets
+
+# Registers that an ECO changes, by register name: worst setup and hold slack
+# at their data pins, for the same table on the released and the ECO layout
+if {[info exists ::env(CHANGED_REGISTERS)] && $::env(CHANGED_REGISTERS) ne ""} {
+    set handle [open $::env(CHANGED_REGISTERS) r]
+    set names [lsearch -all -inline -not -regexp [split [string trim [read $handle]] \n] {^#|^$}]
+    close $handle
+    array unset changed
+    foreach name $names {
+        set pin [get_pins -quiet "$name/D"]
+        if {![llength $pin]} {
+            error "flat timing: no data pin for changed register $name"
+        }
+        regsub {\[\d+\].*$} $name {} register
+        foreach delay {max min} {
+            set paths [find_timing_paths -to $pin -path_delay $delay]
+            if {![llength $paths]} {
+                error "flat timing: no $delay path to $name"
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            if {![info exists changed($register,$delay)] || $slack < [lindex $changed($register,$delay) 0]} {
+                set changed($register,$delay) [list $slack $name]
+            }
+        }
+    }
+    foreach key [lsort [array names changed *,max]] {
+        set register [lindex [split $key ,] 0]
+        puts [format "changed %s setup %.3f (%s) hold %.3f (%s)" $register \
+                  {*}$changed($register,max) {*}$changed($register,min)]
+    }
+}
