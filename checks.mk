@@ -96,6 +96,7 @@ ANTENNA_GDS ?= $(POOL)/7_eco.gds
 ANTENNA_TOP ?= decoder_pool
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_TIMEOUT_S ?= 5400
+ANTENNA_THREADS ?= 4
 
 .PHONY: check-antenna
 checks: check-antenna
@@ -109,7 +110,7 @@ check-antenna: $(ANTENNA_GDS)
 	    { echo "check-antenna: the kit's deck has changed, and the stricter copy is not as intended"; exit 1; }
 	rm -f $(CHECKS)/antenna/report.lyrdb
 	timeout $(ANTENNA_TIMEOUT_S) $(KLAYOUT) -b -r $(CHECKS)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
-	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(CHECKS)/antenna/report.lyrdb) -rd threads=1 \
+	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(CHECKS)/antenna/report.lyrdb) -rd threads=$(ANTENNA_THREADS) \
 	    > $(CHECKS)/antenna/deck.log 2>&1 || { tail -5 $(CHECKS)/antenna/deck.log; echo "check-antenna: the deck failed"; exit 1; }
 	python3 scripts/check_antenna.py $(CHECKS)/antenna/report.lyrdb --log $(CHECKS)/antenna/deck.log \
 	    --metal-limit 220 --via-limit 20

@@ -695,3 +695,135 @@ reading, and rows C26 to C30 from the work on it.
        1,164, and the lane input pins 118 against 56, with both sides' budget
        margins kept.
      - record pool-r13, ``make hold-cells``, ``make check-budgets``
+
+Review of the metal-only ECO
+----------------------------
+
+The plan for release 1.5, a metal-only ECO of the top (counters that clear
+on read, REVISION at 0x01), was read once against the interface, the bench,
+the ECO stage and the sign-off's frozen check. Rows R16 to R20 come from that
+reading, and rows C31 onward from the work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R16
+     - The new bit-0 logic of each counter takes its event as an input, so
+       the event nets gain a spare's input. The ECO stage destroyed the
+       whole wire of every touched net and rerouted it on Metal1 to Metal5
+       (the trial's 578 um net came back on Metal5), and the router moved
+       neighbouring wires, so Metal4 and Metal5 changed whichever way a
+       long event net was routed.
+     - high
+     - Touched nets keep their released wiring and gain only the new
+       branches, on Metal1 to Metal3, and every other wire is held. Each
+       event is taken from its wire near the register file.
+     - the ECO stage's held-layer check and GDS layer list (record
+       eco-read-clear), frozen check of ``decoder_pool_eco``
+   * - R17
+     - The sign-off's base-layer check compares the cells' masters and
+       places in the database, while the lanes, SRAMs and cells are merged
+       from their own GDS only when the top is streamed. A change below
+       Metal1 there would not show in it, and no sign-off figure lists the
+       GDS layers that differ.
+     - high
+     - The ECO stage's comparison of the streamed GDS stays, and the list of
+       masks to cut again is taken from it.
+     - ``eco_base_layers.rpt`` of the ECO layout against release 1.4.1's
+       GDS (record eco-read-clear)
+   * - R18
+     - A frozen table whose layers are those of the mask plan (Metal1 to
+       Metal3, Via1, Via2) fails on every rerouted net and never judges
+       Metal4 and above, since the check holds the layers that it lists.
+     - medium
+     - The table lists the held layers, Via3, Metal4, Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2.
+     - whole sign-off of ``decoder_pool_eco`` (frozen)
+   * - R19
+     - The bench's ``rst_n`` sweep runs with traffic off and its first
+       pulse clears every counter, so a later counter read returns 0
+       whether the read cleared nothing, cleared twice or returned a second
+       perform's value.
+     - medium
+     - Before each cut the bench makes a known count k with no packet in
+       flight. After ``rst_n`` a read returns k if its acknowledge rose
+       before the sweep ended and 0 if it was performed again; after
+       ``reg_rst_n`` the next read returns k if the read was not performed
+       and 0 if it was and its count was lost.
+     - the patched bench's reset runs, which fail on release 1.4.1
+   * - R20
+     - The top's design description already lists twelve runs, the
+       sign-off's limit, and ``make ci`` compares the generator's output
+       with ``tests/cases/``, excluding only the ECO trial folders.
+     - medium
+     - The new tests are chained into existing runs, all runs stay under
+       40 s, and no case folder is added.
+     - design and bench checks of ``decoder_pool_eco``, ``make ci``
+   * - C31
+     - Found on the way: the net that the counters' clear takes from
+       EXECUTE and ``command_write`` (``_17742_``) also enables the write
+       of TABLE_ADDRESS. A change list that moves all its loads to EXECUTE
+       alone lets a read of 0x08 load TABLE_ADDRESS with the request's data.
+     - high
+     - The NAND that drives ``_17742_`` takes a constant high in place of
+       ``command_write``, and a spare NAND rebuilds the old term for the
+       TABLE_ADDRESS load alone. Moving the four counter loads instead
+       would have handed ``_17742_``'s wire, Metal4 and Metal5 included, to
+       another net.
+     - equivalence of the ECO netlist with the patched RTL, bench run
+       ``test=registers``
+   * - C32
+     - Found on the way: ILLEGAL_TAGS adds the count of up to four events in
+       one adder with the counter, so no net holds the cycle's count that a
+       clear must load.
+     - medium
+     - The adder sees bits 0 to 2 of the counter as zero during a clear:
+       bits 1 and 2 are gated at its inputs, and bit 0's first stage (NAND
+       and XNOR with lane 3's event) is replaced by the values it takes for
+       a zero count. The forced zero is taken off those three bits only.
+       The sum is at most 4, so bits 3 and up, still forced to zero, take
+       no carry.
+     - equivalence of the ECO netlist with the patched RTL, the patched
+       bench's illegal-tag reads
+   * - C33
+     - Found on the way: synthesis of the patched RTL differs from the
+       released netlist in about 1,100 cells, since the whole top is
+       restructured for timing, so a diff of the two netlists does not show
+       which logic the patch changes.
+     - low
+     - The registers whose next state changes are found by an equivalence
+       sweep of the two netlists, registers paired by name: 129, the 128
+       counter bits and bit 0 of the read result.
+     - ``make eco-cones`` (record eco-read-clear)
+   * - C34
+     - Found on the way: a net that keeps its own wire above Metal3 while it
+       loses a pin may use every layer, so its new branch went up too. The
+       first full change list changed 15 Via3, 35 Metal4, 6 Via4 and 9
+       Metal5 shapes on eight nets, among them bit 0 of ILLEGAL_TAGS, whose
+       gating spare joined it, and lane 3's illegal-tag event, which runs
+       in from the west on Metal4 and Metal5.
+     - high
+     - The change list takes no pin off such a net: bit 0 of ILLEGAL_TAGS
+       is handled after the adder's first stage, and the inverted event is
+       taken from that stage's two outputs by a mux on the count's bit 0.
+       A net that takes a pin from another is limited to the branch layers,
+       and the discard event is taken from its own flop's wire near the
+       merge spares. The held layers then show no change.
+     - ``eco_compare.rpt`` and ``eco_base_layers.rpt`` of the ECO (record
+       eco-read-clear)
+   * - C35
+     - Found on the way: a net that takes a pin moved from another signal
+       net in the same cell can lose some of its own wire near that pin.
+       Moving the NAND's second input onto EXECUTE (``_17741_``) cost that
+       net two Metal2 and two Metal3 shapes of its released wire, which the
+       stage's kept-wire check fails.
+     - low
+     - The input takes a constant from a spare NAND whose inputs stay on
+       its tie, a new net with no released wire.
+     - the stage's kept-wire check (record eco-read-clear)

@@ -593,6 +593,8 @@ line                                effect
 ``disconnect INSTANCE/PIN``         leaves the pin open
 ``reroute NET``                     also destroys the wire of a net that is not
                                     edited, so that it is routed again
+``upper NET``                       lets the net's wire change on the held layers;
+                                    the reason goes in a comment
 ==================================  ==================================================
 
 Instance names are those of the level's final netlist, with hierarchy
@@ -615,16 +617,27 @@ which works on a copy of the released database, the lane's
 ``build/flow/decoder_pool/7_eco.odb``, and writes everything to
 ``build/eco/<name>/``, never over the released layout. ``ECO_SOURCE``
 points make at another folder of inputs. The stage is
-``flow/eco_metal.tcl``. It reads the whole list before changing anything,
-applies the edits inside an incremental global route, destroys the wires of
-the touched nets, routes those nets and writes ``eco.odb``, ``eco.def`` and
-``eco.v``. The GDS ``eco.gds`` is streamed as for the released layout. The
-ECO reruns when the list, the released database or the stage's scripts
-change in content.
+``flow/eco_metal.tcl``. It reads the whole list before changing anything
+and writes ``eco.odb``, ``eco.def`` and ``eco.v``. The GDS ``eco.gds`` is
+streamed as for the released layout. The ECO reruns when the list, the
+released database or the stage's scripts change in content.
 
-A tie net that has lost all its loads is removed, but its tie cell stays
-in place with its output open. Taking the cell out would change the base
-layers, which a metal-only ECO must leave alone.
+The stage keeps every released wire that still serves, so that a fix needs
+as few new masks as possible. Every net whose pins the list leaves alone is
+held fixed while the router works. A net that only gains a pin keeps its
+whole wire, and the router adds a branch from it to the new pin. Where a pin
+moves from one signal net to another, the router hands the wire that reached
+the pin over to the new net. New wire is drawn on Metal1 to Metal3 with
+Via1 and Via2 (the branch layers), so that Via3 and every layer above it
+(the held layers, ``ECO_HELD_LAYERS``) are cut again only where the list
+says so. A net that keeps its own wire above Metal3 while it loses a pin may
+use every layer, and a net named on an ``upper`` line may change the held
+layers, with its reason in a comment.
+
+A tie net that has lost all its loads loses its wire and keeps its tie
+cell as driver. The cell stays in place and on its net: taking it out would
+change the base layers, which a metal-only ECO must leave alone, and a cell
+on no net counts as removed in the sign-off's frozen check.
 
 The stage fails on any of the checks below. Each was seen to fail once on
 a bad input, as the last column says.
@@ -636,6 +649,15 @@ change list            a line cannot be read, or names a missing   a misspelt ``
                        instance, pin or net
 drivers                a touched net has no driver or two          a spare output joined to ``net1917``
 router DRC             the router's report holds a marker          not seen to fail
+rule check             the router's own rule check of the final    a copy of the stage with a Metal2
+                       wires finds a marker                        short drawn in (3 markers)
+wiring                 a fault of wiring (an open, a dead end)     a copy of the stage with one net's
+                       that the released layout does not have      wire removed
+held layers            a shape on Via3 or above differs from the   ``ECO_HELD_LAYERS`` with Metal2
+                       released DEF on a net not named ``upper``   added: six nets named
+kept wire              a net that only gains pins lost released    the DEF of the earlier stage, which
+                       wire, or a net off the touched list         rerouted whole nets (69 others moved)
+                       changed its wire
 antennas               the router's check or OpenROAD's own check  not seen to fail
                        of ``eco.def`` finds a net over the ratio
 cells in place         an instance is added, removed, moved,       the ECO DEF with ``spare_q1_inv_0``
@@ -651,9 +673,8 @@ equivalence            ``eco.v`` differs from the RTL with         the ECO netli
                        ``rtl.patch`` applied                       unpatched RTL (lane and top)
 =====================  ==========================================  ======================================
 
-The router may also clean up the wiring of a few other nets near the
-change, such as loops and stubs it leaves out. ``eco_compare.rpt`` lists
-them. They stay within the metal layers, as the base-layer check shows. If
+``eco_compare.rpt`` gives the shapes that each touched net gained and lost
+on each layer, and the count of changed shapes on each held layer. If
 detailed routing stops with DRT-1231 on a net that the list did not touch,
 add a ``reroute`` line for that net and run the ECO again.
 
@@ -663,3 +684,57 @@ and the table at their pins. It holds the two clocks, and the pass then
 does not look for pulses on clocks and resets. The ECO's timing is reported
 through the touched nets (``reports/eco_timing.rpt``), but sign-off has to
 run again on ``eco.def`` before the ECO is released.
+
+Metal revision 1
+----------------
+
+Release 1.5 is the top of release 1.4.1 with metal revision 1: the four
+counters of the register file clear on read, and a REVISION register at
+0x01 reads 1. The lane, the outline, the pins, every cell and its place,
+the clock tree and every layer below Metal1 are those of release 1.4.1, and
+the abstract of ``make eco-handoff`` equals the released one. The change is
+``eco/read_clear/``: the RTL and bench patches and the change list, made on
+the routed top that ``make`` builds from the release 1.4.1 sources.
+
+Masks
+~~~~~
+
+Only five masks are cut again. The GDS of the ECO layout differs from
+release 1.4.1's on these layers alone (``eco_base_layers.rpt``, record
+eco-read-clear):
+
+=========  =============  ================  =================
+layer      GDS layer      shapes that       area that
+                          differ            differs (um2)
+=========  =============  ================  =================
+Metal1     8/0            84                6.0
+Via1       19/0           128               4.4
+Metal2     10/0           260               471.1
+Via2       29/0           338               12.1
+Metal3     30/0           186               999.4
+=========  =============  ================  =================
+
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+unchanged, as are the pin and fill datatypes of every metal and all base
+layers.
+
+Register map for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map is in the interface description, section "Register map". In short,
+for a driver that serves both revisions:
+
+=============================  =======================  =======================
+access                         revision 0 (1.4.1)       revision 1 (1.5)
+=============================  =======================  =======================
+read 0x01 (REVISION)           0                        1
+read a counter                 count, kept              count, restarted from
+                                                        the read's own events
+write a counter                clears to 0; the write   restarts from the
+                               cycle's events are lost  write's own events
+=============================  =======================  =======================
+
+A driver for revision 1 adds each read to its own total and never writes a
+counter. A read whose acknowledge a ``reg_rst_n`` reset takes away has
+still restarted the counter, so its count is lost unless ``reg_req`` stays
+high through the reset (interface description, "Resets").

@@ -337,10 +337,10 @@ foreach change $changes {
 }
 set touched [lsort -unique $touched]
 
-# A spare's tie net with no load left goes. The tie cell itself stays in
-# place with its output open, since taking it out would change the base
-# layers.
-set removed_ties {}
+# A spare's tie net with no load left keeps its tie cell as driver and
+# loses its wire. The cell stays in place, since taking it out would change
+# the base layers, and on its net, so that no netlist drops it as unused.
+set emptied_ties {}
 foreach name $touched {
     set net [$block findNet $name]
     if {![is_tie_net $name]} {
@@ -353,18 +353,14 @@ foreach name $touched {
         }
     }
     if {!$loads} {
-        foreach iterm [$net getITerms] {
-            rewire $iterm NULL
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
-        odb::dbNet_destroy $net
-        lappend removed_ties $name
-        puts "eco: tie net $name removed, its tie cell left in place"
+        lappend emptied_ties $name
+        puts "eco: tie net $name keeps its tie cell alone, without wire"
     }
 }
-set touched [lmap name $touched {
-    if {$name in $removed_ties} continue
-    set name
-}]
 
 # Wires held in place
 # Every net whose pins the session leaves alone is FIXED until routing ends.
@@ -447,14 +443,14 @@ foreach name $touched {
     if {$drivers != 1} {
         error "eco: net $name has $drivers drivers after the edits"
     }
-    if {!$loads} {
+    if {!$loads && $name ni $emptied_ties} {
         puts "eco: warning: net $name has no load after the edits"
     }
 }
 
 # Nets for the DEF comparison
 set handle [open $::env(RESULTS)/touched_nets.txt w]
-puts $handle [join [lsort -unique [concat $touched $rerouted $removed_ties]] \n]
+puts $handle [join [lsort -unique [concat $touched $rerouted]] \n]
 close $handle
 set handle [open $::env(RESULTS)/upper_nets.txt w]
 puts $handle [join [lsort -unique $upper_nets] \n]
