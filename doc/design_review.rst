@@ -827,3 +827,11 @@ reading, and rows C31 onward from the work on it.
      - The input takes a constant from a spare NAND whose inputs stay on
        its tie, a new net with no released wire.
      - the stage's kept-wire check (record eco-read-clear)
+   * - C36
+     - Found on the way: the stage removed a tie net once its spare had
+       taken every input off it, leaving the tie cell on no net. The
+       sign-off's frozen check then counted 17 cells removed, though each
+       was in place and the base layers were unchanged.
+     - low
+     - Such a tie net keeps its tie cell as driver and loses only its wire.
+     - goals of ``decoder_pool_eco`` (``cells_removed`` 0)
