@@ -137,7 +137,10 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.sha
 $(BUILD)/%/floorplan.sha: $(BUILD)/%/synth/netlist.v $$(FLOORPLAN_$$*) FORCE
 	@$(call stamp,$(BUILD)/$*/synth/netlist.v flow/floorplan.tcl flow/$*.tcl $(FLOW_COMMON) $(FLOORPLAN_$*) constraints/$*_func.sdc,$(THREADS))
 
-$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.sha
+# Every stage reads the level's timing libraries, the top's from the lane's
+# views, so they are built first (order only, since the stages that time
+# with them stamp them).
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.sha | $$(SLOW_LIBS_$$*)
 	@mkdir -p $(@D)/logs
 	$(stage_env) $(PNR) $(PNR_FLAGS) -log $(@D)/logs/1_floorplan.log flow/floorplan.tcl
 	$(PNR_LOG_CHECK) $(@D)/logs/1_floorplan.log
@@ -185,7 +188,7 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/final.sha
 # GDS: the final DEF with the kit's cell layouts, streamed by KLayout
 KLAYOUT := klayout
 
-$(BUILD)/%/gds.sha: $(BUILD)/%/6_final.odb FORCE
+$(BUILD)/%/gds.sha: $(BUILD)/%/6_final.odb FORCE | $$(MACRO_GDS_$$*)
 	@$(call stamp,$(BUILD)/$*/6_final.def scripts/stream_gds.py $(CELL_GDS) $(MACRO_GDS_$*) $(LAYER_MAP),$(MACRO_LEFS_$*))
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sha
@@ -214,7 +217,7 @@ $(POOL)/7_eco.odb: $(POOL)/eco.sha
 	$(call antenna_check,$(POOL)/7_eco.def,$(POOL)/reports/7_eco_antenna_open.rpt,$(POOL)/eco_antenna_left.txt,$(POOL)/logs/7_antenna_after.log)
 	@test ! -s $(POOL)/eco_antenna_left.txt || { echo "eco: antenna faults left:"; cat $(POOL)/eco_antenna_left.txt; exit 1; }
 
-$(POOL)/eco_gds.sha: $(POOL)/7_eco.odb FORCE
+$(POOL)/eco_gds.sha: $(POOL)/7_eco.odb FORCE | $(MACRO_GDS_decoder_pool)
 	@$(call stamp,$(POOL)/7_eco.def scripts/stream_gds.py $(CELL_GDS) $(MACRO_GDS_decoder_pool) $(LAYER_MAP),$(MACRO_LEFS_decoder_pool))
 
 $(POOL)/7_eco.gds: $(POOL)/eco_gds.sha
