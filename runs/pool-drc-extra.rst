@@ -213,3 +213,23 @@ assembled GDS (25 minutes, four clips side by side)::
 So the kit's whole deck gives no marker on the lane's GDS, none on the top
 outside the lanes, and none inside the lanes of the assembled top; the
 black-box markers keep the item in ``signoff/pending``.
+
+Release 1.5
+-----------
+
+Both checks ran on the ECO layout of release 1.5 (``make eco-drc``, in the
+release run from a clean clone, record release-1.5), whose metal differs
+from pool-r13's on Metal1 to Metal3 and Via1 and Via2 only. The sign-off's
+run passed in 39 minutes on 4 cores beside the release's other runs::
+
+    PASS  drc          3 of 3 items passed, 2350 s
+
+Its marker files hold the same eight M3.d markers as release 1.4.1, two in
+each lane's box at lane frame x 585.4, y 33.7 and 79.1. ``make
+check-drc-assembled`` found no marker inside any lane's box of the
+assembled GDS, and the same 38 in the clip margins::
+
+    drc_markers: 38 markers in 4 reports, 0 judged
+
+The ECO's branches near the register file and the merge lie far from every
+lane, and the change left the kit's whole deck without a new marker.

@@ -26,3 +26,4 @@ pool-tree-trace,2026-12-22,decoder_pool,eco,,,,,,,"pool-r10 rebuilt and read bes
 pool-r12,2026-12-22,decoder_pool,eco,0.485,0.000,0.130,383,0,2985203,"Smaller outline 2,268.00 x 1,890.00 um, table turned in the column, 140 um channels; SRAM taps on branch buffers; 1,344 hold cells; clock skew 0.244, port skew 0.094 ns; ECO covers Metal2 gaps too; slacks are the sign-off's; open on the control mutants only."
 pool-r13,2026-12-23,decoder_pool,eco,0.426,0.000,0.127,817,0,2982155,"Rebuilt from the tree stage on pool-r12's placement: each lane's clk pin gets a delay buffer so that the lane's registers clock with the top's; 1,031 hold cells, output merge 68; clock skew 0.275, port skew 0.088 ns; slacks are the sign-off's; open on the control mutants only."
 eco-read-clear,2026-12-23,decoder_pool,eco,0.239,0.000,0.127,,0,2982155,"Metal revision 1 on the routed top of pool-r13 (counters that clear on read, REVISION): 19 spares, 60 nets, only Metal1 to Metal3 and Via1, Via2 change; its own sign-off OPEN on the control mutants only, frozen and goals passing; flat func setup +0.042 ns on the ILLEGAL_TAGS clear path."
+release-1.5,2026-12-23,decoder_pool,eco,0.239,0.000,0.127,,0,2982155,"Clean clone of aea12b6: make -j4 signoff exit 0 in 126 min (lane PASS, top and ECO OPEN on control mutants only, every figure as records pool-r13 and eco-read-clear), eco-drc, handoff and eco-handoff passed; make ci 734 s."
