@@ -1,5 +1,5 @@
 release-1.5: both revisions built and signed off from a clean checkout
-=====================================================================
+======================================================================
 
 Release 1.5 is commit aea12b6. It was cloned into a new folder with an
 empty build folder and built and signed off there on 15 cores. ``make ci``
