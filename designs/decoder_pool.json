@@ -79,10 +79,10 @@
       "+test=lane_hop",
       "+test=backpressure +then=pool_halves +hold",
       "+test=bank_contention",
-      "+test=errors +then=pool_tags",
-      "+test=reset_clk",
-      "+test=reset_reg",
-      "+test=registers",
+      "+test=errors +then=pool_tags +read_clear +period_ns=6.25",
+      "+test=reset_clk +read_clear +period_ns=6.25",
+      "+test=reset_reg +read_clear +period_ns=6.25",
+      "+test=registers +period_ns=6.25",
       "+test=bank_hopping +then=pool_words",
       "+test=lane_rotation +then=pool_contention",
       "+test=table_state"
