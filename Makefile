@@ -298,8 +298,9 @@ FLAT_SPEF_slow := slow_1p08V_125C.spef
 FLAT_SPEF_fast := fast_1p32V_m40C.spef
 
 FLAT_DIR := $(POOL)
-# Registers whose slack each run also gives by name, those of the release ECO
-FLAT_CHANGED_REGISTERS ?= eco/read_clear/registers.txt
+# Registers whose slack each run also gives by name (a file of names, one a
+# line, such as an ECO's changed registers); none by default
+FLAT_CHANGED_REGISTERS ?=
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_$(run).rpt)
 FLAT_BUDGETS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/reports/flat_budgets_$(run).csv)

@@ -24,8 +24,6 @@ ci-cases:
 ci-bench:
 	$(SIGNOFF) run signoff/decoder_pool.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_pool
 	$(SIGNOFF) run signoff/decoder_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane
-	$(MAKE) eco-sources ECO=$(ECO_RELEASE)
-	$(SIGNOFF) run signoff/decoder_pool_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci_pool_eco
 
 # Constraints of both levels before routing: the lane on its placed DEF, the top on its netlist
 ci-early: $(LANE)/3_place.odb $(POOL)/synth/netlist.v
@@ -43,43 +41,6 @@ signoff: all
 	$(SIGNOFF) run signoff/decoder_lane.toml
 	$(SIGNOFF) run signoff/decoder_pool.toml
 	$(MAKE) pool-flat checks
-	$(MAKE) eco-signoff
-
-# Metal revision 1 of the top: the ECO of eco/read_clear on the routed top of
-# release 1.4.1, with a whole sign-off, flat timing across both levels and
-# the project's checks of its own, then its DRC runs with the kit's extra
-# rules and its hand-off. The lane is the released one.
-ECO_RELEASE := read_clear
-ECO_RELEASE_DIR := build/eco/$(ECO_RELEASE)
-ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/decoder_pool_eco
-ECO_RELEASE_VARS := ECO=$(ECO_RELEASE) FLAT_DIR=$(ECO_RELEASE_DIR) SIGNOFF_POOL=$(ECO_SIGNOFF_OUT) \
-                    CHECKS=$(ECO_RELEASE_DIR)/checks CHECK_RTL_DIR=$(ECO_RELEASE_DIR)/rtl \
-                    CHECK_BENCH=$(ECO_RELEASE_DIR)/tb/decoder_pool_tb.sv SCAN_POOL_NETLIST=$(ECO_RELEASE_DIR)/eco.v \
-                    ANTENNA_GDS=$(ECO_RELEASE_DIR)/eco.gds SPARE_POOL_DEF=$(ECO_RELEASE_DIR)/eco.def \
-                    SPARE_CHANGES=eco/$(ECO_RELEASE)/changes.txt
-.PHONY: eco-layout eco-signoff eco-drc eco-handoff
-eco-layout:
-	$(MAKE) eco-metal eco-synth eco-parasitics ECO=$(ECO_RELEASE)
-
-eco-signoff: eco-layout
-	$(SIGNOFF) run signoff/decoder_pool_eco.toml
-	$(MAKE) pool-flat checks $(ECO_RELEASE_VARS)
-
-eco-drc: eco-layout
-	$(MAKE) pool-drc-extra check-drc-assembled ECO=$(ECO_RELEASE) DRC_EXTRA_LAYOUT=$(ECO_RELEASE_DIR)/eco \
-	    DRC_EXTRA_CONFIG=build/config/decoder_pool_eco_drc.toml DRC_EXTRA_OUT=$(SIGNOFF_OUT)/decoder_pool_eco_drc_extra \
-	    DRC_ASSEMBLED_OUT=$(ECO_RELEASE_DIR)/checks/drc_assembled
-
-# The ECO's hand-off holds both levels, the top from the ECO layout. Its
-# abstract must equal the released top's, since no pin, blockage or outline
-# may change in a metal-only revision.
-ECO_HANDOFF := build/handoff_rev1
-eco-handoff: eco-layout build/handoff/decoder_pool/decoder_pool.lef
-	$(MAKE) handoff ECO=$(ECO_RELEASE) HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=build/handoff_work_rev1 \
-	    HANDOFF_LAYOUT_decoder_pool=$(ECO_RELEASE_DIR)/eco.odb HANDOFF_GDS_decoder_pool=$(ECO_RELEASE_DIR)/eco.gds \
-	    HANDOFF_SPEF_decoder_pool="$(foreach corner,slow typical fast,$(ECO_RELEASE_DIR)/parasitics/decoder_pool_$(corner).spef)"
-	cmp build/handoff/decoder_pool/decoder_pool.lef $(ECO_HANDOFF)/decoder_pool/decoder_pool.lef || \
-	    { echo "eco-handoff: the abstract differs from the released top's"; exit 1; }
 
 # The top's DRC with the kit's extra rules, which the release setting leaves
 # out above 10,000 cells: a copy of the top's configuration with them on and
