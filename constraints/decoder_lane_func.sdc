@@ -1,7 +1,7 @@
 # decoder_lane, functional mode
 
 # Clock
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -50,9 +50,11 @@ set_input_delay {*}$outside -max 2.86 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.10 [get_ports rst_n]
 
 # Scan interface
-# The chain ends are timed in both modes, at half the period as in shift.
-# The top's scan ports take a fifth of the period in this mode, which
-# leaves the top 2.1 ns for its buffers to the lane pins.
+# The chain ends are timed in both modes at 3.571 ns, half the period of
+# the 140 MHz grade, kept as an absolute budget in the 160 MHz grade like
+# the other port budgets. The top's scan ports take a fifth of the period
+# in this mode (1.25 ns), which leaves the top 2.3 ns for its buffers to
+# the lane pins.
 set_input_delay {*}$outside -max 3.571 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.036 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3.571 [get_ports scan_out*]

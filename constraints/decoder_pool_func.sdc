@@ -1,7 +1,7 @@
 # decoder_pool, functional mode
 
 # Clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
@@ -30,9 +30,10 @@ set outside_reg_clk [at_mean_arrival reg_clk]
 # Register port crossing
 # The four-phase handshake holds address and data until the synchronized
 # request has been seen, so only a bound on the skew between the held bits
-# and the request matters; we keep it under one clk period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# and the request matters; we keep it under one period of clk in the
+# functional mode of the 160 MHz grade (6.25 ns).
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold across the crossing is meaningless with asynchronous clocks; the
 # synchronizers take any arrival.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -85,9 +86,9 @@ set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
                              scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$outside_clk -max 1.428 $clk_scan_in
+set_input_delay {*}$outside_clk -max 1.25 $clk_scan_in
 set_input_delay {*}$outside_clk -min 0.2 $clk_scan_in
-set_output_delay {*}$outside_clk -max 1.428 $clk_scan_out
+set_output_delay {*}$outside_clk -max 1.25 $clk_scan_out
 set_output_delay {*}$outside_clk -min 0.0 $clk_scan_out
 set_input_delay {*}$outside_reg_clk -max 20.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$outside_reg_clk -min 0.2 [get_ports {scan_in[19]}]

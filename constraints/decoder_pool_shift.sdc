@@ -30,9 +30,10 @@ set outside_reg_clk [at_mean_arrival reg_clk]
 # Register port crossing
 # The four-phase handshake holds address and data until the synchronized
 # request has been seen, so only a bound on the skew between the held bits
-# and the request matters; we keep it under one clk period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# and the request matters; we keep it under one period of clk in the
+# functional mode of the 160 MHz grade (6.25 ns).
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold across the crossing is meaningless with asynchronous clocks; the
 # synchronizers take any arrival.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

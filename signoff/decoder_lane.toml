@@ -75,3 +75,9 @@ reason = "a bank word is 64 bits and a symbol's soft bits fill 60 of them (12 LL
 # over 10,000 cells, so that its GDS is checked against the whole deck.
 [decks]
 extra_rules = true
+
+# The 160 MHz grade: the part is signed off at 6.25 ns, which also meets
+# the 140 MHz limits, whose period is the longest allowed.
+[[goal]]
+figure = "period_ns"
+max = 6.25

@@ -39,8 +39,8 @@ sdc = ["constraints/decoder_pool_shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.2, 1.428]
-output_ns = [0.0, 1.428]
+input_ns = [0.2, 1.25]
+output_ns = [0.0, 1.25]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

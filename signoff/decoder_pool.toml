@@ -12,3 +12,9 @@ gds = "build/flow/decoder_pool/7_eco.gds"
 # own cells at the lane's sign-off.
 [decks]
 extra_rules = false
+
+# The 160 MHz grade: the part is signed off at 6.25 ns, which also meets
+# the 140 MHz limits, whose period is the longest allowed.
+[[goal]]
+figure = "period_ns"
+max = 6.25
