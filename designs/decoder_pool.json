@@ -74,18 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained",
-      "+test=sf_rate_sweep",
-      "+test=lane_hop",
-      "+test=backpressure +then=pool_halves +hold",
-      "+test=bank_contention",
+      "+test=sustained +period_ns=7.142",
+      "+test=sf_rate_sweep +period_ns=7.142",
+      "+test=lane_hop +period_ns=7.142",
+      "+test=backpressure +then=pool_halves +hold +period_ns=7.142",
+      "+test=bank_contention +period_ns=7.142",
       "+test=errors +then=pool_tags +read_clear +period_ns=6.25",
       "+test=reset_clk +read_clear +period_ns=6.25",
       "+test=reset_reg +read_clear +period_ns=6.25",
       "+test=registers +period_ns=6.25",
-      "+test=bank_hopping +then=pool_words",
-      "+test=lane_rotation +then=pool_contention",
-      "+test=table_state"
+      "+test=bank_hopping +then=pool_words +period_ns=7.142",
+      "+test=lane_rotation +then=pool_contention +period_ns=7.142",
+      "+test=table_state +period_ns=7.142"
     ]
   },
   "spec": "doc/specification.rst",

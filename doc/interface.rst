@@ -176,14 +176,14 @@ handshake, since each edge crosses a two-flop synchronizer.
 Register map
 ~~~~~~~~~~~~
 
-This is the map of release 1.5 (metal revision 1). The parts of release
+This is the map of releases 1.5 and 2.0 (metal revision 1). The parts of release
 1.4.1 and earlier differ at two points, given after the table.
 
 ==========  =====================  ======  ==========  ==========================================
 address     name                   access  reset       content
 ==========  =====================  ======  ==========  ==========================================
 0x00        IDENTITY               RO      0x434F5744  fixed identification
-0x01        REVISION               RO      0x00000001  metal revision of the part
+0x01        REVISION               RO      0x00000001  revision of the register map
 0x02        PACKETS_GOOD           RO/RC   0           last words sent with ``out_crc_ok`` = 1
 0x03        PACKETS_FAILED         RO/RC   0           last words sent with ``out_crc_ok`` = 0
 0x04        ILLEGAL_TAGS           RO/RC   0           symbols dropped for an illegal tag
@@ -214,6 +214,13 @@ IDENTITY, REVISION and TABLE_DATA are ignored. Unused bits read zero.
 For example, with PACKETS_FAILED at 5 and a failed packet's last word sent
 in the cycle of a read, the read returns 5 and the counter holds 1 after it.
 The next read with no event in between returns 1.
+
+REVISION gives the revision of the register map, which is 1 for counters
+that clear on read. It reads 1 in both grades, the 140 MHz part (``clk`` at
+7.142 ns) and the 160 MHz part (6.25 ns), because their registers are the
+same. Software and the chip team tell the grades apart by the part's marking
+and by the hand-off views of its release (the Liberty and SDC files), not by
+a register.
 
 Release 1.4.1 and earlier (metal revision 0) read 0 at 0x01, and their
 counters are RO/WC: a read leaves the count as it is, a write of any value
