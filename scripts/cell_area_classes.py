@@ -31,6 +31,7 @@ NEW_CELLS = [
     (r"spare_", "spare"),
     (r"hold\d", "hold"),
     (r"(clkbuf|clkload)_", "clock"),
+    (r".+_(tap|branch|delay)\d*$", "clock"),
     (r"scan_out_buffer_", "scan"),
     (r"remap", "rebuilt"),
     (r"(rebuffer|split|wire|max_cap|max_length|fanout|load_slew)\d", "repair"),
