@@ -87,7 +87,11 @@ set lane_clock_buffer_limit 8
 
 # Timing repair after the tree
 # Hold into the SRAMs needs a margin of 0.1 ns, where the lane does with 0.05.
+# Flat timing across both levels reads the block manager's deep paths about
+# 0.2 ns later than the top's own timing does, so setup is repaired to a
+# margin of 0.25 ns.
 set hold_margin 0.1
+set setup_margin 0.25
 
 # Timing repair in the ECO stage, on the extracted routed wires, keeps the
 # margins that the sign-off's own extraction may take back

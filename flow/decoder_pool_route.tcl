@@ -68,7 +68,7 @@ report_to 5_global_route_summary.rpt {
 # over their capacitance limit, and hold moves by the wire delay.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_route_congestion_repaired.rpt
