@@ -485,10 +485,10 @@ A spare counts as taken when one of its pins is on a net other than its own
 tie net (a flip-flop's clock pin aside). On an ECO layout the check gets
 the change list (``SPARE_CHANGES``), lists every taken spare, and fails
 when a taken spare is not in the list or a spare of the list is not taken;
-on a released layout without a list it fails on any taken spare. Seen to
-fail on the layout of release 1.4.1 against the list of
-``eco/read_clear``. On the ECO layout of release 1.5 the 14 groups are
-complete and 19 spares are taken, each named in the list.
+on a released layout without a list it fails on any taken spare. For
+release 1.5 it was seen to fail on the layout of release 1.4.1 against the
+change list of metal revision 1, and on that release's ECO layout the 14
+groups were complete and 19 spares were taken, each named in the list.
 
 Registers that an ECO changes
 -----------------------------
@@ -498,8 +498,8 @@ that of the patched RTL, registers paired by name, by the equivalence
 tool's sweep of the compare points (``tools/hooks/changed_registers.sh``),
 and lists the registers whose next state differs. It fails when a point is
 not decided or when the sweep finds no difference, as on two copies of one
-netlist, where it was seen to fail. For ``eco/read_clear`` it lists 129,
-kept in ``eco/read_clear/registers.txt``.
+netlist, where it was seen to fail. For metal revision 1 in release 1.5 it
+listed 129 registers.
 
 Flat timing and IR-drop sum
 ---------------------------
@@ -512,12 +512,14 @@ slack line is missing (seen on a copy of the log with the setup slack set
 to -0.120 ns, and on one with the hold line removed). Each run also prints
 the worst slack of the paths that ``clk`` and ``reg_clk`` capture, writes
 the budget table of the integration notes ("Partition budgets") and the
-five worst paths of each path group (kept in ``runs/``). It also gives the
-worst setup and hold slack at the data pins of the registers in
-``eco/read_clear/registers.txt``, by register, on the released and the ECO
-layout alike, and fails when one of them has no data pin or no path (seen
-on a list with a register name that does not exist). On the layouts of
-lane-r5 and pool-r13:
+five worst paths of each path group (kept in ``runs/``). Given a file of
+register names in ``FLAT_CHANGED_REGISTERS`` (one a line, such as the list
+that ``make eco-cones`` writes), it also gives the worst setup and hold
+slack at each register's data pins, and fails when one of them has no data
+pin or no path (seen on a list with a register name that does not exist).
+Release 1.5 used it for the 129 registers of metal revision 1, on the
+released and the ECO layout alike. On the layouts of lane-r5 and pool-r13,
+with ``clk`` at 7.142 ns:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
@@ -583,12 +585,12 @@ capture with the top's registers (design review C30).
 Checks in CI
 ------------
 
-CI runs the patched bench of release 1.5 on the patched RTL, from copies
-that make writes under ``build/eco/read_clear/``, through the sign-off
-command's design and bench checks of ``decoder_pool_eco``. It compares the
-committed cases with the generator's output (``diff -r``,
-seen failing on a copy with one digit of ``sustained/expected.hex``
-changed), and holds the placed lane to the floorplan targets with
-``scripts/check_floorplan.py``, which was seen failing on a DEF with
-``bin_valid`` moved to the west edge and on the top's pool-r5 DEF, whose
-aspect was 1.198.
+CI runs the testbenches of both levels directly on the RTL, through the
+sign-off command's specification lock, design, bench, coverage and mutant
+checks. The top-level testbench carries metal revision 1. CI also compares
+the committed cases, the two trial ECO folders aside, with the generator's
+output (``diff -r``, seen failing on a copy with one digit of
+``sustained/expected.hex`` changed), and holds the placed lane to the
+floorplan targets with ``scripts/check_floorplan.py``, which was seen
+failing on a DEF with ``bin_valid`` moved to the west edge and on the top's
+pool-r5 DEF, whose aspect was 1.198.

@@ -835,3 +835,102 @@ reading, and rows C31 onward from the work on it.
      - low
      - Such a tie net keeps its tie cell as driver and loses only its wire.
      - goals of ``decoder_pool_eco`` (``cells_removed`` 0)
+
+Review of the 160 MHz grade
+---------------------------
+
+The plan for release 2.0, both levels hardened again at 6.25 ns on the
+outlines of release 1.4.1 with metal revision 1's register map in the RTL,
+was read once against the budgets and at the limits of the shorter period.
+Rows R21 to R25 come from that reading, and rows C37 onward from the work on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R21
+     - The top's place stage repairs no setup path, so a gate of -0.31 ns
+       at placement could not be passed even by the released top (-1.347
+       ns at 7.142 ns in pool-p3). Detailed routing clears the overflow at
+       the pin channels' mouths, so a gate of no overflow is never met.
+     - high
+     - The 5% gate is judged after the tree stage's repair, and global
+       route may overflow by no more than release 1.4.1's route stage (817
+       tracks), with no marker after detailed routing. The top placed at
+       -2.623 ns and met +0.246 ns after the tree stage. Its overflow of
+       1,487 tracks misses the second gate (row C38).
+     - records trial-160 and pool-r14
+   * - R22
+     - The lane's locked outline rules out more area, and the lane was
+       already 62.2% full, so a synthesis that upsizes widely for 6.25 ns
+       would not fit.
+     - medium
+     - The outline stays; the lane is synthesized with its own settings at
+       6.25 ns and came out at 62.3% (213,811 um2, 183 um2 over release
+       1.4.1, mostly repair buffers).
+     - record lane-r6, ``make cell-area``
+   * - R23
+     - The partition budgets are absolute times, so only the lane side
+       loses the 0.892 ns, and a budget split derived again would have
+       rested on a wrong premise.
+     - medium
+     - Release 1.4.1's budgets are kept. The budget check's failing case
+       stays that of release 1.1.
+     - ``make check-budgets`` on the release 2.0 layouts (record pool-r14)
+   * - R24
+     - The plan's SRAM figures left out the context table, the slowest
+       SRAM (0.21 to 0.53 ns before the lead at 6.25 ns), and gave only the
+       address setup of the SRAM inputs.
+     - medium
+     - The table's read register is judged as the bank output registers
+       are. Flat timing at 6.25 ns gives the banks' data out +0.363 ns and
+       the table's +0.506 ns with the lead at 0.5 ns, and the SRAM inputs
+       over 1 ns, so the lead did not change.
+     - record trial-160, sign-off setup and hold at the SRAM pins
+   * - R25
+     - The trial's starting figures were release 1.4.1's, without the four
+       counters' clear and increment of release 1.5 (+0.64 to +0.69 ns flat
+       at 7.142 ns).
+     - low
+     - The trial starts from release 1.5's figures and names the counters'
+       paths. They came out at +0.385 ns flat at 6.25 ns.
+     - record trial-160
+   * - C37
+     - Found on the way: flat timing across both levels reads the top's
+       deep paths about 0.2 ns later than the top's own timing, so the top
+       closed at +0.169 ns while four ready queue endpoints failed flat by
+       up to -0.044 ns.
+     - medium
+     - The top repairs setup to a margin of 0.25 ns after the tree and at
+       global route. Flat setup then came out at +0.192 ns.
+     - ``make pool-flat`` (records trial-160 and pool-r14)
+   * - C38
+     - Found on the way: the route stage's overflow follows the round at
+       which the global router stops, so the gate of 817 tracks judges
+       noise. Four placement densities gave 818 to 2,756 tracks with no
+       trend, and every run's detailed routing ended with no marker.
+     - low
+     - None: the gate is listed as missed, and the records give edges
+       short of tracks and the detailed router's markers beside the figure.
+     - records pool-overflow-trace, trial-160 and pool-r14
+   * - C39
+     - Found on the way: the sign-off command adds the design
+       description's ``clk`` period to every bench run, so the runs meant
+       to stay at 7.142 ns for the 140 MHz part would all have run at
+       6.25 ns.
+     - low
+     - Each entry names its period, which the bench takes first.
+     - the bench's run logs in the sign-off (bench notes, "Clock periods")
+   * - C40
+     - Found on the way: ``make cell-area`` stopped on the top's SRAM clock
+       taps and branch buffers and the lanes' clock delay buffers, which no
+       class named.
+     - low
+     - They count as clock tree.
+     - ``make cell-area``

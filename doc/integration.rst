@@ -126,8 +126,11 @@ that feeds the macro must keep its own drop out of that budget.
 Clocks and resets
 -----------------
 
-``clk`` runs at 140 MHz (7.142 ns) in functional mode and 25 MHz in scan
-shift. ``reg_clk`` runs at 25 MHz and is asynchronous to ``clk``. Both
+From release 2.0 ``clk`` runs at 160 MHz (6.25 ns) in functional mode.
+Releases 1.4.1 and 1.5 are the 140 MHz grade (7.142 ns). A part of release
+2.0 also meets the limits of that grade, so one database serves both. In
+scan shift ``clk`` runs at 25 MHz. ``reg_clk`` runs at 25 MHz in both modes
+and is asynchronous to ``clk``. Both
 resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. A reset of one domain alone is
 allowed at any time, with the outcomes that the interface description
@@ -138,7 +141,7 @@ Port timing
 
 The port budgets count from the mean clock arrival at the port registers,
 so the macro's clock insertion delay cancels. Every port goes straight to
-or from a register.
+or from a register. The delays are the same in both grades.
 
 =========================  ===========================  ======================
 ports                      input delay (min, max)       output delay (min, max)
@@ -236,6 +239,14 @@ sign-off configuration states the same figures. They count from the mean
 clock arrival at the lane's registers, so the lane's own insertion delay
 (0.96 ns at the slow corner) is in neither side's share.
 
+Release 2.0 keeps the budgets of release 1.4.1 at 6.25 ns. A budget is an
+absolute time, not a fraction of the period, and the top's share covers a
+fixed path (a station register, its wire and a few gates), so the top
+side's margins do not move with the period. The lane's side keeps the rest
+of the period, so it alone loses the 0.892 ns by which the period shrank.
+The scan ends keep 3.571 ns, which was half the period of the 140 MHz grade
+and is now an absolute budget like the others.
+
 The split
 ~~~~~~~~~
 
@@ -255,19 +266,20 @@ the lane's mean arrival, which the sign-off holds to 0.3 ns. For example,
 gate of the done stage (0.2 ns) and meets its 0.35 ns setup, which is about
 1.5 ns with the skew.
 
-At the slow corner in functional mode (period 7.142 ns, 0.2 ns setup
-uncertainty, which the lane's side carries), with each side's worst use of
-its share in flat timing of the signed-off layouts of release 1.1 (lane-r4
-and pool-r9):
+At the slow corner in functional mode (period 6.25 ns, 0.2 ns setup
+uncertainty, which the lane's side carries) the shares are as below. The
+uses are each side's worst use of its share in flat timing of the
+signed-off layouts of release 1.1 (lane-r4 and pool-r9), at 7.142 ns and
+with the top's scan ports at 1.428 ns:
 
 =======================  =================================  ==========  ==========  ==========  ==========
 group                    top's side holds                   top share   top uses    lane share  lane uses
 =======================  =================================  ==========  ==========  ==========  ==========
-bin, wr, blk, rd, done,  station register, up to 500 um of  3.2         2.63        3.742       2.27
+bin, wr, blk, rd, done,  station register, up to 500 um of  3.2         2.63        2.85        2.27
 pkt                      wire, two gates, skew; about 1.5
-``rst_n``                the reset station register and     2.86        1.14        4.082       2.44
+``rst_n``                the reset station register and     2.86        1.14        3.19        2.44
                          its buffers; about 1.0
-scan ends                the top's scan port (1.428 ns in   3.571       3.12        3.371       1.51
+scan ends                the top's scan port (1.25 ns in    3.571       3.12        2.479       1.51
                          this mode) and buffers across up
                          to 2 mm of the top; about 3.0
 =======================  =================================  ==========  ==========  ==========  ==========
@@ -276,14 +288,15 @@ The top's flow closes its side to its share less 0.1 ns and goes no
 further, so its longest port paths use more than the structure needs: the
 stations lie where the placer put them, up to about 1.5 mm from the lane's
 corner (record pool-r8), and the repair buffers the wire just enough.
-Each side still keeps at least 0.45 ns of its share on every port.
+Against the shares at 6.25 ns those uses still leave each side at least
+0.45 ns on every port.
 
-The hub and bin ports give the outside 3.2 ns and leave the lane 3.742 ns.
-``rst_n`` keeps the lane's larger share of release 1.0, since its fanout is
-the lane's. The scan ends take half the
-period, as in shift, and the top's scan ports are timed at a fifth of it in
-this mode, where they carry no data, so the top has 2.14 ns for the buffers
-between its ports and the lane pins. In shift the hub and bin ports keep
+The hub and bin ports give the outside 3.2 ns and leave the lane 2.85 ns
+(3.742 ns at 7.142 ns). ``rst_n`` keeps the lane's larger share of release
+1.0, since its fanout is the lane's. The top's scan ports are timed at a
+fifth of the period in this mode (1.25 ns), where they carry no data, so
+the top has 2.32 ns of the scan ends' 3.571 ns for the buffers between its
+ports and the lane pins. In shift the hub and bin ports keep
 40% of the 40 ns period, and the scan ends give the outside 60% (24 ns)
 against the top ports' 50%, which leaves the top 4 ns for the same buffers.
 For hold, an input must not change before 0.1 ns after the lane's mean
@@ -464,27 +477,28 @@ the smallest overrun of release 1.0 (-0.218 ns, ``u_lane0``).
 Results
 ~~~~~~~
 
-The tables below are the budget report of ``make pool-flat`` on the
-layouts of lane-r5 and pool-r13 with its ECO stage, made by
-``scripts/budget_table.py`` and kept in ``runs/``.
+The tables below are the budget report of ``make pool-flat``, made by
+``scripts/budget_table.py`` and kept in ``runs/``. The margins measured on
+the release 2.0 layouts are in the budget table below.
 
 .. include:: ../runs/pool-flat-budgets.rst
 
-Both sides keep their share in every placement, mode and corner, and ``make
-check-budgets`` passes. At the slow corner in functional mode the top's
-side keeps at least +0.586 ns (``bin_magnitude[19]`` of ``u_lane2``) and the
-lane's +1.373 ns (``bin_valid`` of ``u_lane2``); for hold at the fast corner
-the top keeps +0.045 ns and the lane +0.088 ns, both at ``scan_in[0]`` of
-``u_lane0``. In release 1.4 the figures were +0.487, +1.376, +0.093 and
-+0.090 ns, in release 1.3 +0.286, +1.382, +0.166 and +0.101 ns, and in
-release 1.2 +0.634, +1.443, +0.092 and +0.090 ns. Since release 1.4.1 the
-lanes' registers clock with the top's (design review C30), so paths from
-the top into a lane hold less hold margin than before and paths from a
-lane into the top more. The top's worst setup margin of a
-group still differs between the placements, but every placement keeps its
-share, so a
-lane re-hardened within its own share cannot break the top. The mean clock
-arrival at the four lanes' registers lies within 0.06 ns at each corner.
+On the layouts of release 1.4.1 (lane-r5 and pool-r13 with its ECO stage,
+at 7.142 ns) both sides kept their share in every placement, mode and
+corner, and ``make check-budgets`` passed. At the slow corner in functional
+mode the top's side kept at least +0.586 ns (``bin_magnitude[19]`` of
+``u_lane2``) and the lane's +1.373 ns (``bin_valid`` of ``u_lane2``); for
+hold at the fast corner the top kept +0.045 ns and the lane +0.088 ns, both
+at ``scan_in[0]`` of ``u_lane0``. In release 1.4 the figures were +0.487,
++1.376, +0.093 and +0.090 ns, in release 1.3 +0.286, +1.382, +0.166 and
++0.101 ns, and in release 1.2 +0.634, +1.443, +0.092 and +0.090 ns. Since
+release 1.4.1 the lanes' registers clock with the top's (design review
+C30), so paths from the top into a lane hold less hold margin than before
+and paths from a lane into the top more. The top's worst setup margin of a
+group differed between the placements, but every placement kept its share,
+so a lane re-hardened within its own share cannot break the top. The mean
+clock arrival at the four lanes' registers lay within 0.06 ns at each
+corner.
 
 The release 1.0 layouts (lane-r3, pool-r7) failed the same check with 38
 negative margins. There the top's side overran its then 2.86 ns by up to
@@ -600,13 +614,16 @@ line                                effect
 Instance names are those of the level's final netlist, with hierarchy
 written with dots (``u_decoder.u_packet_queue.port[1]$_DFFE_PP_``). As an
 example, this list inverts the lane's ``pkt_crc_ok`` with a spare inverter
-placed between the CRC flag (``net1917``) and the port buffer::
+placed between the CRC flag (``net1812``) and the port buffer::
 
     level decoder_lane
     net eco_crc_ok_n
-    connect spare_q1_inv_0/A net1917
+    connect spare_q1_inv_0/A net1812
     connect spare_q1_inv_0/Y eco_crc_ok_n
-    connect output1917/A eco_crc_ok_n
+    connect output1812/A eco_crc_ok_n
+    # The flag reaches the port buffer over Metal4.
+    upper eco_crc_ok_n
+    upper net1812
 
 It is run with::
 
@@ -616,7 +633,13 @@ which works on a copy of the released database, the lane's
 ``build/flow/decoder_lane/6_final.odb`` or the top's
 ``build/flow/decoder_pool/7_eco.odb``, and writes everything to
 ``build/eco/<name>/``, never over the released layout. ``ECO_SOURCE``
-points make at another folder of inputs. The stage is
+points make at another folder of inputs. The list above, with its RTL
+patch, is the lane's trial ECO in ``tests/cases/eco_metal_lane/``, and
+``tests/cases/eco_metal_pool/`` inverts the top's ``out_crc_ok`` in the same
+way through ``spare_merge_inv_0`` beside the output merge. Both are written
+for the netlists of release 2.0 and pass the stage, for example with
+``make eco-metal ECO=eco_metal_lane ECO_SOURCE=tests/cases/eco_metal_lane``.
+The stage is
 ``flow/eco_metal.tcl``. It reads the whole list before changing anything
 and writes ``eco.odb``, ``eco.def`` and ``eco.v``. The GDS ``eco.gds`` is
 streamed as for the released layout. The ECO reruns when the list, the
@@ -688,20 +711,25 @@ run again on ``eco.def`` before the ECO is released.
 Metal revision 1
 ----------------
 
-Release 1.5 is the top of release 1.4.1 with metal revision 1: the four
-counters of the register file clear on read, and a REVISION register at
-0x01 reads 1. The lane, the outline, the pins, every cell and its place,
-the clock tree and every layer below Metal1 are those of release 1.4.1, and
-the abstract of ``make eco-handoff`` equals the released one. The change is
-``eco/read_clear/``: the RTL and bench patches and the change list, made on
-the routed top that ``make`` builds from the release 1.4.1 sources.
+In metal revision 1 the four counters of the register file clear on read,
+and a REVISION register at 0x01 reads 1. Release 1.5 made it as a
+metal-only ECO on the routed top of release 1.4.1. Its lane, outline, pins,
+cells and their places, clock tree and every layer below Metal1 are those of
+release 1.4.1, and its abstract equals the released one. The ECO, with its
+RTL and bench patches and its change list, is ``eco/read_clear/`` in
+release 1.5's own checkout (commit aea12b6), from which that release is
+built and handed off.
+
+From release 2.0 revision 1 is in the RTL and the testbench, and both
+levels are synthesized, placed and routed with it, so release 2.0 is a new
+layout of both levels and not an ECO.
 
 Masks
 ~~~~~
 
-Only five masks are cut again. The GDS of the ECO layout differs from
-release 1.4.1's on these layers alone (``eco_base_layers.rpt``, record
-eco-read-clear):
+For release 1.5 only five masks were cut again. The GDS of the ECO layout
+differed from release 1.4.1's on these layers alone (``eco_base_layers.rpt``,
+record eco-read-clear):
 
 =========  =============  ================  =================
 layer      GDS layer      shapes that       area that
@@ -714,8 +742,8 @@ Via2       29/0           338               12.1
 Metal3     30/0           186               999.4
 =========  =============  ================  =================
 
-Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-unchanged, as are the pin and fill datatypes of every metal and all base
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 were
+unchanged, as were the pin and fill datatypes of every metal and all base
 layers.
 
 Register map for software
@@ -725,7 +753,7 @@ The map is in the interface description, section "Register map". In short,
 for a driver that serves both revisions:
 
 =============================  =======================  =======================
-access                         revision 0 (1.4.1)       revision 1 (1.5)
+access                         revision 0 (1.4.1)       revision 1 (1.5, 2.0)
 =============================  =======================  =======================
 read 0x01 (REVISION)           0                        1
 read a counter                 count, kept              count, restarted from

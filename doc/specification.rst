@@ -13,8 +13,11 @@ The pool is built on IHP SG13G2 as two levels: the lane partition
 ``decoder_lane``, hardened once and placed four times, and the top
 ``decoder_pool``, which holds the bin stations, the crossbar, the eight
 banks, the context engine with its table, the ready-block queue, the output
-merge and the register port. Both run on ``clk`` at 140 MHz (7.142 ns). The
-register port runs on ``reg_clk`` at 25 MHz, asynchronous to ``clk``.
+merge and the register port. From release 2.0 both run on ``clk`` at
+160 MHz (6.25 ns). Releases 1.0 to 1.5 are the 140 MHz grade (7.142 ns). A
+part signed off at 6.25 ns also meets the limits of that grade, so one
+database serves both. The register port runs on ``reg_clk`` at 25 MHz, asynchronous to
+``clk``.
 
 The ports and registers, with every ordering rule seen from outside, are
 given in the interface description, "Decoder pool interface". This document gives
@@ -528,9 +531,10 @@ and serves register reads. Port B writes state at block done and writes
 zeros during the sweep after a ``clk`` reset. Dispatch never reads a
 context whose write is pending. Dispatch has port A first, and a register
 read waits for a free cycle. Port A's read data goes into a plain register
-placed beside the SRAM, because the data leaves the SRAM 5.6 ns after the
-clock at the slow corner and has to cross the hub. A register read at the address that port B
-writes in the same cycle is delayed by one cycle and returns the new value.
+placed beside the SRAM, because the data leaves the SRAM 5.26 to 5.57 ns
+after its clock at the slow corner and has to cross the hub ("Clocks and
+test" gives the margin). A register read at the address that port B writes
+in the same cycle is delayed by one cycle and returns the new value.
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -617,16 +621,18 @@ same way. The register map is in the interface description.
 The register file performs an access at one ``clk`` edge and then raises
 its acknowledge. Its four counters add the event pulses of the output merge
 (a last word sent with a good or failed CRC), the bin stations (an illegal
-tag, up to one a lane) and the context engine (a discarded symbol). From
-metal revision 1 (release 1.5) a read of a counter returns the count before
-that edge and restarts the counter from the events of the same cycle, and a
-write does the same without returning it, so that a series of reads sees
-every event once. A counter at 5 that meets a failed packet in its read's
-cycle is read as 5 and holds 1 after it. REVISION at 0x01 reads 1. In
-revision 0 (release 1.4.1 and earlier) only a write clears, to 0, and an
-event in its cycle is lost, and 0x01 reads 0. The model of both revisions
-is ``model/registers.py``. The change is made in metal alone on the
-released layout (integration notes, section Metal revision 1).
+tag, up to one a lane) and the context engine (a discarded symbol). In
+metal revision 1 a read of a counter returns the count before that edge and
+restarts the counter from the events of the same cycle, and a write does the
+same without returning it, so that a series of reads sees every event once.
+A counter at 5 that meets a failed packet in its read's cycle is read as 5
+and holds 1 after it. REVISION at 0x01 reads 1. In revision 0 (release 1.4.1
+and earlier) only a write clears, to 0, and an event in its cycle is lost,
+and 0x01 reads 0. The model of both revisions is ``model/registers.py``.
+
+Release 1.5 brought revision 1 as a metal-only ECO on the routed top of
+release 1.4.1 (integration notes, "Metal revision 1"). From release 2.0 it is
+in the RTL, and both levels are synthesized with it.
 
 Resets
 ------
@@ -730,7 +736,9 @@ releases 1.0 to 1.3 are built on it. Release 1.4 is a derivative outline of
 2,268.00 by 1,890.00 um (4.29 mm2), because the top's cells fill under a
 third of what the freeze die leaves around the macros. The RTL and the
 lane's layout do not change with it. After the freeze, an RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. Release 2.0 keeps the
+outlines, floorplans and pin plans of release 1.4.1, and its one RTL change
+is metal revision 1 of the register file.
 
 Clocks and test
 ---------------
@@ -739,15 +747,39 @@ Clocks and test
 to the hub and branches to the four lane clock pins, the bank channels and
 the port registers. The banks' clock pins are taken about 0.5 ns earlier
 than the channel registers, because the SRAM inputs need about 1.0 ns of
-hold at the slow corner while their setup is negative. Each SRAM clock pin
-is taken from an upper net of the tree through a branch buffer placed at
-that net's driver, so the long wire to the SRAM never loads the tree net
-and the registers below it stay balanced. Each lane clock pin gets a delay
-buffer beside it, so that the lane's registers, at the pin's arrival plus
-the insertion delay that the lane's budget figures give, clock with the
-mean of the top's registers at the slow corner; the lanes' outputs and
-inputs are budgeted from that instant. ``reg_clk`` has its own small tree
-at the east end.
+hold at the slow corner while their address setup is negative. Each SRAM
+clock pin is taken from an upper net of the tree through a branch buffer
+placed at that net's driver, so the long wire to the SRAM never loads the
+tree net and the registers below it stay balanced. Each lane clock pin gets
+a delay buffer beside it, so that the lane's registers, at the pin's
+arrival plus the insertion delay that the lane's budget figures give, clock
+with the mean of the top's registers at the slow corner; the lanes' outputs
+and inputs are budgeted from that instant. ``reg_clk`` has its own small
+tree at the east end.
+
+At 6.25 ns the period is tightest at the ports and at the SRAMs. The figures
+below are at the slow corner, with the 0.2 ns setup uncertainty taken off the
+period. The port delays keep their absolute values from the 140 MHz grade,
+so a bin input has 3.15 ns from its pin to the west station register
+(6.25 - 0.2 - 2.9), and the east output register has 2.45 ns to an ``out_``
+pin (6.25 - 0.2 - 3.6).
+
+==================================  ==========================  =======================
+SRAM path                           data out after the clock    margin before the lead
+==================================  ==========================  =======================
+bank ``A_DOUT`` to the bank output  5.15 to 5.46 ns             0.32 to 0.64 ns
+register
+table ``A_DOUT`` to its read        5.26 to 5.57 ns             0.21 to 0.53 ns
+register
+==================================  ==========================  =======================
+
+The data-out times run from light to full load on ``A_DOUT`` and include the
+5% late derate. The SRAM clocks' lead of 0.5 ns comes on top of these
+margins. On the inputs the lead is paid once more: the SRAMs need a setup of
+-0.74 to -0.20 ns at ``A_ADDR`` and +0.32 to +0.97 ns at ``A_MEN`` and
+``A_WEN``, so the bank request register has 6.25 - 0.2 - 0.5 - 0.97 =
+4.58 ns to the slowest pin. The lead therefore stays at 0.5 ns in release
+2.0.
 
 Every flip-flop is scanned. Each lane has four chains on ``scan_in[3:0]``
 and ``scan_out[3:0]``. The top has three chains on ``clk`` and one on
