@@ -155,6 +155,26 @@ ports                      input delay (min, max)       output delay (min, max)
 Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with a
 10 fF load.
 
+Read latency
+------------
+
+A lane's read of a bank word returns six ``clk`` cycles after its request
+when no other lane reads that bank, in both grades, for every lane and
+bank. ``make check-latency`` measured this on the RTL of release 2.0 with
+one read in flight, against the specification's bound of 7 cycles:
+
+====  ======  ======  ======  ======  ======  ======  ======  ======
+lane  bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7
+====  ======  ======  ======  ======  ======  ======  ======  ======
+0     6       6       6       6       6       6       6       6
+1     6       6       6       6       6       6       6       6
+2     6       6       6       6       6       6       6       6
+3     6       6       6       6       6       6       6       6
+====  ======  ======  ======  ======  ======  ======  ======  ======
+
+With all four lanes on one bank the arbiter serves them in turn, and the
+last read returns after 27 to 30 cycles (lane 0 to lane 3).
+
 Test
 ----
 
@@ -478,10 +498,21 @@ Results
 ~~~~~~~
 
 The tables below are the budget report of ``make pool-flat``, made by
-``scripts/budget_table.py`` and kept in ``runs/``. The margins measured on
-the release 2.0 layouts are in the budget table below.
+``scripts/budget_table.py`` and kept in ``runs/``. They are those of
+release 2.0 (lane-r6 and pool-r14 at 6.25 ns).
 
 .. include:: ../runs/pool-flat-budgets.rst
+
+On the layouts of release 2.0 both sides kept their share in every
+placement, mode and corner with release 1.4.1's budgets, and ``make
+check-budgets`` passed. At the slow corner in functional mode the top's side
+kept at least +0.238 ns (``pkt`` of ``u_lane0``) and the lane's +0.598 ns
+(``pkt`` of ``u_lane1``); for hold at the fast corner the top kept +0.085 ns
+(``blk`` of ``u_lane1``) and the lane +0.094 ns (``pkt`` of ``u_lane2``).
+The lane side lost about the 0.892 ns of the shorter period, as planned.
+The top side's least setup margin fell from +0.586 ns because the top was
+placed and routed again, not because of the period, and it stays inside
+the budget.
 
 On the layouts of release 1.4.1 (lane-r5 and pool-r13 with its ECO stage,
 at 7.142 ns) both sides kept their share in every placement, mode and

@@ -18,7 +18,8 @@ Clocks and resets
 ==============  ===  =====  ==================================================
 port            dir  width  meaning
 ==============  ===  =====  ==================================================
-``clk``         in   1      main clock, 140 MHz (7.142 ns); 25 MHz in scan shift
+``clk``         in   1      main clock, 160 MHz (6.25 ns; 140 MHz grade 7.142 ns);
+                            25 MHz in scan shift
 ``rst_n``       in   1      reset of the ``clk`` domain, active low, asserted
                             asynchronously, released through a synchronizer
 ``reg_clk``     in   1      register port clock, 25 MHz, asynchronous to ``clk``
@@ -176,8 +177,8 @@ handshake, since each edge crosses a two-flop synchronizer.
 Register map
 ~~~~~~~~~~~~
 
-This is the map of releases 1.5 and 2.0 (metal revision 1). The parts of release
-1.4.1 and earlier differ at two points, given after the table.
+This is the map of releases 1.5 and 2.0 (metal revision 1). The parts of
+release 1.4.1 and earlier differ at two points, given after the table.
 
 ==========  =====================  ======  ==========  ==========================================
 address     name                   access  reset       content
@@ -356,7 +357,8 @@ Clock, reset and test
 ==============  ===  =====  ==================================================
 port            dir  width  meaning
 ==============  ===  =====  ==================================================
-``clk``         in   1      main clock, 140 MHz, 25 MHz in scan shift
+``clk``         in   1      main clock, 160 MHz (140 MHz grade), 25 MHz in
+                            scan shift
 ``rst_n``       in   1      reset, active low, sampled at each rising edge of
                             ``clk``
 ``scan_en``     in   1      scan shift enable
