@@ -27,3 +27,6 @@ pool-r12,2026-12-22,decoder_pool,eco,0.485,0.000,0.130,383,0,2985203,"Smaller ou
 pool-r13,2026-12-23,decoder_pool,eco,0.426,0.000,0.127,817,0,2982155,"Rebuilt from the tree stage on pool-r12's placement: each lane's clk pin gets a delay buffer so that the lane's registers clock with the top's; 1,031 hold cells, output merge 68; clock skew 0.275, port skew 0.088 ns; slacks are the sign-off's; open on the control mutants only."
 eco-read-clear,2026-12-23,decoder_pool,eco,0.239,0.000,0.127,,0,2982155,"Metal revision 1 on the routed top of pool-r13 (counters that clear on read, REVISION): 19 spares, 60 nets, only Metal1 to Metal3 and Via1, Via2 change; its own sign-off OPEN on the control mutants only, frozen and goals passing; flat func setup +0.042 ns on the ILLEGAL_TAGS clear path."
 release-1.5,2026-12-23,decoder_pool,eco,0.239,0.000,0.127,,0,2982155,"Clean clone of aea12b6: make -j4 signoff exit 0 in 126 min (lane PASS, top and ECO OPEN on control mutants only, every figure as records pool-r13 and eco-read-clear), eco-drc, handoff and eco-handoff passed; make ci 734 s."
+trial-160,2026-12-23,decoder_pool,cts,0.246,0.000,0.099,1119,,2976298,"Both levels synthesized at 6.25 ns and taken through release 1.4.1's flow on its floorplans: no endpoint failed at either level after the tree stage's repair; flat timing on the routed layouts failed on four ready queue endpoints (-0.044 ns), closed by a setup repair margin of 0.25 ns; overflow from the route stage; flow's own slacks."
+lane-r6,2026-12-23,decoder_lane,final,0.740,0.000,0.085,,0,213811,"The lane at 6.25 ns on its locked outline: 62.3% full, 183 um2 over lane-r5; slacks are the sign-off's; whole sign-off PASS."
+pool-r14,2026-12-23,decoder_pool,eco,0.353,0.000,0.106,1487,0,2994676,"The top at 6.25 ns on release 1.4.1's plan with setup repaired to 0.25 ns: flat func +0.192 / +0.096 ns, 883 hold cells, 133.7 mW, clock skew 0.232, port skew 0.100 ns; overflow misses the 817-track gate, no marker after detailed routing; slacks are the sign-off's; open on the control mutants only."
