@@ -218,3 +218,12 @@ handoff-trials: $(HANDOFF_FILES)
 	! { $(call handoff_model,decoder_pool,$(HANDOFF_TRIALS)/decoder_pool_slow.lib,$(HANDOFF_TRIALS)/model); }
 	! { $(call handoff_read,decoder_pool,slow,$(HANDOFF_TRIALS)/decoder_pool_func_slow.sdc,$(HANDOFF_TRIALS)/sdc_read.log); }
 	@echo "trials: each check failed on its damaged view"
+
+# Outline and pins of both abstracts against another release's hand-off
+# folder, such as that of the release whose floorplan a new spin keeps
+.PHONY: check-abstracts
+check-abstracts: $(HANDOFF_FILES)
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "check-abstracts: set ABSTRACT_REFERENCE to a hand-off folder"; exit 1; }
+	for level in decoder_lane decoder_pool; do \
+	    python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
+	done
