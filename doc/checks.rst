@@ -582,6 +582,24 @@ capture with the top's registers (design review C30).
    budget_table: 480 rows from 4 runs, wrote build/checks/budgets/flat_budgets.rst
    budget_table: PASS, both sides keep their share in 4 runs, 4 lanes and 8 port groups, setup and hold
 
+Abstracts against an earlier release
+------------------------------------
+
+A spin that keeps an earlier release's floorplan must keep its abstracts'
+outlines and pins, so that the chip's floorplan and routing to the blocks
+do not change. ``make check-abstracts ABSTRACT_REFERENCE=FOLDER`` compares
+each level's hand-off LEF with the one in another release's hand-off
+folder: the outline, the pin names, each pin's direction and use, and the
+layer and rectangles of every pin shape. Antenna figures are left out,
+since they follow the wiring behind a pin. It fails on any difference, on a
+file with no outline or no pin, and when no reference folder is given.
+
+It was seen to fail on a copy of the lane's abstract with ``rd_valid``
+moved by 0.42 um, and on the lane's abstract against the top's. Release
+2.0's abstracts equal release 1.4.1's: 399 pins of the lane on 588.96 by
+593.46 um and 362 of the top on 2,268 by 1,890 um, each with the same
+shapes.
+
 Checks in CI
 ------------
 
