@@ -30,3 +30,4 @@ release-1.5,2026-12-23,decoder_pool,eco,0.239,0.000,0.127,,0,2982155,"Clean clon
 trial-160,2026-12-23,decoder_pool,cts,0.246,0.000,0.099,1119,,2976298,"Both levels synthesized at 6.25 ns and taken through release 1.4.1's flow on its floorplans: no endpoint failed at either level after the tree stage's repair; flat timing on the routed layouts failed on four ready queue endpoints (-0.044 ns), closed by a setup repair margin of 0.25 ns; overflow from the route stage; flow's own slacks."
 lane-r6,2026-12-23,decoder_lane,final,0.740,0.000,0.085,,0,213811,"The lane at 6.25 ns on its locked outline: 62.3% full, 183 um2 over lane-r5; slacks are the sign-off's; whole sign-off PASS."
 pool-r14,2026-12-23,decoder_pool,eco,0.353,0.000,0.106,1487,0,2994676,"The top at 6.25 ns on release 1.4.1's plan with setup repaired to 0.25 ns: flat func +0.192 / +0.096 ns, 883 hold cells, 133.7 mW, clock skew 0.232, port skew 0.100 ns; overflow misses the 817-track gate, no marker after detailed routing; slacks are the sign-off's; open on the control mutants only."
+release-2.0,2026-12-23,decoder_pool,eco,0.353,0.000,0.106,1487,0,2994676,"Clean clone of 02aedaf: make -j4 signoff exit 0 in 92 min (lane PASS, top OPEN on control mutants only, DEF and netlists byte for byte those of lane-r6 and pool-r14), pool-drc-extra, check-drc-assembled and handoff passed, abstracts equal release 1.4.1's; make ci 656 s."
