@@ -125,6 +125,12 @@ Not checked
 We did not build any of the three changes, so the figures in the last
 table are sums of the delays read here, not timing runs. The slow corner
 and functional mode were not run again (the budget tables give them). The
-new layouts of the 6.25 ns constraints were not read. Their lane and top
-constraints keep the same minimums at ``scan_in`` (0.2 ns in shift, 0.036
-ns in the lane's functional mode), so the same split applies.
+constraints at 6.25 ns keep the same minimums at ``scan_in`` (0.2 ns in
+shift, 0.036 ns in the lane's functional mode), so the same split applies.
+
+On the layouts of release 2.0 (pool-r14) the budget table gives the top's
+side +0.121 ns of hold at ``u_lane0``'s scan inputs in shift mode at the
+fast corner (+0.172, +0.261 and +0.214 ns at the other lanes), and the
+lane's side +0.203 ns. That path was not traced again, and none of the
+changes above was made, so the margin still rests on the placement of the
+top's port buffers.
