@@ -934,3 +934,13 @@ it.
      - low
      - They count as clock tree.
      - ``make cell-area``
+   * - C41
+     - Found on the way: ``make pool-drc-extra`` runs the top's sign-off
+       configuration, which names the lane's sign-off report, but make does
+       not know of that file. In a copy of the release run's layouts with
+       no lane sign-off the run stopped after 352 s on the missing report.
+     - low
+     - None in make, since the report comes from the sign-off command and
+       not from a make rule: the target is run after ``make signoff`` or
+       the lane's own sign-off, and the release record says so.
+     - record release-2.0
