@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=sustained +period_ns=6.25",
-      "+test=sf_rate_sweep +period_ns=7.142",
+      "+test=sf_rate_sweep +then=phy_packets +period_ns=7.142",
       "+test=lane_hop +period_ns=7.142",
       "+test=backpressure +then=pool_halves +hold +period_ns=7.142",
       "+test=bank_contention +period_ns=7.142",

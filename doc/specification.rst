@@ -104,7 +104,8 @@ Hamming codewords
 ~~~~~~~~~~~~~~~~~
 
 A nibble d (bits d3 d2 d1 d0, d3 the most significant) is sent as the
-codeword c[0..cols-1] = d3 d2 d1 d0 followed by the parity bits:
+codeword c[0..cols-1] = d0 d1 d2 d3, least significant data bit first,
+followed by the parity bits:
 
 =======  ==========================================================
 rate     parity bits c[4] onward
@@ -117,6 +118,7 @@ rate     parity bits c[4] onward
 
 The 4/5 code is a single parity over all four data bits, not a shortened
 (8,4) code. The nibbles of a block are codewords 0 to rows - 1 in that order.
+For example, nibble 0011 at rate 4/8 is sent as c[0..7] = 1100 0101.
 
 Nibble stream
 ~~~~~~~~~~~~~
@@ -130,7 +132,8 @@ nibble  content
 0       payload length, bits 7 to 4
 1       payload length, bits 3 to 0
 2       coding rate (bits 3 to 1, 1 to 4) and CRC flag (bit 0)
-3       header checksum bit 4 (bit 0 of the nibble, bits 3 to 1 zero)
+3       header checksum bit 4 (bit 0 of the nibble; bits 3 to 1 are
+        sent as zero and ignored)
 4       header checksum bits 3 to 0
 ======  =========================================================
 
@@ -167,11 +170,25 @@ CRC
 ~~~
 
 The payload CRC is CRC-16 with polynomial 0x1021, initial value 0x0000, no
-reflection and no final XOR, over the dewhitened payload bytes in order. The
-paper cited above also XORs the last two payload bytes into the register.
-The pool does not: that needs the last two bytes, which a block boundary can
-separate from the rest, and the decoder state has no room for them. A
-transmitter for this pool therefore sends the plain CRC.
+reflection and no final XOR. For a payload of N bytes b[0] to b[N-1] the
+transmitter sends
+
+    R = CRC16(b[0] .. b[N-3]) XOR (b[N-2] << 8 | b[N-1])
+
+as four nibbles, least significant first. A missing byte and the CRC of no
+bytes count as zero, so a 1-byte payload sends R = b[0]. For example, the
+payload 0x12 0x34 0x56 sends R = 0x3273 XOR 0x3456 = 0x0625 (nibbles 5, 2,
+6, 0).
+
+The decoder does not keep the last two bytes apart, because a block
+boundary can separate them from the rest and the decoder state has no room
+for them. It keeps the plain CRC C of all N bytes, CRC16(b[0] .. b[N-1]),
+which it can update one byte at a time. R is the one value whose own CRC
+over its two bytes (high byte first) equals C, so R = C x^-16 modulo the
+polynomial. When the last payload byte is complete the decoder forms R from
+C by 16 divisions by x, each of which shifts right by one and, if bit 0 was
+set, XORs in 0x1021 first and sets bit 15. In the example C = 0xDE61, which
+is also the CRC of the bytes 0x06 0x25.
 
 Soft demapping
 --------------
@@ -394,10 +411,12 @@ bits       width   field
                    nibbles received
 17:10      8       ``length``: payload length in bytes, 0 when no packet is in
                    progress; while ``wait_crc``, bits 13:10 hold nibble 7 of the
-                   held last word
+                   held last word and bits 17:14 are zero
 18         1       ``crc_enabled``
-34:19      16      ``crc``: CRC register; while ``wait_crc``, the computed CRC
-                   XORed with the CRC nibbles received so far
+34:19      16      ``crc``: CRC register, updated at every payload byte whether
+                   or not the CRC flag is set; while ``wait_crc``, the CRC that
+                   the transmitter's rule expects (R under "CRC") XORed with
+                   the CRC nibbles received so far
 62:35      28      ``carry``: nibbles 0 to 6 of the unfinished word, nibble n in
                    bits 4n+38 to 4n+35, zero beyond the word's fill
 63         1       ``wait_crc``: the payload is complete and its last word is
@@ -408,7 +427,8 @@ While ``wait_crc`` is clear, the word's fill is ``index mod 8`` nibbles and
 the byte index is ``index >> 1``. When the last payload nibble is consumed
 with the CRC flag set, the state enters ``wait_crc``: the held word is the
 zero-padded last word, its nibbles 0 to 6 in ``carry`` and nibble 7 in
-``length[3:0]``, ``index`` counts CRC nibbles from 0, and each CRC nibble n
+``length[3:0]``, ``crc`` takes the expected CRC R formed from the plain CRC
+as under "CRC", ``index`` counts CRC nibbles from 0, and each CRC nibble n
 received is XORed into ``crc`` at bits 4n+3 to 4n. After the fourth,
 ``crc_ok`` is ``crc == 0``. A packet that ends sets the whole state to zero,
 so later payload blocks of that context are discarded.

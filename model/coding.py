@@ -61,6 +61,29 @@ def crc16(data, crc=0):
     return crc
 
 
+def crc16_phy(data):
+    """The payload CRC that the PHY sends: CRC-16 of all bytes but the last two, XORed with those two
+
+    A missing byte counts as zero, so a 1-byte payload sends the byte itself.
+    """
+    data = bytes(data)
+    last = bytes(2 - min(len(data), 2)) + data[-2:]
+    return crc16(data[:-2]) ^ (last[0] << 8 | last[1])
+
+
+def crc16_phy_of_plain(crc):
+    """The PHY's payload CRC from the plain CRC-16 of all the payload's bytes
+
+    That is the plain CRC times x^-16 modulo the polynomial, so it is divided by x sixteen times.
+    """
+    for _ in range(16):
+        if crc & 1:
+            crc = ((crc ^ 0x1021) >> 1) | 0x8000
+        else:
+            crc >>= 1
+    return crc
+
+
 # Header
 
 def header_checksum(n0, n1, n2):
@@ -93,7 +116,8 @@ def header_is_valid(nibbles):
 
 def codeword(nibble, rate):
     d0, d1, d2, d3 = ((nibble >> i) & 1 for i in range(4))
-    data = [d3, d2, d1, d0]
+    # Least significant data bit first
+    data = [d0, d1, d2, d3]
 
     # 4/5 is a plain parity over the nibble, not the first bit of the longer codes
     if rate == 0:

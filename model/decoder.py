@@ -6,6 +6,7 @@ from coding import (
     HEADER_NIBBLES,
     HEADER_RATE,
     block_shape,
+    crc16_phy_of_plain,
     crc16_update,
     header_is_valid,
     kept_bit_of,
@@ -102,7 +103,9 @@ class DecoderState:
         if self.index == 2 * self.length:
             word = self.carry | plain << (4 * position)
             if self.crc_enabled:
+                # From here on crc holds the CRC that the PHY sends, XORed with the CRC nibbles received
                 self.wait_crc = True
+                self.crc = crc16_phy_of_plain(self.crc)
                 self.index = 0
                 self.carry = word & ((1 << CARRY_WIDTH) - 1)
                 self.length = word >> 28

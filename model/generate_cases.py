@@ -185,6 +185,18 @@ def sustained():
     return finish(case, lines)
 
 
+def balanced(packets):
+    """Packets on lanes, longest first to the lightest lane"""
+    load = [0] * LANES
+    lanes = [[] for _ in range(LANES)]
+    sized = [(len(packet_symbols(p)) << p.sf, p) for p in packets]
+    for beats, packet in sorted(sized, key=lambda entry: -entry[0]):
+        lane = load.index(min(load))
+        load[lane] += beats
+        lanes[lane].append(packet)
+    return lanes
+
+
 def sf_rate_sweep():
     case = Case("sf_rate_sweep", 2)
     # Picks per rate, then lengths and CRC flags
@@ -205,20 +217,11 @@ def sf_rate_sweep():
                 packets.append(case.packet(context, sf, rate, length, crc))
                 context += 1
 
-    # Longest packets first, to the lightest lane
-    load = [0] * LANES
-    lanes = [[] for _ in range(LANES)]
-    sized = [(len(packet_symbols(p)) << p.sf, p) for p in packets]
-    for beats, packet in sorted(sized, key=lambda entry: -entry[0]):
-        lane = load.index(min(load))
-        load[lane] += beats
-        lanes[lane].append(packet)
-
     def gaps(rng):
         return rng.randrange(1, 4) if rng.random() < 0.2 else 0
 
     streams = []
-    for lane, lane_packets in enumerate(lanes):
+    for lane, lane_packets in enumerate(balanced(packets)):
         lane_streams = [case.lines(p, lane, noisy, gaps) for p in lane_packets]
         streams.append(round_robin(lane_streams))
     return finish(case, round_robin(streams), clean=False)
@@ -659,9 +662,34 @@ def pool_words():
     return finish(case, round_robin(streams))
 
 
+def phy_packets():
+    case = Case("phy_packets", 17)
+
+    # At every SF and rate a 1-byte packet with CRC (contexts 48 to 71) and one with CRC whose payload
+    # spans two payload blocks and whose CRC nibbles straddle the boundary into a third (contexts 72 to
+    # 95), clean bins
+    packets = []
+    for sf in range(7, 13):
+        for rate in range(4):
+            number = 4 * (sf - 7) + rate
+            packets.append(case.packet(48 + number, sf, rate, 1))
+
+            # Payload nibble p is in payload block m for sf - 7 + (m - 1) sf <= p < sf - 7 + m sf, so block 2
+            # ends before p = 3 sf - 7. The CRC nibbles, p = 2 length to 2 length + 3, straddle that end when 1
+            # to 3 of them come before it.
+            boundary = 3 * sf - 7
+            length = case.rng.choice([n for n in range(boundary) if boundary - 3 <= 2 * n < boundary])
+            packets.append(case.packet(72 + number, sf, rate, length))
+
+    streams = []
+    for lane, lane_packets in enumerate(balanced(packets)):
+        streams.append(round_robin([case.lines(p, lane) for p in lane_packets]))
+    return finish(case, round_robin(streams))
+
+
 CASES = [sustained, sf_rate_sweep, lane_hop, backpressure, bank_contention, errors, reset_cases,
          registers, bank_hopping, lane_rotation, table_state, lane_llr, pool_halves, pool_contention,
-         pool_tags, pool_words]
+         pool_tags, pool_words, phy_packets]
 
 
 def main():

@@ -7,7 +7,7 @@ from coding import (
     bin_of_value,
     block_shape,
     codeword,
-    crc16,
+    crc16_phy,
     header_nibbles,
     interleave,
     whitening_sequence,
@@ -40,7 +40,7 @@ def payload_nibbles(packet):
         nibbles += [sent & 0xF, sent >> 4]
 
     if packet.crc:
-        crc = crc16(packet.payload) ^ packet.crc_error
+        crc = crc16_phy(packet.payload) ^ packet.crc_error
         nibbles += [(crc >> (4 * n)) & 0xF for n in range(4)]
     return nibbles
 

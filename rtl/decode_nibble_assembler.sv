@@ -49,6 +49,17 @@ module decode_nibble_assembler (
     return c;
   endfunction
 
+  // The PHY sends CRC16 of all bytes but the last two, XORed with those two bytes. That value is the plain
+  // CRC of all bytes times x^-16 modulo the polynomial, so the plain CRC is divided by x sixteen times.
+  function automatic logic [15:0] crc_expected(input logic [15:0] crc);
+    logic [15:0] c;
+    c = crc;
+    for (int b = 0; b < 16; b++) begin
+      c = c[0] ? {1'b1, c[15:1] ^ 15'h0810} : {1'b0, c[15:1]};
+    end
+    return c;
+  endfunction
+
   function automatic logic [4:0] header_checksum(input logic [3:0] n0, input logic [3:0] n1,
                                                  input logic [3:0] n2);
     return {n0[3] ^ n0[2] ^ n0[1] ^ n0[0],
@@ -170,6 +181,7 @@ module decode_nibble_assembler (
       if (payload_last && crc_enabled) begin
         // The last word is held in carry and length until the CRC nibbles have been checked
         wait_crc_next = 1'b1;
+        crc_next = crc_expected(crc_updated);
         carry_next = filled[6:0];
         length_next = {4'd0, filled[7]};
         index_next = 10'd0;

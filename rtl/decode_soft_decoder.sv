@@ -95,15 +95,15 @@ module decode_soft_decoder (
   assign fourth[3] = rate == 2'd0 ? $signed(llr[4]) : 5'sd0;
 
   // Pair sums
-  // Data bits c[0..3] are d3, d2, d1, d0, so data_high is indexed by {d3, d2} and data_low by
+  // Data bits c[0..3] are d0, d1, d2, d3, so data_high is indexed by {d3, d2} and data_low by
   // {d1, d0}; parity_high by {source of c[4], p1} and parity_low by {p2, p3}. Index 0 is zero.
   always_ff @(posedge clk) begin
-    data_high_sum[1] <= 6'($signed(llr[1]));
-    data_high_sum[2] <= 6'($signed(llr[0]));
-    data_high_sum[3] <= 6'($signed(llr[0])) + 6'($signed(llr[1]));
-    data_low_sum[1] <= 6'($signed(llr[3]));
-    data_low_sum[2] <= 6'($signed(llr[2]));
-    data_low_sum[3] <= 6'($signed(llr[2])) + 6'($signed(llr[3]));
+    data_high_sum[1] <= 6'($signed(llr[2]));
+    data_high_sum[2] <= 6'($signed(llr[3]));
+    data_high_sum[3] <= 6'($signed(llr[2])) + 6'($signed(llr[3]));
+    data_low_sum[1] <= 6'($signed(llr[0]));
+    data_low_sum[2] <= 6'($signed(llr[1]));
+    data_low_sum[3] <= 6'($signed(llr[0])) + 6'($signed(llr[1]));
     parity_high_sum[1] <= 6'($signed(llr[5]));
     for (int s = 1; s < 4; s++) begin
       parity_high_sum[2 * s] <= 6'(fourth[s]);

@@ -23,6 +23,8 @@ from coding import (  # noqa: E402
     codebook,
     codeword,
     crc16,
+    crc16_phy,
+    crc16_phy_of_plain,
     deinterleave,
     gray,
     header_checksum,
@@ -38,7 +40,7 @@ from context_engine import ContextFill  # noqa: E402
 from decoder import DecoderState, OutputWord, decode_block  # noqa: E402
 from demapper import bit_maxima, pack_llrs, symbol_llrs, symbol_word, unpack_llrs  # noqa: E402
 from pool import DecoderPool  # noqa: E402
-from transmitter import Packet, packet_blocks, packet_symbols  # noqa: E402
+from transmitter import Packet, packet_blocks, packet_symbols, payload_nibbles  # noqa: E402
 
 CONTEXT = 9
 
@@ -79,10 +81,16 @@ class Codes(unittest.TestCase):
         for rate, parity in self.PARITY.items():
             for nibble in range(16):
                 d = [(nibble >> i) & 1 for i in range(4)]
-                self.assertEqual(codeword(nibble, rate), [d[3], d[2], d[1], d[0]] + parity(d))
+                self.assertEqual(codeword(nibble, rate), d + parity(d))
+
+    def test_data_bits_least_significant_first(self):
+        # Nibble 0011: d0 = d1 = 1, sent as c[0..7] = 1100 0101 at 4/8
+        self.assertEqual(codeword(0b0011, 3), [1, 1, 0, 0, 0, 1, 0, 1])
+        self.assertEqual(codeword(0b0011, 0), [1, 1, 0, 0, 0])
+        self.assertEqual(codeword(0b0001, 2), [1, 0, 0, 0, 1, 0, 1])
 
     def test_rate_4_5_is_plain_parity(self):
-        self.assertEqual(codeword(0x8, 0), [1, 0, 0, 0, 1])
+        self.assertEqual(codeword(0x8, 0), [0, 0, 0, 1, 1])
         for nibble in (0x7, 0x8, 0x9):
             self.assertEqual(soft_decode(hard_llrs(codeword(nibble, 0)), 0), nibble)
 
@@ -113,9 +121,9 @@ class Codes(unittest.TestCase):
 
     def test_tie_goes_to_lowest_nibble(self):
         self.assertEqual(soft_decode([0] * 8, 3), 0)
-        # 0x0 and 0x8 differ in two bits at 4/5, so erasing both leaves a tie
+        # 0x0 and 0x8 differ in two bits at 4/5 (c[3] and the parity), so erasing both leaves a tie
         llrs = hard_llrs(codeword(0x8, 0))
-        llrs[0] = llrs[4] = 0
+        llrs[3] = llrs[4] = 0
         self.assertEqual(soft_decode(llrs, 0), 0x0)
 
 
@@ -174,6 +182,41 @@ class Checks(unittest.TestCase):
     def test_crc_check_value(self):
         self.assertEqual(crc16(b"123456789"), 0x31C3)
         self.assertEqual(crc16(b""), 0)
+
+    def test_phy_crc(self):
+        # CRC16 of all bytes but the last two, XORed with those two
+        self.assertEqual(crc16(b"\x12"), 0x3273)
+        self.assertEqual(crc16_phy(b"\x12\x34\x56"), 0x3273 ^ 0x3456)
+        self.assertEqual(crc16_phy(b"\x12\x34\x56"), 0x0625)
+        self.assertEqual(crc16_phy(b"\x12\x34"), 0x1234)
+        # A missing byte and the empty CRC count as zero
+        self.assertEqual(crc16_phy(b"\xB6"), 0x00B6)
+        self.assertEqual(crc16_phy(b""), 0)
+
+    def test_phy_crc_from_plain_crc(self):
+        # The plain CRC of the bytes equals the plain CRC from zero over the PHY's CRC
+        self.assertEqual(crc16(b"\x12\x34\x56"), 0xDE61)
+        self.assertEqual(crc16(b"\x06\x25"), 0xDE61)
+        self.assertEqual(crc16_phy_of_plain(0xDE61), 0x0625)
+        self.assertEqual(crc16(b"\xB6"), 0xC71D)
+        self.assertEqual(crc16_phy_of_plain(0xC71D), 0x00B6)
+        self.assertEqual(crc16_phy_of_plain(0), 0)
+
+        rng = random.Random(17)
+        for length in range(1, 12):
+            for _ in range(50):
+                data = bytes(rng.getrandbits(8) for _ in range(length))
+                sent = crc16_phy(data)
+                self.assertEqual(crc16_phy_of_plain(crc16(data)), sent, data.hex())
+                self.assertEqual(crc16(sent.to_bytes(2, "big")), crc16(data), data.hex())
+
+    def test_crc_nibbles_sent(self):
+        # Four nibbles of the PHY's CRC, least significant first, after the whitened payload
+        self.assertEqual(payload_nibbles(Packet(0, 7, 0, b"\x12\x34\x56"))[6:], [5, 2, 6, 0])
+        self.assertEqual(payload_nibbles(Packet(0, 7, 0, b"\xB6"))[2:], [6, 0xB, 0, 0])
+        self.assertEqual(payload_nibbles(Packet(0, 7, 0, b"\xB6", crc_error=0x0100))[2:],
+                         [6, 0xB, 1, 0])
+        self.assertEqual(len(payload_nibbles(Packet(0, 7, 0, b"\xB6", crc=False))), 2)
 
     def test_header_checksum(self):
         # Length 0x12, 4/5, CRC on: n0 = 1, n1 = 2, n2 = 3, checksum 10100
@@ -296,10 +339,10 @@ class EndToEnd(unittest.TestCase):
                     self.assertEqual(pool.states[CONTEXT], 0)
 
     def test_nibble_stream(self):
-        crc = crc16(b"\x12")
+        # A 1-byte payload sends the byte itself as its CRC
         blocks = packet_blocks(Packet(0, 7, 0, b"\x12"))
         self.assertEqual(blocks[0], header_nibbles(1, 0, True))
-        self.assertEqual(blocks[1], [0xD, 0xE] + [(crc >> (4 * n)) & 0xF for n in range(4)] + [0])
+        self.assertEqual(blocks[1], [0xD, 0xE] + [2, 1, 0, 0] + [0])
         self.assertEqual(len(blocks), 2)
 
         blocks = packet_blocks(Packet(0, 9, 1, b"\x00\x00\x00", crc=False))
@@ -328,11 +371,42 @@ class EndToEnd(unittest.TestCase):
         self.assertEqual(state.index, 1)
         self.assertEqual(state.length, 0)
         self.assertEqual(state.carry, 0xE71C35A)
-        self.assertEqual(state.crc, crc16(payload) ^ (crc16(payload) & 0xF))
+        # The CRC that the PHY sends, XORed with the first CRC nibble received
+        sent = crc16_phy(payload)
+        self.assertEqual(state.crc, sent ^ (sent & 0xF))
 
         pool.run(lines[14:])
         self.assertEqual(pool.outputs[CONTEXT], words_of(payload))
         self.assertEqual(pool.states[CONTEXT], 0)
+
+    def test_crc_state_entering_wait_crc(self):
+        for payload, sent in [(b"\x12\x34\x56", 0x0625), (b"\xB6", 0x00B6)]:
+            for crc_nibbles, ok in [(sent, True), (crc16(payload), False)]:
+                state = DecoderState()
+                state.start(len(payload), True)
+                outputs = []
+                for nibble in payload_nibbles(Packet(0, 7, 0, payload, crc=False)):
+                    state.consume(nibble, outputs)
+                self.assertTrue(state.wait_crc)
+                self.assertEqual(state.crc, sent, payload.hex())
+                for n in range(4):
+                    state.consume((crc_nibbles >> (4 * n)) & 0xF, outputs)
+                    if n < 3:
+                        self.assertEqual(state.crc, sent ^ (crc_nibbles & ((1 << (4 * n + 4)) - 1)))
+                self.assertEqual(outputs, words_of(payload, crc_ok=ok), (payload.hex(), ok))
+                self.assertEqual(state.pack(), 0)
+
+    def test_every_sf_and_rate_1_byte_and_multi_block(self):
+        for sf in range(7, 13):
+            for rate in range(4):
+                for length in (1, 3 * sf // 2):
+                    payload = bytes(range(0xA0, 0xA0 + length))
+                    packet = Packet(CONTEXT, sf, rate, payload)
+                    if length > 1:
+                        self.assertGreaterEqual(len(packet_blocks(packet)), 3)
+                    pool = self.decode(packet)
+                    self.assertEqual(pool.outputs[CONTEXT], words_of(payload), (sf, rate, length))
+                    self.assertEqual(pool.states[CONTEXT], 0)
 
     def test_crc_failure(self):
         payload = b"\x10\x20\x30\x40\x50"
@@ -484,7 +558,7 @@ class CommittedCases(unittest.TestCase):
 
     CASES = ["sustained", "sf_rate_sweep", "lane_hop", "backpressure", "bank_contention",
              "errors", "reset_reg", "registers", "bank_hopping", "lane_rotation", "table_state",
-             "lane_llr", "pool_halves", "pool_contention", "pool_tags", "pool_words"]
+             "lane_llr", "pool_halves", "pool_contention", "pool_tags", "pool_words", "phy_packets"]
 
     def test_cases_match_model(self):
         for name in self.CASES:
