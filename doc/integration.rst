@@ -796,7 +796,8 @@ write a counter                clears to 0; the write   restarts from the
 A driver for revision 1 adds each read to its own total and never writes a
 counter. A read whose acknowledge a ``reg_rst_n`` reset takes away has
 still restarted the counter, so its count is lost unless ``reg_req`` stays
-high through the reset (interface description, "Resets").
+high through the reset (interface description, "Resets"). A request raised
+while ``reg_rst_n`` is asserted is taken only after the release.
 
 REVISION is the revision of the register map, so it reads 1 in both the
 140 MHz and the 160 MHz grade. Software and the chip team tell the grades

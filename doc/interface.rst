@@ -66,8 +66,9 @@ Rules for the source:
   SF and one rate;
 - symbols of different packets may interleave freely on a stream, and a
   packet may move to another stream between symbols;
-- a packet's next symbol does not start, on any stream, before its previous
-  symbol's last beat has been accepted.
+- a context's next symbol, of the same packet or of a new one, does not
+  start on any stream before the context's previous symbol's last beat has
+  been accepted. Its first beat may move at the edge that accepts that beat.
 
 What the pool does with other input:
 
@@ -102,10 +103,11 @@ Ready falls:
 
 - while ``rst_n`` is asserted, and after its release until the context table
   has been cleared (at least 256 cycles);
-- at a symbol's last beat, until the context engine has reserved the
-  symbol's column. This is the only wait in normal operation. It lasts a few
-  cycles, unless both halves of the context are full (the decoders are
-  behind) or the ready-block queue is full (the output is stalled);
+- at a symbol's last beat, until the context engine has granted the
+  symbol's column. The grant is made while the symbol streams, so in normal
+  operation ready does not fall here. It waits only while both halves of the
+  context are full (the decoders are behind) or the ready-block queue is
+  full (the output is stalled);
 - when the station's buffers are full for the same reasons.
 
 No symbol whose beats were accepted with a legal tag is lost except as
@@ -171,8 +173,9 @@ All are on ``reg_clk``. The handshake has four phases:
 #. The requester lowers ``reg_req``. The inputs may then change.
 #. The pool lowers ``reg_ack``. The next request may start.
 
-An access takes up to about 12 ``reg_clk`` cycles in each direction of the
-handshake, since each edge crosses a two-flop synchronizer.
+An access takes at most 12 ``reg_clk`` cycles in each direction of the
+handshake, outside ``rst_n``, its sweep and ``reg_rst_n``, since each edge
+crosses a two-flop synchronizer.
 
 Register map
 ~~~~~~~~~~~~
@@ -272,7 +275,9 @@ its way to ``reg_clk``       and a read returns the value it read before the
 a counter read after the     returns the events counted since the sweep ended,
 sweep                        and restarts the count as any read does.
 ``reg_rst_n`` asserted       ``reg_ack`` falls and stays low until release.
-                             Decoding goes on. An access that the ``clk`` domain
+                             Decoding goes on. A request raised while
+                             ``reg_rst_n`` is asserted is not taken before the
+                             release. An access that the ``clk`` domain
                              has seen is performed once, even if ``reg_req``
                              falls during the reset; one that it has not seen
                              when ``reg_req`` falls is not performed, and which
@@ -289,7 +294,11 @@ sweep                        and restarts the count as any read does.
                              the later events. Software that must not lose
                              counts keeps ``reg_req`` high through a
                              ``reg_rst_n`` reset, or else takes the counter as
-                             unknown up to its next read.
+                             unknown up to its next read. If ``rst_n`` also
+                             meets a request held through a ``reg_rst_n``
+                             reset, the request is performed again after the
+                             sweep, as any request during ``rst_n``, and
+                             acknowledged with that value.
 ===========================  ===================================================
 
 After ``rst_n`` is released, beats of a symbol whose first beat was sent

@@ -18,9 +18,10 @@ module register_port (
 );
 
   // The request flop has no reset, so that a reg_clk reset does not withdraw a request which the clk side may
-  // already have performed. That access is then acknowledged after the release if reg_req is still high.
+  // already have performed. That access is then acknowledged after the release if reg_req is still high. A
+  // request that rises during the reset is not taken until the release.
   always_ff @(posedge reg_clk) begin
-    request_level <= reg_req;
+    request_level <= reg_req && (request_level || reg_rst_n);
   end
 
   // Command, frozen with the request

@@ -2019,6 +2019,141 @@ module decoder_pool_tb;
       fail("register reset sweep: no read cut by the reset kept its count, or none lost it");
   endtask
 
+  // Requests raised during a register port reset
+  //
+  // The register port's reg_clk logic is in reset while reg_rst_n is low, so a request that rises then must not be
+  // taken: the clk domain must not perform it and reg_ack must stay low. reg_rst_n falls between two edges, the
+  // request rises one edge later, is held for three edges and withdrawn, and reg_rst_n is released two edges after
+  // that. reg_req then stays low for a while, in which no acknowledge may come. A read of ILLEGAL_TAGS raised so
+  // must leave a known count for the next read, and a write of TABLE_ADDRESS must leave the value before it. Each
+  // is raised at the five phases of a phase step, so that the requests meet clk at every phase that the run can
+  // give at 6.25 ns.
+
+  localparam int RAISED_TAGS = 3;
+  localparam int RAISED_HOLD_EDGES = 3;
+  localparam int RAISED_RELEASE_EDGES = 2;
+  localparam int RAISED_QUIET_CYCLES = 16;
+
+  bit      raised_watch = 1'b0;
+  realtime raised_release_time = 0.0;
+
+  // Time from the last rising clk edge, which the bench's clock puts at clk_period / 2 and every period on
+  function automatic real clk_phase(input realtime at);
+    real offset;
+    offset = at - clk_period / 2.0;
+    return offset - clk_period * $floor(offset / clk_period);
+  endfunction
+
+  task automatic raise_in_reg_reset(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                    input string what, output real phase);
+    @(negedge reg_clk);
+    #(reg_clk_period / 4.0);
+    reg_rst_n = 1'b0;
+    raised_watch = 1'b1;
+    fork
+      // Request inside the reset, withdrawn before the release
+      begin
+        @(negedge reg_clk);
+        reg_req = 1'b1;
+        reg_write = write;
+        reg_address = address;
+        reg_write_data = data;
+        phase = clk_phase($realtime);
+        repeat (RAISED_HOLD_EDGES) @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_write = 1'($urandom);
+        reg_address = 8'($urandom);
+        reg_write_data = $urandom;
+        repeat (RAISED_RELEASE_EDGES) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        raised_release_time = $realtime;
+        repeat (RAISED_QUIET_CYCLES) @(negedge reg_clk);
+        raised_watch = 1'b0;
+      end
+
+      // reg_ack low throughout
+      begin
+        while (raised_watch) begin
+          if (reg_ack !== 1'b0 && !reg_rst_n)
+            fail($sformatf("reg_ack high while reg_rst_n is low, with a %s raised during the reset", what));
+          if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack rose %0.1f ns after the reg_rst_n release, with reg_req low since a %s %s",
+                           $realtime - raised_release_time, what, "raised and withdrawn during the reset"));
+          @(reg_ack, reg_rst_n, raised_watch);
+        end
+      end
+    join
+  endtask
+
+  // Illegal tags on bin0, one beat each, at SF 6, 13 and 6
+  task automatic send_raised_tags();
+    @(negedge clk);
+    for (int i = 0; i < RAISED_TAGS; i++) begin
+      present_illegal(0);
+      bin_sf[0] = i % 2 == 0 ? 4'd6 : 4'd13;
+      @(negedge clk);
+      while (!lane_accepted[0])
+        @(negedge clk);
+    end
+    idle_lane(0);
+    @(negedge reg_clk);
+    settle();
+    if (expected_illegal != longint'(RAISED_TAGS))
+      fail($sformatf("%0d illegal tags seen before the read raised during reg_rst_n, %0d sent", expected_illegal,
+                     RAISED_TAGS));
+  endtask
+
+  task automatic reg_reset_raised_requests();
+    logic [31:0] value;
+    longint origin;
+    int steps;
+    real phase;
+    string read_phases;
+    string write_phases;
+
+    // Known values: ILLEGAL_TAGS read to clear, TABLE_ADDRESS written and read back
+    @(negedge reg_clk);
+    expect_counter(REG_ILLEGAL_TAGS, "ILLEGAL_TAGS before the requests raised during reg_rst_n");
+    register_write(REG_TABLE_ADDRESS, 32'h0000_0021);
+    expect_register(REG_TABLE_ADDRESS, 32'h0000_0021, "TABLE_ADDRESS before the writes raised during reg_rst_n");
+
+    steps = phase_step_cycles();
+    origin = reg_cycle;
+    read_phases = "";
+    write_phases = "";
+    for (int k = 0; k < steps; k++) begin
+      // Read of a count of RAISED_TAGS
+      send_raised_tags();
+      while ((reg_cycle - origin) % steps != k)
+        @(negedge reg_clk);
+      raise_in_reg_reset(1'b0, REG_ILLEGAL_TAGS, $urandom, "read of ILLEGAL_TAGS", phase);
+      register_read(REG_ILLEGAL_TAGS, value);
+      if (value !== 32'(RAISED_TAGS))
+        fail({$sformatf("ILLEGAL_TAGS read %0d after a read of it raised and withdrawn during reg_rst_n, ", value),
+              $sformatf("which must leave the count of %0d (request %0.3f ns after a clk edge)", RAISED_TAGS, phase)});
+      counter_taken(REG_ILLEGAL_TAGS, value);
+      read_phases = {read_phases, k == 0 ? "" : ", ", $sformatf("%0.3f", phase)};
+
+      // Write over TABLE_ADDRESS
+      while ((reg_cycle - origin) % steps != k)
+        @(negedge reg_clk);
+      raise_in_reg_reset(1'b1, REG_TABLE_ADDRESS, 32'h0000_005A, "write of TABLE_ADDRESS", phase);
+      register_read(REG_TABLE_ADDRESS, value);
+      if (value !== 32'h0000_0021)
+        fail({$sformatf("TABLE_ADDRESS read %08h after a write of 0000005a raised and withdrawn ", value),
+              $sformatf("during reg_rst_n, which must leave 00000021 (request %0.3f ns after a clk edge)", phase)});
+      write_phases = {write_phases, k == 0 ? "" : ", ", $sformatf("%0.3f", phase)};
+    end
+    expect_counter(REG_ILLEGAL_TAGS, "ILLEGAL_TAGS after the reads raised during reg_rst_n");
+
+    note({$sformatf("reset_reg: %0d reads of ILLEGAL_TAGS (count %0d) and %0d writes of TABLE_ADDRESS ", steps,
+                    RAISED_TAGS, steps),
+          "raised during reg_rst_n and withdrawn before the release not taken, reg_ack low"});
+    note({"reset_reg: those requests rose ", read_phases, " ns (reads) and ", write_phases,
+          " ns (writes) after a rising clk edge"});
+    last_progress_cycle = cycle;
+  endtask
+
   // Main sequence
 
   initial begin
@@ -2126,9 +2261,10 @@ module decoder_pool_tb;
       check_finished_contexts();
     if (test_name == "reset_clk")
       cut_access_sweep();
-    if (read_clear_tests && test_name == "reset_reg")
+    if (read_clear_tests && test_name == "reset_reg") begin
       reg_cut_sweep();
-    else if (read_clear_tests && test_name != "reset_clk")
+      reg_reset_raised_requests();
+    end else if (read_clear_tests && test_name != "reset_clk")
       read_clear_sweeps();
 
     note($sformatf("test=%s: %0d words checked, %0d exact, %0d clk resets during traffic", test_name, words_seen,
