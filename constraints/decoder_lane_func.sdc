@@ -30,8 +30,9 @@ set outside [at_mean_arrival clk]
 # up to 500 um of buffered wire, two gates of its accept logic and 0.3 ns of
 # clock skew, about 1.5 ns. The lane holds its port registers, the input and
 # output buffers and the accept and enable logic behind its valid and ready
-# inputs, 2.4 ns at most. The outside gets 3.2 ns, which leaves each side
-# over 1 ns. The minimum is the fast clock-to-output with no wire.
+# inputs, 2.4 ns at most. The outside gets 3.2 ns, 1.7 ns over what the top
+# holds. At 6.25 ns the lane keeps 6.25 - 0.2 - 3.2 = 2.85 ns, 0.45 ns over
+# its 2.4 ns. The minimum is the fast clock-to-output with no wire.
 set hub_inputs [get_ports {wr_ready blk_valid blk_context* blk_half blk_sf* blk_rate* blk_header
                            blk_state* rd_ready rd_data_valid rd_data* done_ready pkt_ready}]
 set hub_outputs [get_ports {wr_valid wr_data* blk_ready rd_valid rd_bank* rd_row* done_valid done_block

@@ -97,13 +97,6 @@ set setup_margin 0.25
 # margins that the sign-off's own extraction may take back
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-# In shift mode rst_n passes the synchronizer and drives the reset tree
-# directly, within 7.0 ns of the mean clock arrival (about 1.9 ns). The
-# function mode sees only the synchronizer's last stage driving the tree,
-# so the flow bounds that path at 4.4 ns, which leaves the port and the
-# bypass multiplexer their share of the shift-mode bound.
-set reset_release {u_reset_sync.release_stages\[1\]*}
-set reset_tree_delay 4.4
 
 # Global and detailed route
 # Signals stay on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the

@@ -220,9 +220,6 @@ foreach port [all_outputs] {
     }
 }
 
-# Reset tree bound for shift mode
-set_max_delay $reset_tree_delay -ignore_clock_latency -from [get_cells $reset_release]
-
 # Setup at the slow corner, then hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
