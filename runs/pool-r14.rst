@@ -52,7 +52,8 @@ The gate is listed as missed (record trial-160, design review C38).
 Project checks on this layout, from ``make pool-flat checks`` in the
 project folder: read latency 6 cycles for every lane and bank, block-done
 beat at 31 cycles, the four-state reset, scan shift through all 20 chains
-(19 on ``clk`` with 1,970 flip-flops each, one on ``reg_clk`` with 55),
+(on ``clk`` the lanes' 16 chains of 496 flip-flops each and the top's 3
+of 1,970 each, and one on ``reg_clk`` with 55),
 spare cells, the IR sum (0.173% + 0.098% = 0.271%), the partition budgets
 and the stricter antenna deck. The trial ECO list of the top (``out_crc_ok``
 inverted through ``spare_merge_inv_0``) passed the metal-only ECO stage on
