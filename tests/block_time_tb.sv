@@ -115,10 +115,7 @@ module block_time_tb;
   function automatic logic [7:0] codeword(input logic [3:0] d, input int rate);
     logic [7:0] c;
     c = '0;
-    c[0] = d[3];
-    c[1] = d[2];
-    c[2] = d[1];
-    c[3] = d[0];
+    c[3:0] = d;
     if (rate == 0) begin
       c[4] = ^d;
     end else begin
