@@ -645,16 +645,16 @@ line                                effect
 Instance names are those of the level's final netlist, with hierarchy
 written with dots (``u_decoder.u_packet_queue.port[1]$_DFFE_PP_``). As an
 example, this list inverts the lane's ``pkt_crc_ok`` with a spare inverter
-placed between the CRC flag (``net1812``) and the port buffer::
+placed between the CRC flag (``net1750``) and the port buffer::
 
     level decoder_lane
     net eco_crc_ok_n
-    connect spare_q1_inv_0/A net1812
+    connect spare_q1_inv_0/A net1750
     connect spare_q1_inv_0/Y eco_crc_ok_n
-    connect output1812/A eco_crc_ok_n
+    connect output1750/A eco_crc_ok_n
     # The flag reaches the port buffer over Metal4.
     upper eco_crc_ok_n
-    upper net1812
+    upper net1750
 
 It is run with::
 
@@ -667,8 +667,8 @@ which works on a copy of the released database, the lane's
 points make at another folder of inputs. The list above, with its RTL
 patch, is the lane's trial ECO in ``tests/cases/eco_metal_lane/``, and
 ``tests/cases/eco_metal_pool/`` inverts the top's ``out_crc_ok`` in the same
-way through ``spare_merge_inv_0`` beside the output merge. Both are written
-for the netlists of release 2.0 and pass the stage, for example with
+way through ``spare_merge_inv_2`` beside the output merge. Both are written
+for the netlists of release 2.1 and pass the stage, for example with
 ``make eco-metal ECO=eco_metal_lane ECO_SOURCE=tests/cases/eco_metal_lane``.
 The stage is
 ``flow/eco_metal.tcl``. It reads the whole list before changing anything
