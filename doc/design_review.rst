@@ -944,3 +944,68 @@ it.
        not from a make rule: the target is run after ``make signoff`` or
        the lane's own sign-off, and the release record says so.
      - record release-2.0
+
+Faults against the cited PHY and the reset rule
+-----------------------------------------------
+
+A reading of the released function against the cited PHY and against the
+rule that no port takes a transfer while the logic behind it is in reset
+gave rows C42 to C45. The RTL of both levels changed, and both levels were
+laid out again (release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C42
+     - A clean SF7 packet from a LoRa transmitter with header nibbles 0,
+       3, 3, 0, 3: nibble 0011, sent at 4/8 as 1100 0101, was decided as
+       0100, the header read 0, 4, 4, 0, 4 and failed its checksum, and
+       the packet came out as one zero word with ``out_crc_ok`` = 0. The
+       specification had the codeword's data bits in the order d3 d2 d1
+       d0, where the PHY sends d0 first.
+     - high
+     - The codeword is d0 d1 d2 d3 and then the parity bits, in the
+       specification, the model and the soft decoder's pair sums.
+     - every run of both benches, on cases written again by the model
+       (each fails on the old RTL); the model's codebook tests
+   * - C43
+     - SF7, 4/5, payload 0x12 0x34 0x56 from a LoRa transmitter, which
+       sends the CRC as CRC16(0x12) XOR 0x3456 = 0x0625: the pool checked
+       the plain CRC of all three bytes (0xDE61) and gave ``out_crc_ok`` =
+       0, as for every standard packet with a CRC. The specification's
+       reason, no room in the state for the last two bytes, did not hold.
+     - high
+     - The sent value is the plain CRC times x^-16 modulo the
+       polynomial, so the lane divides the plain CRC by x sixteen times as
+       the state enters ``wait_crc``, with no state added.
+     - the bench runs with CRC packets at both levels, and phy_packets (a
+       1-byte packet and one whose CRC crosses into a third payload
+       block at every SF and rate) behind test=sf_rate_sweep; the model's
+       CRC tests against the direct formula for 1 to 11 bytes
+   * - C44
+     - With ILLEGAL_TAGS at 3, a read of it raised one ``reg_clk`` edge
+       after ``reg_rst_n`` fell and withdrawn before the release: the
+       ``clk`` side performed it, so the next read returned 0. A write of
+       0x5A to TABLE_ADDRESS raised so took effect.
+     - medium
+     - The request flop rises only outside the port's synchronized reset
+       and keeps a request that was up when the reset came.
+     - test=reset_reg (reads and writes raised inside ten ``reg_rst_n``
+       resets, at all five phases of 6.25 ns)
+   * - C45
+     - Two reasons in the constraints and flow held for 7.142 ns only:
+       the lane's hub budget comment (each side over 1 ns; the lane has
+       0.45 ns over at 6.25 ns) and the top's 4.4 ns bound on the reset
+       tree, set for a shift-mode bound that the shift constraints no
+       longer have (they hold both resets by case analysis).
+     - low
+     - The comment gives the 6.25 ns figures, and the bound is dropped,
+       so the reset tree is held by its recovery checks at the period.
+     - the top's sign-off setup and recovery in func mode on the release
+       2.1 layout
