@@ -140,8 +140,9 @@ not the stream as a whole.
 packet                                      last word
 ==========================================  ==================================
 CRC flag clear, payload complete            data, ``out_crc_ok`` = 1
-CRC flag set, CRC equal                     data, ``out_crc_ok`` = 1
-CRC flag set, CRC different                 data, ``out_crc_ok`` = 0
+CRC flag set, received CRC equal to the     data, ``out_crc_ok`` = 1
+PHY's (specification, "CRC")
+CRC flag set, received CRC different        data, ``out_crc_ok`` = 0
 header checksum wrong, or length 0          one word of zero, ``out_crc_ok`` = 0
 a new header block arrives before the       one word of zero, ``out_crc_ok`` = 0,
 packet is complete                          ahead of the new packet's words

@@ -170,8 +170,8 @@ CRC
 ~~~
 
 The payload CRC is CRC-16 with polynomial 0x1021, initial value 0x0000, no
-reflection and no final XOR. For a payload of N bytes b[0] to b[N-1] the
-transmitter sends
+reflection and no final XOR. For a payload of N bytes b[0] to b[N-1], as
+they are before whitening, the transmitter sends
 
     R = CRC16(b[0] .. b[N-3]) XOR (b[N-2] << 8 | b[N-1])
 

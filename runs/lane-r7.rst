@@ -59,8 +59,19 @@ figures exactly (213,811 um2, 295 clock buffers), so the difference comes
 from the new netlist's placement and not from the machine. One trial with
 the leaves aimed at a slew of 140 ps in place of the kit's 92.5 ps gave a
 larger tree (409 buffers, 324 leaves, 215,395 um2), so the slew aim is not
-what splits the leaves. It was dropped, and no other tree setting was
-tried. The lane's timing has room (+0.733 ns), and the outline is locked,
+what splits the leaves. A second trial with the skew bound at 0.15 ns in
+place of 0.10 ns gave the same tree, buffer for buffer, and a repair that
+came out 6 um2 smaller (214,614 um2), which is the repair's noise and not
+a fix. Both were dropped, and no other tree setting was tried. The leaves
+of both trees are equally compact (a median span of 27 to 28 um of the
+sinks of a leaf at every fanout), so the builder did not split them for
+distance. The lane's timing has room (+0.733 ns), and the outline is locked,
 so the miss costs no die area.
 
-Not done: the lane's trial ECO list was not checked against this netlist.
+The deeper tree also made the lane's registers later: the mean insertion
+delay in the lane's timing views rose from 0.810 to 0.967 ns at the slow
+corner and from 0.343 to 0.413 ns at the fast one, which raised the top's
+hold cells (record pool-r15).
+
+The lane's trial ECO list was written again for this netlist (the CRC
+flag's port buffer is now ``output1750``) and passed the ECO stage.
