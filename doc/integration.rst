@@ -160,7 +160,7 @@ Read latency
 
 A lane's read of a bank word returns six ``clk`` cycles after its request
 when no other lane reads that bank, in both grades, for every lane and
-bank. ``make check-latency`` measured this on the RTL of release 2.0 with
+bank. ``make check-latency`` measured this on the RTL of release 2.1 with
 one read in flight, against the specification's bound of 7 cycles:
 
 ====  ======  ======  ======  ======  ======  ======  ======  ======
@@ -215,36 +215,36 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the layouts of lane-r5 and pool-r13, as ``make
-check-spares`` lists them, with the box that each group's spares cover
-(um, lower left corner of each cell) and the area of each group with its
-ties:
+The groups of the layouts of lane-r7 and pool-r15 (release 2.1), as
+``make check-spares`` lists them, with the box that each group's spares
+cover (um, lower left corner of each cell) and the area of each group with
+its ties:
 
 ==================  =============  =============  ==========
 group               x              y              area (um2)
 ==================  =============  =============  ==========
-lane ``q0``         113 to 177     136 to 159     580.6
-lane ``q1``         410 to 464     136 to 159     580.6
-lane ``q2``         122 to 178     427 to 450     580.6
-lane ``q3``         412 to 481     427 to 454     580.6
-manager_west        997 to 1020    699 to 745     580.6
-manager_east        1075 to 1125   711 to 733     580.6
-ingress0            476 to 527     1047 to 1070   580.6
-ingress1            570 to 614     771 to 801     580.6
-ingress2            1218 to 1266   1002 to 1021   580.6
-ingress3            1210 to 1263   786 to 813     580.6
-stations_lanes01    177 to 220     922 to 941     580.6
-stations_lanes23    300 to 351     915 to 934     580.6
-merge               1771 to 1825   934 to 956     580.6
-register_port       2172 to 2232   911 to 934     580.6
-channel_north_west  771 to 819     1482 to 1504   580.6
-channel_north_east  1446 to 1489   1486 to 1504   580.6
-channel_south_west  772 to 825     378 to 404     580.6
-channel_south_east  1440 to 1492   378 to 397     580.6
+lane ``q0``         114 to 173     132 to 159     580.6
+lane ``q1``         403 to 464     136 to 159     580.6
+lane ``q2``         122 to 168     427 to 450     580.6
+lane ``q3``         410 to 463     423 to 454     580.6
+manager_west        731 to 791     960 to 983     580.6
+manager_east        852 to 909     956 to 983     580.6
+ingress0            776 to 834     1002 to 1024   580.6
+ingress1            759 to 812     673 to 699     580.6
+ingress2            1437 to 1491   983 to 1017    580.6
+ingress3            1168 to 1216   662 to 680     580.6
+stations_lanes01    384 to 434     911 to 934     580.6
+stations_lanes23    797 to 850     888 to 911     580.6
+merge               1799 to 1846   949 to 971     580.6
+register_port       2171 to 2224   896 to 922     580.6
+channel_north_west  770 to 819     1482 to 1504   580.6
+channel_north_east  1443 to 1490   1482 to 1504   580.6
+channel_south_west  769 to 815     374 to 401     580.6
+channel_south_east  1443 to 1490   378 to 401     580.6
 ==================  =============  =============  ==========
 
-The lane's four groups take 2,322 um2, 0.68% of its core, and leave it
-62.2% full after repair. The top's fourteen take 8,129 um2.
+The lane's four groups take 2,322 um2, 0.68% of its core, in a lane 62.5%
+full after repair. The top's fourteen take 8,129 um2.
 
 Partition budgets
 -----------------
@@ -499,20 +499,21 @@ Results
 
 The tables below are the budget report of ``make pool-flat``, made by
 ``scripts/budget_table.py`` and kept in ``runs/``. They are those of
-release 2.0 (lane-r6 and pool-r14 at 6.25 ns).
+release 2.1 (lane-r7 and pool-r15 at 6.25 ns).
 
 .. include:: ../runs/pool-flat-budgets.rst
 
-On the layouts of release 2.0 both sides kept their share in every
+On the layouts of release 2.1 both sides kept their share in every
 placement, mode and corner with release 1.4.1's budgets, and ``make
 check-budgets`` passed. At the slow corner in functional mode the top's side
-kept at least +0.238 ns (``pkt`` of ``u_lane0``) and the lane's +0.598 ns
-(``pkt`` of ``u_lane1``); for hold at the fast corner the top kept +0.085 ns
-(``blk`` of ``u_lane1``) and the lane +0.094 ns (``pkt`` of ``u_lane2``).
-The lane side lost about the 0.892 ns of the shorter period, as planned.
-The top side's least setup margin fell from +0.586 ns because the top was
-placed and routed again, not because of the period, and it stays inside
-the budget.
+kept at least +0.515 ns (``bin_magnitude[8]`` of ``u_lane2``) and the
+lane's +0.492 ns (``pkt_ready`` of ``u_lane0``). For hold at the fast
+corner the top kept +0.043 ns at ``scan_in[1]`` of ``u_lane0`` in shift
+mode and the lane +0.065 ns at the same pin in functional mode. On release
+2.0's layouts the figures were +0.238, +0.598, +0.085 and +0.094 ns. The
+lane side lost about the 0.892 ns of the shorter period, as planned, and
+the top side's margins move with each layout of the top, inside the
+budget.
 
 On the layouts of release 1.4.1 (lane-r5 and pool-r13 with its ECO stage,
 at 7.142 ns) both sides kept their share in every placement, mode and
@@ -571,21 +572,23 @@ constraints            each of the twelve constraints files, read into a fresh
 The sign-off judges no block's Liberty against its layout, so the 10 ps
 are our own choice. The known fault of such a view, a port driving cell
 counted into every arc, moves arcs by about 25 ps. The largest gap on a good
-view was 7.3 ps (``scan_out[15]`` setup, on the layouts of release 1.3), so
-10 ps separates the two. The
+view was 7.3 ps (``scan_out[15]`` setup, on the layouts of release 1.3,
+and 7.2 ps at ``scan_out[8]`` on those of release 2.1), so 10 ps separates
+the two. The
 clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r5 and pool-r13 with its
-ECO stage (the top's abstract is 2,268 by 1,890 um):
+Results of ``make handoff`` on the layouts of lane-r7 and pool-r15 with its
+ECO stage (release 2.1, record release-2.1; the top's abstract is 2,268 by
+1,890 um):
 
 .. code-block:: text
 
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
-   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -2.2 ps (done_context[5] setup); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -2.3 ps (scan_out[7] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.2 ps (done_context[3] setup); clock ports clk and no other port left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.2 ps (scan_out[8] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to
