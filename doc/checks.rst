@@ -6,7 +6,8 @@ small benches and scripts of our own, apart from the top-level testbench. Each
 is a make target, and all of them run with ``make checks``. Each simulation
 goes through the simulator hook in ``tools/``, so the benches stay plain
 SystemVerilog. They run on 2 threads, and every simulation takes under a
-minute. The stricter antenna deck takes about half an hour on one core.
+minute. The stricter antenna deck takes about a quarter of an hour on four
+threads.
 
 A check fails when its simulation fails, times out or leaves out a line that
 its script expects, and when an input file is missing. Results and logs go to
@@ -50,8 +51,8 @@ benches measure different things. It writes the tables to
 testbench's traffic are reported but not bound.
 
 The last run was ``make check-latency`` on the RTL and testbench of release
-1.1, and passed. All three tables were the same as in release 1.0: the
-stations of release 1.1 changed no read latency.
+2.1, and passed. All three tables came out exactly as in releases 1.0 and
+1.1.
 
 Worst read latency in cycles, one read in flight:
 
@@ -142,7 +143,11 @@ wrong, so that a design stuck at constants cannot pass.
 ``scripts/check_reset_x.py`` lists each unknown output with its count and
 first cycle.
 
-The last run was on the RTL of commit cb0f5a5 and failed:
+The last run, on the RTL of release 2.1, passed. It lasted 1,484 ``clk``
+cycles with 1,738 samples and four last words out, and every lane made
+8 reads and one payload beat.
+
+The check was seen to fail on the RTL of commit cb0f5a5:
 
 ==========  ===============  ===============
 output      samples unknown  first clk cycle
@@ -159,7 +164,8 @@ chip that decodes ``out_last`` without ``out_valid`` would see X. Every other
 output was known in every sample. In a copy of the RTL in which
 ``stream_register.sv`` resets ``out_data`` as well
 (``CHECK_RTL_DIR=build/checks/fixed_reset/rtl``), the check passed, with all
-four lanes reading 8 words and sending a payload beat.
+four lanes reading 8 words and sending a payload beat. The RTL has reset
+``out_data`` in this way since.
 
 To see the check fail on a known fault, we removed the reset of ``rd_valid``
 in ``lane_decoder.sv`` in that corrected copy and ran
@@ -202,8 +208,9 @@ script also counts the flip-flops in each netlist, which must all be scan
 flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
-The last run was ``make check-scan`` on the final netlists of runs lane-r5
-and pool-r13 with its ECO stage, and passed:
+The last run was ``make check-scan`` on the final netlists of lane-r7 and
+pool-r15 (release 2.1) with the top's ECO stage, and passed. Every chain
+came out as on lane-r5 and pool-r13:
 
 =======  ================  ========  ========  =======
 chain    through           stitched  shifted   pattern
@@ -307,13 +314,17 @@ highest figure over each format's four blocks, and the script notes any
 difference. It writes the tables, with the worst figure of each, to
 ``build/checks/block_time/table.rst``.
 
-The last run, on the RTL of commit 8584d1d, passed with the tables below in
-about a second of simulation. Every figure was the same for all four blocks
-of each format, and the same again with ``SIM_SEED=7`` and ``SIM_SEED=1234``,
-so the block time does not depend on the data. With every ready high the
-decoder has no stall that data could cause: payload words go straight to a
-free ``pkt_`` port, and the block-done beat waits only for the fetch-done
-beat, which left long before.
+The first run on the RTL of release 2.1 failed with 354 nibbles decoded
+wrongly, because the bench's own encoder still sent the old codeword order
+(d3 first). With the encoder sending d0 first, the PHY's order and now that
+of "Hamming codewords" in the specification, the check passed with the
+table below. Every figure came out exactly as on the RTL of commit 8584d1d,
+and was the same for all four blocks of each format. On 8584d1d the run
+took about a second of simulation, and the figures were the same again with
+``SIM_SEED=7`` and ``SIM_SEED=1234``, so the block time does not depend on
+the data. With every ready high the decoder has no stall that data could
+cause: payload words go straight to a free ``pkt_`` port, and the
+block-done beat waits only for the fetch-done beat, which left long before.
 
 Cycles from the descriptor to the block-done beat:
 
@@ -402,10 +413,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of run pool-r13
-with its ECO stage (``build/flow/decoder_pool/7_eco.gds``), and passed with
-no marker at all, in 30 minutes on one core of a busy machine. The GDS of
-releases 1.0 to 1.4 gave the same result:
+The last run was ``make check-antenna`` on the top's GDS of pool-r15
+(release 2.1) with its ECO stage (``build/flow/decoder_pool/7_eco.gds``),
+and passed with no marker at all, in 14 minutes on four threads. The GDS of
+releases 1.0 to 1.4.1 gave the same result:
 
 .. code-block:: text
 
@@ -459,15 +470,19 @@ on the top of release 1.2 it had not ended when it was stopped after 1 hour
 and 52 minutes on one core. It also reads the banks'
 and the table's layouts, which the sign-off takes as the kit's black boxes.
 
-The last run was on the top of pool-r13 (``7_eco.gds``, sha256
-f7934f58c3e3), and passed in 25 minutes, each clip on one core. Of its 38
-markers none lies inside a lane's box. 33 lie within 0.6 um of a clip's
-edge, where the cut leaves pieces of the top's wires and straps, and five of
-the Metal3 and Metal5 rules lie near 0, 0, in no clip's area, the corner of
-a via's pads in the via's own frame, as on pool-r12 (34 markers there, 0
-judged) and pool-r11 (49, 0 judged); they were not traced further::
+The last run was on the top of pool-r15 (release 2.1, ``7_eco.gds``), and
+passed in 11 minutes, each clip on one core. Of its 47 markers none lies
+inside a lane's box. 42 lie within 0.42 um of a clip's edge, where the cut
+leaves pieces of the top's wires and straps. The other five (four of M3.c1
+and one of M5.c1) lie near 0, 0, in no clip's area. They are the corner of a
+via's pads in the via's own frame, as on pool-r13 (38 markers, 0 judged),
+pool-r12 (34) and pool-r11 (49), and were not traced further::
 
-    drc_markers: 38 markers in 4 reports, 0 judged
+    drc_markers: 47 markers in 4 reports, 0 judged
+
+The top's own DRC with the kit's extra rules (``make pool-drc-extra``) on
+the same layout passed in 21 minutes, with no marker at all in its marker
+files, inside or outside the lanes' boxes.
 
 Spare cells
 -----------
@@ -489,6 +504,12 @@ on a released layout without a list it fails on any taken spare. For
 release 1.5 it was seen to fail on the layout of release 1.4.1 against the
 change list of metal revision 1, and on that release's ECO layout the 14
 groups were complete and 19 spares were taken, each named in the list.
+
+On the layouts of lane-r7 and pool-r15 (release 2.1), released layouts
+without a change list, the check passed. The lane has its 4 groups and the
+top its 14, each of 25 spares (6 NAND2, 6 NOR2, 6 inverters, 4 MUX2 and
+3 flip-flops) with 25 tie cells, and no spare is taken. The groups' cells
+take 2,322.4 um2 in the lane and 8,128.5 um2 in the top.
 
 Registers that an ECO changes
 -----------------------------
@@ -518,23 +539,27 @@ that ``make eco-cones`` writes), it also gives the worst setup and hold
 slack at each register's data pins, and fails when one of them has no data
 pin or no path (seen on a list with a register name that does not exist).
 Release 1.5 used it for the 129 registers of metal revision 1, on the
-released and the ECO layout alike. On the layouts of lane-r5 and pool-r13,
-with ``clk`` at 7.142 ns:
+released and the ECO layout alike. On the layouts of lane-r7 and pool-r15
+(release 2.1), with ``clk`` at 6.25 ns:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.232      +0.327     +18.965          +0.459
-func   fast    +2.758      +0.106     +19.472          +0.168
-shift  slow    +5.728      +0.327     +18.965          +0.459
-shift  fast    +6.498      +0.106     +19.472          +0.168
+func   slow    +0.153      +0.282     +18.980          +0.452
+func   fast    +1.897      +0.097     +19.475          +0.165
+shift  slow    +4.513      +0.281     +18.980          +0.452
+shift  fast    +5.409      +0.097     +19.475          +0.165
 =====  ======  ==========  =========  ===============  ==============
 
-The worst hold is now inside the lanes at the fast corner, from the
-deinterleaver into the block buffer of each lane's decoder. Release 1.3 gave
-+0.135 ns setup and +0.019 ns hold in functional mode, on the top's own
-output port ``scan_out[16]``, release 1.2 +0.199 ns and +0.095 ns, release
-1.1 +0.315 ns and +0.101 ns, and release 1.0 +0.313 ns and +0.049 ns.
+The worst setup path runs from a bank's return register into lane 3's
+return stage (``g_lane[3].u_return.rd_data[5]``). The worst hold is still
+inside the lanes at the fast corner, from the deinterleaver into the block
+buffer of each lane's decoder. In functional mode release 2.0 gave
++0.192 ns setup and +0.096 ns hold, and release 1.4.1 (lane-r5 and pool-r13,
+with ``clk`` at 7.142 ns) +0.232 ns and +0.106 ns. Release 1.3 gave
++0.135 ns setup and +0.019 ns hold, on the top's own output port
+``scan_out[16]``, release 1.2 +0.199 ns and +0.095 ns, release 1.1
++0.315 ns and +0.101 ns, and release 1.0 +0.313 ns and +0.049 ns.
 
 ``make check-ir-sum`` adds the static IR drop of the two whole sign-off
 runs and holds the sum to 3% per rail. It fails when a run has no drop
@@ -542,10 +567,10 @@ figure, when its own ir check did not pass, and when the run ended neither
 SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
-report of a run that failed its sdc check). Last result, on lane-r5 and
-pool-r13: lane 0.129% + top 0.070% = 0.199%. Both drops are taken with the supplies fed over every pin
-shape of the grid's top layer, so they leave out the drop in the chip's
-grid above.
+report of a run that failed its sdc check). Last result, on lane-r7 and
+pool-r15 (release 2.1): lane 0.140% + top 0.081% = 0.221% (release 1.4.1:
+0.199%). Both drops are taken with the supplies fed over every pin shape of
+the grid's top layer, so they leave out the drop in the chip's grid above.
 
 Partition budgets
 -----------------
@@ -569,13 +594,16 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the layouts of lane-r5 and pool-r13 it passes: the top's side keeps at
-least +0.586 ns for setup and +0.045 ns for hold, the lane's side +1.373 ns
-and +0.088 ns (release 1.4: +0.487, +0.093, +1.376 and +0.090 ns; release
-1.3: +0.286, +0.166, +1.382 and +0.101 ns; release 1.2: +0.634, +0.092,
-+1.443 and +0.090 ns). The top side's hold margin is least at the scan
-input of ``u_lane0`` in shift mode at the fast corner, since the lanes now
-capture with the top's registers (design review C30).
+On the layouts of lane-r7 and pool-r15 (release 2.1) it passes: the top's
+side keeps at least +0.515 ns for setup and +0.043 ns for hold, the lane's
+side +0.492 ns and +0.065 ns (release 2.0: +0.238, +0.085, +0.598 and
++0.094 ns; release 1.4.1: +0.586, +0.045, +1.373 and +0.088 ns; release
+1.4: +0.487, +0.093, +1.376 and +0.090 ns; release 1.3: +0.286, +0.166,
++1.382 and +0.101 ns; release 1.2: +0.634, +0.092, +1.443 and +0.090 ns).
+The top side's hold margin is least at the scan input of ``u_lane0`` in
+shift mode at the fast corner, since the lanes now capture with the top's
+registers (design review C30). The lane side's setup margin is least at
+``u_lane0/pkt_ready`` in functional mode at the slow corner.
 
 .. code-block:: text
 
@@ -598,7 +626,9 @@ It was seen to fail on a copy of the lane's abstract with ``rd_valid``
 moved by 0.42 um, and on the lane's abstract against the top's. Release
 2.0's abstracts equal release 1.4.1's: 399 pins of the lane on 588.96 by
 593.46 um and 362 of the top on 2,268 by 1,890 um, each with the same
-shapes.
+shapes. The last run compared release 2.1's abstracts with release 2.0's
+hand-off views and passed at both levels, with the same outlines and none
+of the 399 and 362 pins missing, added or given other shapes.
 
 Checks in CI
 ------------
@@ -611,4 +641,7 @@ output (``diff -r``, seen failing on a copy with one digit of
 ``sustained/expected.hex`` changed), and holds the placed lane to the
 floorplan targets with ``scripts/check_floorplan.py``, which was seen
 failing on a DEF with ``bin_valid`` moved to the west edge and on the top's
-pool-r5 DEF, whose aspect was 1.198.
+pool-r5 DEF, whose aspect was 1.198. On release 2.1 it found no fault in
+the lane's placement, at a utilization of 0.614 placed against 0.585
+expected, with 246 pins on the east edge and 151 on the south edge, four
+chains of 496 cells and 12 spare flip-flops off the chains.
