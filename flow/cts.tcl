@@ -20,6 +20,14 @@ estimate_parasitics -placement
 # Setup at the slow corner, then hold at the fast one
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Area recovery: cells on paths with slack to spare are sized down and
+# buffers taken out, keeping the setup margin that the design sets; hold is
+# repaired again after it
+if {[info exists area_recovery_setup_margin]} {
+    repair_timing -recover_power 100 -setup_margin $area_recovery_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 global_connect
 
 detailed_placement

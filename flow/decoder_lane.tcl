@@ -65,6 +65,10 @@ set cts_max_skew 0.10
 
 # Timing repair after the tree
 set hold_margin 0.05
+# Area recovery after the repair sizes down cells and takes out buffers
+# while every path keeps 0.2 ns of setup slack on the placement's wires,
+# which read slower than the routed and extracted lane
+set area_recovery_setup_margin 0.2
 
 # Global and detailed route
 set routing_adjustment 0.30

@@ -26,3 +26,9 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "die_area_um2"
 max = 349600
+
+# Utilization after the clock tree and repair: the requirements' 62% in the
+# lane, counted as a miss above 62.5% as the README states the target
+[[goal]]
+figure = "utilisation_pct"
+max = 62.5
