@@ -18,7 +18,7 @@ cases:
 ci-cases:
 	rm -rf build/cases
 	python3 model/generate_cases.py --output build/cases
-	diff -r -x README.rst -x eco_metal_lane -x eco_metal_pool build/cases tests/cases
+	diff -r -x README.rst -x eco_metal_lane -x eco_metal_pool -x eco_metal_pool_r15 build/cases tests/cases
 
 # Specification lock, design description, bench, coverage and mutants at both levels
 ci-bench:

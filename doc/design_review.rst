@@ -873,8 +873,12 @@ it.
      - medium
      - The outline stays; the lane is synthesized with its own settings at
        6.25 ns and came out at 62.3% (213,811 um2, 183 um2 over release
-       1.4.1, mostly repair buffers).
-     - record lane-r6, ``make cell-area``
+       1.4.1, mostly repair buffers). Since release 2.2 the tree stage
+       recovers area after its repair, and the lane is 62.30% full
+       (213,916 um2). The lane's limits hold the line of 62.5% as a goal on
+       ``utilisation_pct``.
+     - records lane-r6, lane-r7 and lane-r8, ``make cell-area``, the lane's
+       sign-off (goals)
    * - R23
      - The partition budgets are absolute times, so only the lane side
        loses the 0.892 ns, and a budget split derived again would have

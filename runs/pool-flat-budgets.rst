@@ -7,10 +7,10 @@ parentheses (ns):
 =======  =============  =============  =============  =============
 lane     func slow      func fast      shift slow     shift fast
 =======  =============  =============  =============  =============
-u_lane0  2.020 (1.046)  0.879 (0.464)  2.020 (1.046)  0.879 (0.464)
-u_lane1  2.015 (1.046)  0.875 (0.463)  2.015 (1.046)  0.875 (0.463)
-u_lane2  2.021 (1.050)  0.882 (0.467)  2.021 (1.050)  0.882 (0.467)
-u_lane3  2.024 (1.053)  0.883 (0.469)  2.024 (1.053)  0.883 (0.469)
+u_lane0  1.743 (0.772)  0.748 (0.334)  1.743 (0.772)  0.748 (0.334)
+u_lane1  1.743 (0.772)  0.748 (0.334)  1.743 (0.772)  0.748 (0.334)
+u_lane2  1.806 (0.827)  0.803 (0.385)  1.806 (0.827)  0.803 (0.385)
+u_lane3  1.804 (0.824)  0.803 (0.384)  1.804 (0.824)  0.803 (0.384)
 =======  =============  =============  =============  =============
 
 Functional mode, slow corner: worst slack through each port group and each
@@ -19,38 +19,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +2.391      +1.083     +0.791     +0.486    +0.997      +0.538
-u_lane0  wr     +2.304      +1.484     +0.652     +0.733    +1.335      +0.626
-u_lane0  blk    +2.842      +1.025     +1.062     +0.414    +0.777      +0.529
-u_lane0  rd     +2.326      +1.277     +0.711     +0.590    +1.037      +0.444
-u_lane0  done   +3.007      +1.178     +1.190     +0.553    +1.023      +0.463
-u_lane0  pkt    +1.139      +1.664     +0.646     +1.123    +0.492      +0.454
-u_lane0  scan   +2.062      +0.534     +1.101     +0.320    +0.961      +0.214
-u_lane0  rst_n  +2.745      +1.397     +1.756     +0.637    +0.976      +0.747
-u_lane1  bin    +2.525      +1.103     +0.876     +0.482    +0.998      +0.520
-u_lane1  wr     +2.563      +1.357     +1.116     +0.760    +1.267      +0.571
-u_lane1  blk    +2.567      +1.019     +0.736     +0.405    +0.794      +0.511
-u_lane1  rd     +2.645      +1.142     +0.786     +0.483    +1.046      +0.454
-u_lane1  done   +2.969      +1.233     +1.455     +0.594    +1.015      +0.473
-u_lane1  pkt    +1.679      +1.876     +1.009     +1.034    +0.566      +0.446
-u_lane1  scan   +1.890      +0.878     +0.817     +0.575    +0.872      +0.285
-u_lane1  rst_n  +2.811      +1.317     +1.829     +0.585    +0.983      +0.731
-u_lane2  bin    +2.128      +1.465     +0.515     +0.764    +0.867      +0.506
-u_lane2  wr     +2.358      +1.587     +1.006     +0.822    +1.320      +0.646
-u_lane2  blk    +2.861      +1.045     +1.480     +0.471    +0.785      +0.505
-u_lane2  rd     +2.193      +1.322     +0.918     +0.591    +1.019      +0.485
-u_lane2  done   +2.499      +1.233     +1.006     +0.768    +1.027      +0.440
-u_lane2  pkt    +2.972      +1.137     +1.530     +0.472    +0.678      +0.376
-u_lane2  scan   +1.772      +1.342     +0.922     +0.828    +0.783      +0.342
-u_lane2  rst_n  +2.960      +1.247     +1.927     +0.481    +1.017      +0.749
-u_lane3  bin    +2.016      +1.637     +0.537     +0.910    +0.830      +0.676
-u_lane3  wr     +2.657      +1.554     +1.121     +0.798    +1.410      +0.654
-u_lane3  blk    +2.810      +1.091     +1.096     +0.499    +0.813      +0.517
-u_lane3  rd     +2.743      +1.134     +1.063     +0.477    +0.994      +0.495
-u_lane3  done   +2.353      +1.270     +0.861     +0.730    +1.047      +0.459
-u_lane3  pkt    +2.964      +1.143     +1.768     +0.481    +0.687      +0.380
-u_lane3  scan   +1.881      +1.122     +0.835     +0.827    +1.046      +0.295
-u_lane3  rst_n  +2.760      +1.406     +1.778     +0.623    +0.982      +0.783
+u_lane0  bin    +2.485      +1.146     +0.733     +0.488    +1.025      +0.554
+u_lane0  wr     +2.342      +1.285     +0.734     +0.601    +1.340      +0.680
+u_lane0  blk    +2.725      +1.117     +0.838     +0.523    +0.857      +0.531
+u_lane0  rd     +2.501      +1.180     +0.862     +0.531    +1.090      +0.461
+u_lane0  done   +3.220      +1.067     +2.090     +0.589    +1.027      +0.435
+u_lane0  pkt    +0.943      +1.623     +0.471     +1.038    +0.472      +0.357
+u_lane0  scan   +2.001      +0.905     +1.083     +0.624    +0.918      +0.270
+u_lane0  rst_n  +2.770      +1.404     +1.817     +0.596    +0.926      +0.782
+u_lane1  bin    +2.644      +1.107     +1.067     +0.484    +1.027      +0.507
+u_lane1  wr     +2.587      +1.368     +0.944     +0.640    +1.199      +0.633
+u_lane1  blk    +2.478      +1.157     +0.634     +0.472    +0.846      +0.556
+u_lane1  rd     +2.552      +1.288     +0.802     +0.579    +1.087      +0.446
+u_lane1  done   +2.763      +1.200     +1.705     +0.636    +0.998      +0.474
+u_lane1  pkt    +1.604      +1.673     +0.618     +1.094    +0.447      +0.490
+u_lane1  scan   +1.868      +0.871     +0.972     +0.530    +0.895      +0.316
+u_lane1  rst_n  +2.900      +1.272     +1.949     +0.482    +0.934      +0.773
+u_lane2  bin    +1.764      +1.657     +0.238     +0.841    +0.835      +0.709
+u_lane2  wr     +2.042      +1.329     +0.401     +0.595    +1.271      +0.659
+u_lane2  blk    +3.018      +1.180     +1.272     +0.497    +0.885      +0.507
+u_lane2  rd     +2.206      +1.322     +0.980     +0.621    +1.104      +0.479
+u_lane2  done   +2.787      +1.046     +1.467     +0.595    +1.030      +0.442
+u_lane2  pkt    +2.802      +1.003     +2.111     +0.556    +0.634      +0.387
+u_lane2  scan   +1.806      +1.332     +0.646     +0.841    +1.160      +0.365
+u_lane2  rst_n  +2.744      +1.444     +1.774     +0.625    +0.945      +0.795
+u_lane3  bin    +2.044      +1.641     +0.538     +0.905    +0.862      +0.669
+u_lane3  wr     +2.192      +1.210     +0.528     +0.548    +1.324      +0.657
+u_lane3  blk    +2.838      +1.061     +0.971     +0.518    +0.871      +0.525
+u_lane3  rd     +2.500      +1.220     +0.526     +0.606    +1.044      +0.479
+u_lane3  done   +2.195      +1.042     +0.904     +0.541    +1.054      +0.448
+u_lane3  pkt    +2.885      +0.994     +2.215     +0.524    +0.637      +0.398
+u_lane3  scan   +1.967      +1.146     +0.982     +0.776    +0.880      +0.324
+u_lane3  rst_n  +2.584      +1.598     +1.627     +0.753    +0.926      +0.816
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Functional mode, fast corner: worst slack through each port group and each
@@ -59,38 +59,38 @@ side's margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +4.624      +0.380     +2.243     +0.116    +2.105      +0.157
-u_lane0  wr     +4.601      +0.501     +2.192     +0.271    +2.302      +0.190
-u_lane0  blk    +4.843      +0.358     +2.425     +0.099    +2.079      +0.164
-u_lane0  rd     +4.763      +0.426     +2.334     +0.128    +2.128      +0.129
-u_lane0  done   +4.908      +0.424     +2.452     +0.160    +2.152      +0.134
-u_lane0  pkt    +4.203      +0.555     +2.287     +0.399    +1.916      +0.130
-u_lane0  scan   +3.801      +0.272     +1.878     +0.207    +1.923      +0.065
-u_lane0  rst_n  +4.776      +0.480     +2.420     +0.170    +2.347      +0.300
-u_lane1  bin    +4.693      +0.369     +2.301     +0.121    +2.105      +0.150
-u_lane1  wr     +4.775      +0.483     +2.374     +0.295    +2.273      +0.172
-u_lane1  blk    +4.785      +0.352     +2.311     +0.094    +2.089      +0.213
-u_lane1  rd     +4.730      +0.368     +2.265     +0.117    +2.132      +0.132
-u_lane1  done   +4.918      +0.418     +2.555     +0.152    +2.149      +0.137
-u_lane1  pkt    +4.387      +0.637     +2.399     +0.382    +1.938      +0.127
-u_lane1  scan   +3.707      +0.388     +1.739     +0.299    +1.894      +0.084
-u_lane1  rst_n  +4.791      +0.455     +2.438     +0.158    +2.351      +0.293
-u_lane2  bin    +4.551      +0.534     +2.197     +0.236    +2.070      +0.145
-u_lane2  wr     +4.739      +0.551     +2.420     +0.300    +2.296      +0.195
-u_lane2  blk    +4.895      +0.335     +2.559     +0.085    +2.092      +0.176
-u_lane2  rd     +4.639      +0.436     +2.367     +0.145    +2.127      +0.141
-u_lane2  done   +4.784      +0.464     +2.439     +0.217    +2.159      +0.126
-u_lane2  pkt    +4.808      +0.402     +2.550     +0.114    +1.977      +0.104
-u_lane2  scan   +3.674      +0.492     +1.796     +0.324    +1.867      +0.105
-u_lane2  rst_n  +4.855      +0.430     +2.479     +0.117    +2.367      +0.304
-u_lane3  bin    +4.547      +0.551     +2.195     +0.241    +2.061      +0.259
-u_lane3  wr     +4.811      +0.539     +2.389     +0.313    +2.321      +0.192
-u_lane3  blk    +4.884      +0.350     +2.441     +0.103    +2.100      +0.186
-u_lane3  rd     +4.808      +0.355     +2.374     +0.101    +2.121      +0.145
-u_lane3  done   +4.694      +0.465     +2.356     +0.297    +2.164      +0.129
-u_lane3  pkt    +4.810      +0.400     +2.618     +0.112    +1.979      +0.105
-u_lane3  scan   +3.718      +0.491     +1.763     +0.331    +1.955      +0.097
-u_lane3  rst_n  +4.796      +0.475     +2.442     +0.154    +2.352      +0.317
+u_lane0  bin    +4.657      +0.393     +2.228     +0.111    +2.115      +0.163
+u_lane0  wr     +4.610      +0.459     +2.216     +0.250    +2.306      +0.200
+u_lane0  blk    +4.826      +0.362     +2.334     +0.112    +2.113      +0.198
+u_lane0  rd     +4.820      +0.405     +2.371     +0.128    +2.145      +0.137
+u_lane0  done   +4.986      +0.393     +2.743     +0.129    +2.155      +0.127
+u_lane0  pkt    +4.131      +0.538     +2.225     +0.365    +1.906      +0.102
+u_lane0  scan   +3.785      +0.403     +1.873     +0.318    +1.912      +0.084
+u_lane0  rst_n  +4.811      +0.467     +2.461     +0.144    +2.336      +0.311
+u_lane1  bin    +4.763      +0.387     +2.378     +0.108    +2.115      +0.148
+u_lane1  wr     +4.729      +0.461     +2.322     +0.250    +2.255      +0.188
+u_lane1  blk    +4.756      +0.394     +2.270     +0.109    +2.110      +0.176
+u_lane1  rd     +4.764      +0.435     +2.332     +0.142    +2.144      +0.133
+u_lane1  done   +4.815      +0.428     +2.613     +0.253    +2.147      +0.139
+u_lane1  pkt    +4.333      +0.568     +2.275     +0.398    +1.895      +0.141
+u_lane1  scan   +3.743      +0.397     +1.836     +0.291    +1.905      +0.097
+u_lane1  rst_n  +4.837      +0.435     +2.490     +0.119    +2.339      +0.307
+u_lane2  bin    +4.503      +0.561     +2.159     +0.228    +2.059      +0.266
+u_lane2  wr     +4.567      +0.490     +2.163     +0.272    +2.286      +0.193
+u_lane2  blk    +4.952      +0.389     +2.527     +0.104    +2.122      +0.161
+u_lane2  rd     +4.620      +0.392     +2.349     +0.126    +2.151      +0.141
+u_lane2  done   +4.831      +0.385     +2.552     +0.257    +2.157      +0.127
+u_lane2  pkt    +4.767      +0.377     +2.762     +0.139    +1.957      +0.108
+u_lane2  scan   +3.672      +0.536     +1.678     +0.393    +1.994      +0.114
+u_lane2  rst_n  +4.812      +0.466     +2.456     +0.138    +2.343      +0.316
+u_lane3  bin    +4.564      +0.535     +2.209     +0.236    +2.068      +0.258
+u_lane3  wr     +4.657      +0.441     +2.241     +0.246    +2.290      +0.193
+u_lane3  blk    +4.901      +0.341     +2.426     +0.103    +2.116      +0.183
+u_lane3  rd     +4.677      +0.349     +2.176     +0.109    +2.131      +0.141
+u_lane3  done   +4.644      +0.385     +2.363     +0.239    +2.165      +0.128
+u_lane3  pkt    +4.800      +0.371     +2.777     +0.109    +1.958      +0.112
+u_lane3  scan   +3.694      +0.527     +1.777     +0.375    +1.896      +0.111
+u_lane3  rst_n  +4.728      +0.541     +2.383     +0.210    +2.337      +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, slow corner: worst slack through each port group and each side's
@@ -99,38 +99,38 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +36.141     +1.083     +13.591    +0.486    +21.947     +0.538
-u_lane0  wr     +36.054     +1.484     +13.452    +0.733    +22.285     +0.626
-u_lane0  blk    +36.592     +1.025     +13.862    +0.414    +21.727     +0.529
-u_lane0  rd     +36.076     +1.276     +13.511    +0.590    +21.987     +0.444
-u_lane0  done   +36.757     +1.178     +13.990    +0.553    +21.973     +0.463
-u_lane0  pkt    +34.889     +1.664     +13.446    +1.123    +21.442     +0.454
-u_lane0  scan   +17.062     +0.534     +2.780     +0.156    +14.282     +0.378
-u_lane0  rst_n  +36.495     +1.398     +14.896    +0.637    +21.586     +0.747
-u_lane1  bin    +36.275     +1.103     +13.677    +0.482    +21.948     +0.520
-u_lane1  wr     +36.313     +1.356     +13.916    +0.760    +22.217     +0.571
-u_lane1  blk    +36.317     +1.019     +13.536    +0.405    +21.744     +0.511
-u_lane1  rd     +36.395     +1.142     +13.586    +0.483    +21.996     +0.454
-u_lane1  done   +36.719     +1.233     +14.255    +0.594    +21.965     +0.473
-u_lane1  pkt    +35.429     +1.876     +13.809    +1.034    +21.516     +0.446
-u_lane1  scan   +16.890     +0.878     +2.496     +0.411    +14.193     +0.449
-u_lane1  rst_n  +36.561     +1.317     +14.969    +0.585    +21.593     +0.731
-u_lane2  bin    +35.878     +1.465     +13.316    +0.765    +21.817     +0.506
-u_lane2  wr     +36.108     +1.587     +13.806    +0.822    +22.270     +0.646
-u_lane2  blk    +36.611     +1.045     +14.281    +0.471    +21.735     +0.505
-u_lane2  rd     +35.943     +1.322     +13.718    +0.591    +21.969     +0.485
-u_lane2  done   +36.249     +1.233     +13.806    +0.768    +21.977     +0.440
-u_lane2  pkt    +36.722     +1.137     +14.330    +0.472    +21.628     +0.376
-u_lane2  scan   +16.772     +1.342     +2.601     +0.823    +14.104     +0.506
-u_lane2  rst_n  +36.710     +1.247     +15.067    +0.481    +21.627     +0.749
-u_lane3  bin    +35.766     +1.637     +13.337    +0.910    +21.780     +0.676
-u_lane3  wr     +36.407     +1.554     +13.921    +0.798    +22.361     +0.654
-u_lane3  blk    +36.560     +1.091     +13.896    +0.499    +21.763     +0.517
-u_lane3  rd     +36.493     +1.134     +13.863    +0.477    +21.944     +0.495
-u_lane3  done   +36.103     +1.270     +13.661    +0.730    +21.997     +0.459
-u_lane3  pkt    +36.714     +1.143     +14.568    +0.481    +21.637     +0.380
-u_lane3  scan   +16.881     +1.122     +2.514     +0.663    +14.367     +0.459
-u_lane3  rst_n  +36.510     +1.406     +14.918    +0.623    +21.592     +0.783
+u_lane0  bin    +36.235     +1.146     +13.533    +0.488    +21.975     +0.554
+u_lane0  wr     +36.093     +1.285     +13.534    +0.601    +22.290     +0.680
+u_lane0  blk    +36.475     +1.117     +13.638    +0.523    +21.807     +0.531
+u_lane0  rd     +36.251     +1.180     +13.662    +0.531    +22.040     +0.461
+u_lane0  done   +36.970     +1.067     +14.890    +0.589    +21.977     +0.435
+u_lane0  pkt    +34.693     +1.623     +13.271    +1.038    +21.422     +0.357
+u_lane0  scan   +17.001     +0.905     +2.762     +0.460    +14.239     +0.434
+u_lane0  rst_n  +36.520     +1.404     +14.957    +0.596    +21.536     +0.782
+u_lane1  bin    +36.394     +1.107     +13.867    +0.484    +21.977     +0.507
+u_lane1  wr     +36.337     +1.368     +13.744    +0.640    +22.149     +0.633
+u_lane1  blk    +36.228     +1.157     +13.434    +0.472    +21.796     +0.556
+u_lane1  rd     +36.302     +1.288     +13.602    +0.579    +22.037     +0.446
+u_lane1  done   +36.513     +1.200     +14.505    +0.636    +21.948     +0.474
+u_lane1  pkt    +35.354     +1.673     +13.418    +1.094    +21.397     +0.490
+u_lane1  scan   +16.868     +0.871     +2.651     +0.366    +14.216     +0.480
+u_lane1  rst_n  +36.650     +1.272     +15.089    +0.482    +21.544     +0.773
+u_lane2  bin    +35.514     +1.657     +13.038    +0.841    +21.785     +0.709
+u_lane2  wr     +35.792     +1.329     +13.201    +0.595    +22.221     +0.659
+u_lane2  blk    +36.768     +1.180     +14.073    +0.497    +21.835     +0.507
+u_lane2  rd     +35.956     +1.322     +13.780    +0.621    +22.054     +0.479
+u_lane2  done   +36.537     +1.046     +14.267    +0.595    +21.980     +0.442
+u_lane2  pkt    +36.552     +1.003     +14.911    +0.556    +21.584     +0.387
+u_lane2  scan   +16.805     +1.332     +2.325     +0.797    +14.481     +0.529
+u_lane2  rst_n  +36.494     +1.444     +14.914    +0.625    +21.555     +0.795
+u_lane3  bin    +35.793     +1.641     +13.338    +0.905    +21.812     +0.669
+u_lane3  wr     +35.942     +1.210     +13.328    +0.548    +22.274     +0.657
+u_lane3  blk    +36.588     +1.060     +13.771    +0.518    +21.821     +0.525
+u_lane3  rd     +36.250     +1.220     +13.326    +0.606    +21.994     +0.479
+u_lane3  done   +35.945     +1.042     +13.704    +0.541    +22.004     +0.448
+u_lane3  pkt    +36.635     +0.994     +15.015    +0.524    +21.587     +0.398
+u_lane3  scan   +16.967     +1.146     +2.661     +0.612    +14.201     +0.488
+u_lane3  rst_n  +36.334     +1.598     +14.767    +0.753    +21.536     +0.816
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Scan shift, fast corner: worst slack through each port group and each side's
@@ -139,59 +139,59 @@ margin against the lane's budgets (ns).
 =======  =====  ==========  =========  =========  ========  ==========  =========
 lane     group  setup flat  hold flat  setup top  hold top  setup lane  hold lane
 =======  =====  ==========  =========  =========  ========  ==========  =========
-u_lane0  bin    +38.374     +0.380     +15.043    +0.116    +23.055     +0.157
-u_lane0  wr     +38.351     +0.501     +14.992    +0.271    +23.252     +0.190
-u_lane0  blk    +38.593     +0.358     +15.225    +0.099    +23.029     +0.164
-u_lane0  rd     +38.514     +0.426     +15.134    +0.128    +23.078     +0.129
-u_lane0  done   +38.658     +0.424     +15.252    +0.160    +23.102     +0.134
-u_lane0  pkt    +37.953     +0.555     +15.087    +0.399    +22.866     +0.130
-u_lane0  scan   +18.801     +0.272     +3.557     +0.043    +15.244     +0.229
-u_lane0  rst_n  +38.526     +0.480     +15.560    +0.170    +22.957     +0.300
-u_lane1  bin    +38.443     +0.369     +15.101    +0.121    +23.055     +0.150
-u_lane1  wr     +38.525     +0.483     +15.174    +0.295    +23.223     +0.172
-u_lane1  blk    +38.535     +0.352     +15.111    +0.094    +23.039     +0.213
-u_lane1  rd     +38.480     +0.368     +15.065    +0.117    +23.082     +0.132
-u_lane1  done   +38.668     +0.418     +15.355    +0.152    +23.099     +0.137
-u_lane1  pkt    +38.137     +0.637     +15.199    +0.382    +22.888     +0.127
-u_lane1  scan   +18.707     +0.388     +3.418     +0.135    +15.215     +0.215
-u_lane1  rst_n  +38.541     +0.455     +15.578    +0.158    +22.961     +0.293
-u_lane2  bin    +38.301     +0.534     +14.997    +0.236    +23.020     +0.145
-u_lane2  wr     +38.489     +0.551     +15.220    +0.300    +23.246     +0.195
-u_lane2  blk    +38.645     +0.335     +15.359    +0.085    +23.042     +0.176
-u_lane2  rd     +38.389     +0.437     +15.167    +0.145    +23.077     +0.141
-u_lane2  done   +38.534     +0.464     +15.239    +0.217    +23.109     +0.126
-u_lane2  pkt    +38.558     +0.402     +15.350    +0.114    +22.927     +0.104
-u_lane2  scan   +18.674     +0.492     +3.475     +0.287    +15.188     +0.168
-u_lane2  rst_n  +38.605     +0.430     +15.619    +0.117    +22.977     +0.304
-u_lane3  bin    +38.297     +0.551     +14.995    +0.241    +23.011     +0.259
-u_lane3  wr     +38.561     +0.539     +15.189    +0.313    +23.271     +0.192
-u_lane3  blk    +38.634     +0.350     +15.241    +0.103    +23.050     +0.186
-u_lane3  rd     +38.558     +0.355     +15.174    +0.101    +23.071     +0.145
-u_lane3  done   +38.444     +0.465     +15.156    +0.297    +23.114     +0.129
-u_lane3  pkt    +38.560     +0.400     +15.418    +0.112    +22.929     +0.105
-u_lane3  scan   +18.718     +0.491     +3.442     +0.249    +15.276     +0.160
-u_lane3  rst_n  +38.546     +0.475     +15.582    +0.154    +22.962     +0.317
+u_lane0  bin    +38.407     +0.393     +15.028    +0.111    +23.065     +0.163
+u_lane0  wr     +38.360     +0.459     +15.016    +0.250    +23.256     +0.200
+u_lane0  blk    +38.576     +0.362     +15.134    +0.112    +23.063     +0.198
+u_lane0  rd     +38.570     +0.405     +15.171    +0.128    +23.095     +0.137
+u_lane0  done   +38.736     +0.393     +15.543    +0.129    +23.105     +0.127
+u_lane0  pkt    +37.881     +0.538     +15.025    +0.365    +22.856     +0.102
+u_lane0  scan   +18.785     +0.403     +3.552     +0.154    +15.233     +0.244
+u_lane0  rst_n  +38.561     +0.467     +15.601    +0.144    +22.946     +0.311
+u_lane1  bin    +38.513     +0.387     +15.178    +0.109    +23.065     +0.148
+u_lane1  wr     +38.479     +0.461     +15.122    +0.250    +23.205     +0.188
+u_lane1  blk    +38.506     +0.394     +15.070    +0.109    +23.060     +0.176
+u_lane1  rd     +38.514     +0.435     +15.132    +0.142    +23.094     +0.133
+u_lane1  done   +38.565     +0.428     +15.413    +0.253    +23.097     +0.139
+u_lane1  pkt    +38.083     +0.568     +15.075    +0.398    +22.845     +0.141
+u_lane1  scan   +18.743     +0.397     +3.515     +0.127    +15.226     +0.254
+u_lane1  rst_n  +38.587     +0.435     +15.630    +0.119    +22.949     +0.307
+u_lane2  bin    +38.253     +0.561     +14.959    +0.228    +23.009     +0.266
+u_lane2  wr     +38.317     +0.490     +14.963    +0.272    +23.236     +0.193
+u_lane2  blk    +38.702     +0.389     +15.327    +0.104    +23.072     +0.161
+u_lane2  rd     +38.370     +0.392     +15.149    +0.126    +23.101     +0.141
+u_lane2  done   +38.581     +0.385     +15.352    +0.257    +23.107     +0.127
+u_lane2  pkt    +38.517     +0.377     +15.562    +0.139    +22.907     +0.108
+u_lane2  scan   +18.672     +0.536     +3.357     +0.254    +15.315     +0.170
+u_lane2  rst_n  +38.562     +0.466     +15.596    +0.138    +22.953     +0.316
+u_lane3  bin    +38.314     +0.535     +15.009    +0.236    +23.018     +0.258
+u_lane3  wr     +38.407     +0.441     +15.041    +0.246    +23.240     +0.193
+u_lane3  blk    +38.651     +0.341     +15.226    +0.103    +23.066     +0.183
+u_lane3  rd     +38.427     +0.349     +14.976    +0.109    +23.081     +0.141
+u_lane3  done   +38.394     +0.385     +15.163    +0.239    +23.115     +0.128
+u_lane3  pkt    +38.550     +0.371     +15.577    +0.109    +22.908     +0.112
+u_lane3  scan   +18.694     +0.527     +3.456     +0.243    +15.217     +0.164
+u_lane3  rst_n  +38.478     +0.541     +15.523    +0.210    +22.947     +0.323
 =======  =====  ==========  =========  =========  ========  ==========  =========
 
 Worst margin of each side over the four lanes and the four runs (ns):
 
-=====  =====  ========  ===================================  =========  =================================
-group  check  top side  where                                lane side  where
-=====  =====  ========  ===================================  =========  =================================
-bin    setup  +0.515    u_lane2/bin_magnitude[8], func slow  +0.830     u_lane3/bin_valid, func slow
-bin    hold   +0.116    u_lane0/bin_magnitude[8], func fast  +0.145     u_lane2/bin_ready, func fast
-wr     setup  +0.652    u_lane0/wr_ready, func slow          +1.267     u_lane1/wr_valid, func slow
-wr     hold   +0.271    u_lane0/wr_data[20], func fast       +0.172     u_lane1/wr_data[33], func fast
-blk    setup  +0.736    u_lane1/blk_context[6], func slow    +0.777     u_lane0/blk_valid, func slow
-blk    hold   +0.085    u_lane2/blk_state[37], func fast     +0.164     u_lane0/blk_ready, func fast
-rd     setup  +0.711    u_lane0/rd_data[0], func slow        +0.994     u_lane3/rd_ready, func slow
-rd     hold   +0.101    u_lane3/rd_data[33], func fast       +0.129     u_lane0/rd_row[2], func fast
-done   setup  +0.861    u_lane3/done_context[2], func slow   +1.015     u_lane1/done_ready, func slow
-done   hold   +0.152    u_lane1/done_ready, func fast        +0.126     u_lane2/done_state[53], func fast
-pkt    setup  +0.646    u_lane0/pkt_ready, func slow         +0.492     u_lane0/pkt_ready, func slow
-pkt    hold   +0.112    u_lane3/pkt_ready, func fast         +0.104     u_lane2/pkt_data[22], func fast
-scan   setup  +0.817    u_lane1/scan_out[2], func slow       +0.783     u_lane2/scan_out[0], func slow
-scan   hold   +0.043    u_lane0/scan_in[1], shift fast       +0.065     u_lane0/scan_in[1], func fast
-rst_n  setup  +1.756    u_lane0/rst_n, func slow             +0.976     u_lane0/rst_n, func slow
-rst_n  hold   +0.117    u_lane2/rst_n, func fast             +0.293     u_lane1/rst_n, func fast
-=====  =====  ========  ===================================  =========  =================================
+=====  =====  ========  ====================================  =========  ================================
+group  check  top side  where                                 lane side  where
+=====  =====  ========  ====================================  =========  ================================
+bin    setup  +0.238    u_lane2/bin_magnitude[27], func slow  +0.835     u_lane2/bin_valid, func slow
+bin    hold   +0.108    u_lane1/bin_magnitude[18], func fast  +0.148     u_lane1/bin_ready, func fast
+wr     setup  +0.401    u_lane2/wr_ready, func slow           +1.199     u_lane1/wr_valid, func slow
+wr     hold   +0.246    u_lane3/wr_data[52], func fast        +0.188     u_lane1/wr_data[59], func fast
+blk    setup  +0.634    u_lane1/blk_context[6], func slow     +0.846     u_lane1/blk_valid, func slow
+blk    hold   +0.103    u_lane3/blk_state[52], func fast      +0.161     u_lane2/blk_ready, func fast
+rd     setup  +0.526    u_lane3/rd_valid, func slow           +1.044     u_lane3/rd_ready, func slow
+rd     hold   +0.109    u_lane3/rd_data[28], func fast        +0.133     u_lane1/rd_row[2], func fast
+done   setup  +0.904    u_lane3/done_context[2], func slow    +0.998     u_lane1/done_ready, func slow
+done   hold   +0.129    u_lane0/done_ready, func fast         +0.127     u_lane0/done_state[3], func fast
+pkt    setup  +0.471    u_lane0/pkt_ready, func slow          +0.447     u_lane1/pkt_ready, func slow
+pkt    hold   +0.109    u_lane3/pkt_ready, func fast          +0.102     u_lane0/pkt_data[9], func fast
+scan   setup  +0.646    u_lane2/scan_out[3], func slow        +0.880     u_lane3/scan_out[0], func slow
+scan   hold   +0.127    u_lane1/scan_in[2], shift fast        +0.084     u_lane0/scan_in[1], func fast
+rst_n  setup  +1.627    u_lane3/rst_n, func slow              +0.926     u_lane0/rst_n, func slow
+rst_n  hold   +0.119    u_lane1/rst_n, func fast              +0.307     u_lane1/rst_n, func fast
+=====  =====  ========  ====================================  =========  ================================
