@@ -143,7 +143,7 @@ wrong, so that a design stuck at constants cannot pass.
 ``scripts/check_reset_x.py`` lists each unknown output with its count and
 first cycle.
 
-The last run, on the RTL of release 2.1, passed. It lasted 1,484 ``clk``
+The last run, on the RTL of release 2.2, passed. It lasted 1,484 ``clk``
 cycles with 1,738 samples and four last words out, and every lane made
 8 reads and one payload beat.
 
@@ -208,8 +208,8 @@ script also counts the flip-flops in each netlist, which must all be scan
 flip-flops and must add up to the chains' lengths. The spare flip-flops
 (``spare_*``) stay off the chains and are left out of that count.
 
-The last run was ``make check-scan`` on the final netlists of lane-r7 and
-pool-r15 (release 2.1) with the top's ECO stage, and passed. Every chain
+The last run was ``make check-scan`` on the final netlists of lane-r8 and
+pool-r16 (release 2.2) with the top's ECO stage, and passed. Every chain
 came out as on lane-r5 and pool-r13:
 
 =======  ================  ========  ========  =======
@@ -413,9 +413,10 @@ that, on a marker that carries no ratio, on a rule missing from the report,
 and when the deck's log does not show its last rule or the deck does not end
 within 90 minutes.
 
-The last run was ``make check-antenna`` on the top's GDS of pool-r15
-(release 2.1) with its ECO stage (``build/flow/decoder_pool/7_eco.gds``),
-and passed with no marker at all, in 14 minutes on four threads. The GDS of
+The last run was ``make check-antenna`` on the top's GDS of pool-r16
+(release 2.2) with its ECO stage (``build/flow/decoder_pool/7_eco.gds``),
+and passed with no marker at all, in 16 minutes on four threads beside two
+DRC runs. The GDS of
 releases 1.0 to 1.4.1 gave the same result:
 
 .. code-block:: text
@@ -470,15 +471,17 @@ on the top of release 1.2 it had not ended when it was stopped after 1 hour
 and 52 minutes on one core. It also reads the banks'
 and the table's layouts, which the sign-off takes as the kit's black boxes.
 
-The last run was on the top of pool-r15 (release 2.1, ``7_eco.gds``), and
-passed in 11 minutes, each clip on one core. Of its 47 markers none lies
-inside a lane's box. 42 lie within 0.42 um of a clip's edge, where the cut
-leaves pieces of the top's wires and straps. The other five (four of M3.c1
-and one of M5.c1) lie near 0, 0, in no clip's area. They are the corner of a
-via's pads in the via's own frame, as on pool-r13 (38 markers, 0 judged),
-pool-r12 (34) and pool-r11 (49), and were not traced further::
+The last run was on the top of pool-r16 (release 2.2, ``7_eco.gds``), and
+passed in 10 minutes, each clip on one core. Of its 42 markers none lies
+inside a lane's box. 35 lie within 0.42 um of a clip's edge, where the cut
+leaves pieces of the top's wires and straps, and one (M3.d beside
+``u_lane1``) 0.59 um from it, in the margin. The other six (four of M3.c1,
+one of M5.c1 and one of M5.d) lie near 0, 0, in no clip's area. They are
+the corner of a via's pads in the via's own frame, as on pool-r15 (47
+markers, 0 judged), pool-r13 (38), pool-r12 (34) and pool-r11 (49), and
+were not traced further::
 
-    drc_markers: 47 markers in 4 reports, 0 judged
+    drc_markers: 42 markers in 4 reports, 0 judged
 
 The top's own DRC with the kit's extra rules (``make pool-drc-extra``) on
 the same layout passed in 21 minutes, with no marker at all in its marker
@@ -505,7 +508,7 @@ release 1.5 it was seen to fail on the layout of release 1.4.1 against the
 change list of metal revision 1, and on that release's ECO layout the 14
 groups were complete and 19 spares were taken, each named in the list.
 
-On the layouts of lane-r7 and pool-r15 (release 2.1), released layouts
+On the layouts of lane-r8 and pool-r16 (release 2.2), released layouts
 without a change list, the check passed. The lane has its 4 groups and the
 top its 14, each of 25 spares (6 NAND2, 6 NOR2, 6 inverters, 4 MUX2 and
 3 flip-flops) with 25 tie cells, and no spare is taken. The groups' cells
@@ -539,24 +542,27 @@ that ``make eco-cones`` writes), it also gives the worst setup and hold
 slack at each register's data pins, and fails when one of them has no data
 pin or no path (seen on a list with a register name that does not exist).
 Release 1.5 used it for the 129 registers of metal revision 1, on the
-released and the ECO layout alike. On the layouts of lane-r7 and pool-r15
-(release 2.1), with ``clk`` at 6.25 ns:
+released and the ECO layout alike. On the layouts of lane-r8 and pool-r16
+(release 2.2), with ``clk`` at 6.25 ns:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  reg_clk setup    reg_clk hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    +0.153      +0.282     +18.980          +0.452
-func   fast    +1.897      +0.097     +19.475          +0.165
-shift  slow    +4.513      +0.281     +18.980          +0.452
-shift  fast    +5.409      +0.097     +19.475          +0.165
+func   slow    +0.180      +0.219     +18.972          +0.475
+func   fast    +1.895      +0.096     +19.474          +0.165
+shift  slow    +4.065      +0.219     +18.972          +0.475
+shift  fast    +5.228      +0.096     +19.474          +0.165
 =====  ======  ==========  =========  ===============  ==============
 
-The worst setup path runs from a bank's return register into lane 3's
-return stage (``g_lane[3].u_return.rd_data[5]``). The worst hold is still
-inside the lanes at the fast corner, from the deinterleaver into the block
-buffer of each lane's decoder. In functional mode release 2.0 gave
-+0.192 ns setup and +0.096 ns hold, and release 1.4.1 (lane-r5 and pool-r13,
-with ``clk`` at 7.142 ns) +0.232 ns and +0.106 ns. Release 1.3 gave
+The worst setup path runs inside the block manager, from a dispatch
+slot's context register into the dispatch registers
+(``u_block_dispatch.slot_context[0]``). The worst hold is a bank
+arbiter's address into its SRAM at the fast corner (+0.096 ns), just ahead
+of the paths inside the lanes from the deinterleaver into the block buffer
+of each lane's decoder (+0.102 ns). In functional mode release 2.1 gave
++0.153 ns setup and +0.097 ns hold, release 2.0 +0.192 ns and +0.096 ns,
+and release 1.4.1 (lane-r5 and pool-r13, with ``clk`` at 7.142 ns)
++0.232 ns and +0.106 ns. Release 1.3 gave
 +0.135 ns setup and +0.019 ns hold, on the top's own output port
 ``scan_out[16]``, release 1.2 +0.199 ns and +0.095 ns, release 1.1
 +0.315 ns and +0.101 ns, and release 1.0 +0.313 ns and +0.049 ns.
@@ -567,9 +573,9 @@ figure, when its own ir check did not pass, and when the run ended neither
 SIGNOFF PASS nor SIGNOFF OPEN, the verdict of a run whose only failures are
 on the pending list (seen on a copy of the top's report with its drop set
 to 2.95%, on one set to OPEN with its ir check failed, and on the top's
-report of a run that failed its sdc check). Last result, on lane-r7 and
-pool-r15 (release 2.1): lane 0.140% + top 0.081% = 0.221% (release 1.4.1:
-0.199%). Both drops are taken with the supplies fed over every pin shape of
+report of a run that failed its sdc check). Last result, on lane-r8 and
+pool-r16 (release 2.2): lane 0.138% + top 0.095% = 0.233% (release 2.1:
+0.221%, release 1.4.1: 0.199%). Both drops are taken with the supplies fed over every pin shape of
 the grid's top layer, so they leave out the drop in the chip's grid above.
 
 Partition budgets
@@ -594,16 +600,19 @@ the top's side overran its share in every group but ``rst_n``:
    budget_table: overrun func slow u_lane2 done setup: top side -2.565 ns at done_valid
    budget_table: FAIL, 38 negative margin(s) over 4 runs, 4 lanes and 8 port groups
 
-On the layouts of lane-r7 and pool-r15 (release 2.1) it passes: the top's
-side keeps at least +0.515 ns for setup and +0.043 ns for hold, the lane's
-side +0.492 ns and +0.065 ns (release 2.0: +0.238, +0.085, +0.598 and
+On the layouts of lane-r8 and pool-r16 (release 2.2) it passes: the top's
+side keeps at least +0.238 ns for setup and +0.103 ns for hold, the lane's
+side +0.447 ns and +0.084 ns (release 2.1: +0.515, +0.043, +0.492 and
++0.065 ns; release 2.0: +0.238, +0.085, +0.598 and
 +0.094 ns; release 1.4.1: +0.586, +0.045, +1.373 and +0.088 ns; release
 1.4: +0.487, +0.093, +1.376 and +0.090 ns; release 1.3: +0.286, +0.166,
 +1.382 and +0.101 ns; release 1.2: +0.634, +0.092, +1.443 and +0.090 ns).
-The top side's hold margin is least at the scan input of ``u_lane0`` in
-shift mode at the fast corner, since the lanes now capture with the top's
-registers (design review C30). The lane side's setup margin is least at
-``u_lane0/pkt_ready`` in functional mode at the slow corner.
+The top side's hold margin is least at ``u_lane3/blk_state[52]`` in
+functional mode at the fast corner, and at the lanes' scan inputs it is
++0.127 ns (``u_lane1/scan_in[2]``, shift mode), which the lanes' capture
+with the top's registers keeps small (design review C30). The lane side's
+setup margin is least at ``u_lane1/pkt_ready`` in functional mode at the
+slow corner.
 
 .. code-block:: text
 
@@ -626,7 +635,7 @@ It was seen to fail on a copy of the lane's abstract with ``rd_valid``
 moved by 0.42 um, and on the lane's abstract against the top's. Release
 2.0's abstracts equal release 1.4.1's: 399 pins of the lane on 588.96 by
 593.46 um and 362 of the top on 2,268 by 1,890 um, each with the same
-shapes. The last run compared release 2.1's abstracts with release 2.0's
+shapes. The last run compared release 2.2's abstracts with release 2.1's
 hand-off views and passed at both levels, with the same outlines and none
 of the 399 and 362 pins missing, added or given other shapes.
 
@@ -641,7 +650,7 @@ output (``diff -r``, seen failing on a copy with one digit of
 ``sustained/expected.hex`` changed), and holds the placed lane to the
 floorplan targets with ``scripts/check_floorplan.py``, which was seen
 failing on a DEF with ``bin_valid`` moved to the west edge and on the top's
-pool-r5 DEF, whose aspect was 1.198. On release 2.1 it found no fault in
+pool-r5 DEF, whose aspect was 1.198. On release 2.2 it found no fault in
 the lane's placement, at a utilization of 0.614 placed against 0.585
 expected, with 246 pins on the east edge and 151 on the south edge, four
 chains of 496 cells and 12 spare flip-flops off the chains.

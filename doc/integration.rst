@@ -160,7 +160,7 @@ Read latency
 
 A lane's read of a bank word returns six ``clk`` cycles after its request
 when no other lane reads that bank, in both grades, for every lane and
-bank. ``make check-latency`` measured this on the RTL of release 2.1 with
+bank. ``make check-latency`` measured this on the RTL of release 2.2 with
 one read in flight, against the specification's bound of 7 cycles:
 
 ====  ======  ======  ======  ======  ======  ======  ======  ======
@@ -215,7 +215,7 @@ it into a chain or list it as unscanned.
 and fails when a group, a kind or a tie cell is missing
 (``scripts/spare_cells.py``).
 
-The groups of the layouts of lane-r7 and pool-r15 (release 2.1), as
+The groups of the layouts of lane-r8 and pool-r16 (release 2.2), as
 ``make check-spares`` lists them, with the box that each group's spares
 cover (um, lower left corner of each cell) and the area of each group with
 its ties:
@@ -227,23 +227,23 @@ lane ``q0``         114 to 173     132 to 159     580.6
 lane ``q1``         403 to 464     136 to 159     580.6
 lane ``q2``         122 to 168     427 to 450     580.6
 lane ``q3``         410 to 463     423 to 454     580.6
-manager_west        731 to 791     960 to 983     580.6
-manager_east        852 to 909     956 to 983     580.6
-ingress0            776 to 834     1002 to 1024   580.6
-ingress1            759 to 812     673 to 699     580.6
-ingress2            1437 to 1491   983 to 1017    580.6
-ingress3            1168 to 1216   662 to 680     580.6
-stations_lanes01    384 to 434     911 to 934     580.6
-stations_lanes23    797 to 850     888 to 911     580.6
-merge               1799 to 1846   949 to 971     580.6
-register_port       2171 to 2224   896 to 922     580.6
-channel_north_west  770 to 819     1482 to 1504   580.6
-channel_north_east  1443 to 1490   1482 to 1504   580.6
-channel_south_west  769 to 815     374 to 401     580.6
-channel_south_east  1443 to 1490   378 to 401     580.6
+manager_west        735 to 784     956 to 979     580.6
+manager_east        854 to 900     956 to 979     580.6
+ingress0            781 to 833     1002 to 1024   580.6
+ingress1            760 to 814     677 to 699     580.6
+ingress2            1436 to 1487   990 to 1013    580.6
+ingress3            1169 to 1221   662 to 680     580.6
+stations_lanes01    384 to 436     907 to 934     580.6
+stations_lanes23    799 to 846     892 to 907     580.6
+merge               1795 to 1852   949 to 975     580.6
+register_port       2170 to 2218   896 to 919     580.6
+channel_north_west  768 to 821     1482 to 1504   580.6
+channel_north_east  1440 to 1494   1474 to 1504   580.6
+channel_south_west  772 to 825     374 to 397     580.6
+channel_south_east  1445 to 1490   374 to 401     580.6
 ==================  =============  =============  ==========
 
-The lane's four groups take 2,322 um2, 0.68% of its core, in a lane 62.5%
+The lane's four groups take 2,322 um2, 0.68% of its core, in a lane 62.3%
 full after repair. The top's fourteen take 8,129 um2.
 
 Partition budgets
@@ -499,18 +499,20 @@ Results
 
 The tables below are the budget report of ``make pool-flat``, made by
 ``scripts/budget_table.py`` and kept in ``runs/``. They are those of
-release 2.1 (lane-r7 and pool-r15 at 6.25 ns).
+release 2.2 (lane-r8 and pool-r16 at 6.25 ns).
 
 .. include:: ../runs/pool-flat-budgets.rst
 
-On the layouts of release 2.1 both sides kept their share in every
+On the layouts of release 2.2 both sides kept their share in every
 placement, mode and corner with release 1.4.1's budgets, and ``make
 check-budgets`` passed. At the slow corner in functional mode the top's side
-kept at least +0.515 ns (``bin_magnitude[8]`` of ``u_lane2``) and the
-lane's +0.492 ns (``pkt_ready`` of ``u_lane0``). For hold at the fast
-corner the top kept +0.043 ns at ``scan_in[1]`` of ``u_lane0`` in shift
-mode and the lane +0.065 ns at the same pin in functional mode. On release
-2.0's layouts the figures were +0.238, +0.598, +0.085 and +0.094 ns. The
+kept at least +0.238 ns (``bin_magnitude[27]`` of ``u_lane2``) and the
+lane's +0.447 ns (``pkt_ready`` of ``u_lane1``). For hold at the fast
+corner the top kept +0.103 ns at ``blk_state[52]`` of ``u_lane3`` in
+functional mode and the lane +0.084 ns at ``scan_in[1]`` of ``u_lane0`` in
+functional mode. On release 2.1's layouts the figures were +0.515, +0.492,
++0.043 and +0.065 ns, and on release 2.0's +0.238, +0.598, +0.085 and
++0.094 ns. The
 lane side lost about the 0.892 ns of the shorter period, as planned, and
 the top side's margins move with each layout of the top, inside the
 budget.
@@ -579,16 +581,16 @@ clock ports are left out, since their slack covers paths inside the top that
 no model holds, and so are ``rst_n`` and ``reg_rst_n``, whose bound is a
 ``set_max_delay -ignore_clock_latency`` that no Liberty arc can carry.
 
-Results of ``make handoff`` on the layouts of lane-r7 and pool-r15 with its
-ECO stage (release 2.1, record release-2.1; the top's abstract is 2,268 by
+Results of ``make handoff`` on the layouts of lane-r8 and pool-r16 with its
+ECO stage (release 2.2, record release-2.2; the top's abstract is 2,268 by
 1,890 um):
 
 .. code-block:: text
 
    PASS decoder_lane: 397 pins (196 in, 201 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on Metal5; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
    PASS decoder_pool: 360 pins (261 in, 99 out) equal in netlist, LEF and 3 Liberty files; supplies VDD VSS on TopMetal1, TopMetal2; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
-   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.2 ps (done_context[3] setup); clock ports clk and no other port left out
-   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -7.2 ps (scan_out[8] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
+   PASS decoder_lane decoder_lane_slow.lib: 780 port slacks agree within 10 ps, largest gap -1.2 ps (done_context[4] setup); clock ports clk and no other port left out
+   PASS decoder_pool decoder_pool_slow.lib: 660 port slacks agree within 10 ps, largest gap -4.9 ps (bin3_sf[0] setup); clock ports clk reg_clk and rst_n reg_rst_n left out
    PASS decoder_pool_func_slow.sdc: read with no warning and no error; 2 clocks, 0 port or clock gaps
 
 The other eleven constraints files passed alike. Each check was seen to
@@ -671,7 +673,7 @@ points make at another folder of inputs. The list above, with its RTL
 patch, is the lane's trial ECO in ``tests/cases/eco_metal_lane/``, and
 ``tests/cases/eco_metal_pool/`` inverts the top's ``out_crc_ok`` in the same
 way through ``spare_merge_inv_2`` beside the output merge. Both are written
-for the netlists of release 2.1 and pass the stage, for example with
+for the netlists of release 2.2 and pass the stage, for example with
 ``make eco-metal ECO=eco_metal_lane ECO_SOURCE=tests/cases/eco_metal_lane``.
 The stage is
 ``flow/eco_metal.tcl``. It reads the whole list before changing anything
