@@ -36,3 +36,4 @@ pool-r15,2026-12-24,decoder_pool,eco,0.316,0.000,0.113,569,0,2992552,"The top wi
 release-2.1,2026-12-24,decoder_pool,eco,0.316,0.000,0.113,569,0,2992552,"Clean clone of 46cfb0f: make -j4 signoff exit 0 in 37 min (lane PASS, top OPEN on control mutants only, DEF and netlists byte for byte those of lane-r7 and pool-r15), handoff passed, abstracts equal release 2.0's; pool-drc-extra and check-drc-assembled passed; make ci 486 s."
 lane-r8,2026-12-24,decoder_lane,final,0.690,0.000,0.074,,0,213916,"lane-r7's placement and tree with area recovery after the tree's repair (0.2 ns setup margin on placement wires): whole sign-off PASS with the utilization goal; 62.30% full; slacks are the sign-off's."
 pool-r16,2026-12-24,decoder_pool,eco,0.236,0.000,0.109,537,0,2983538,"The top on lane-r8's views, release 2.1's flow: flat func +0.180 / +0.096 ns, 1,276 hold cells, 133.85 mW; overflow under the 817-track gate; slacks are the sign-off's; open on the control mutants only."
+release-2.2,2026-12-24,decoder_pool,eco,0.236,0.000,0.109,537,0,2983538,"Clean clone of 6d9c816: make -j4 signoff exit 0 in 31 min (lane PASS with the utilization goal met, top OPEN on control mutants only, DEF and netlists byte for byte those of lane-r8 and pool-r16), handoff passed, abstracts equal release 2.1's; pool-drc-extra and check-drc-assembled passed in the project folder; make ci 407 s."
