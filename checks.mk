@@ -19,9 +19,9 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1) && \
             for file in $$(cat $(1)); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
-.PHONY: checks check-latency check-reset-x check-scan
+.PHONY: checks check-latency check-reset-x check-reset-cut check-scan
 
-checks: check-latency check-reset-x check-scan
+checks: check-latency check-reset-x check-reset-cut check-scan
 
 # Worst read latency by lane and bank, on the RTL
 LATENCY_TRAFFIC ?= sustained bank_contention
@@ -44,6 +44,15 @@ check-reset-x:
 	@$(call file_list,$(CHECKS)/reset_x/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x_tb.sv)
 	$(SIM_RUN) $(CHECKS)/reset_x/simulation.log reset_x_tb $(CHECKS)/reset_x/files.f; status=$$?; \
 	python3 scripts/check_reset_x.py $(CHECKS)/reset_x/simulation.log && test $$status -eq 0
+
+# A clk reset cut at each offset across the end of a symbol on all four lanes, on the RTL: the packet sent
+# after each cut must come out exact and alone
+RESET_CUT_OFFSETS ?= +offset_first=1 +offset_last=100
+
+check-reset-cut:
+	@$(call file_list,$(CHECKS)/reset_cut/files.f,$(CHECK_RTL) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_cut_tb.sv)
+	$(SIM_RUN) $(CHECKS)/reset_cut/simulation.log reset_cut_tb $(CHECKS)/reset_cut/files.f $(RESET_CUT_OFFSETS); \
+	status=$$?; python3 scripts/check_reset_cut.py $(CHECKS)/reset_cut/simulation.log && test $$status -eq 0
 
 # Shift through all 20 chains of the top's and the lane's netlists
 check-scan:

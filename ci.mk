@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci ci-model ci-cases ci-bench ci-early cases model
 
-ci: ci-model ci-cases ci-bench ci-flow ci-early
+ci: ci-model ci-cases ci-bench ci-flow ci-early check-reset-cut
 
 # Reference model unit tests
 ci-model:

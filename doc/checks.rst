@@ -174,6 +174,78 @@ CHECKS=build/checks/broken_reset``. It failed with ``u_lane0.rd_valid`` to
 ``u_lane3.rd_valid`` unknown in about 990 samples each, from cycle 9 until each
 lane's first descriptor.
 
+Reset cut at a symbol's end
+---------------------------
+
+``make check-reset-cut`` runs ``tests/reset_cut_tb.sv`` on the RTL of the
+whole pool with the kit's SRAM models, and ``make ci`` runs it too. The
+bench reads the symbols and words of contexts 48 to 51 of the case
+``phy_packets`` (a 1-byte packet with a CRC at SF7 and each of the four
+rates, one last word each) and computes their bins as the top-level
+testbench does. Lane l sends context 48 + l. For each offset of 1 to 100
+``clk`` cycles it makes one cut:
+
+- all four lanes start the first symbol of their packet at once, with no
+  gaps;
+- ``rst_n`` falls the given number of cycles after the falling edge that
+  saw lane 0's first beat taken, a quarter period after a falling edge, and
+  stays low for 6 cycles; beats not taken by then are never sent;
+- after the release and 300 cycles for the table sweep, every lane sends
+  its whole packet, and its words must come out exact (data, ``out_last``,
+  and ``out_crc_ok`` on the last word) within 6,000 cycles, with no word of
+  any other context and no word beyond the list in the next 300 cycles.
+
+The verdict on each cut is taken at the pool's ports. The bench also looks at
+one register inside each lane, the demapper's flag that it forms a word
+from the finished symbol in the next cycle, and records the cuts that fell
+while it was high. The run fails unless such a cut came on every lane, so
+that a change of the pipeline's depth cannot move the cuts off that cycle
+unseen. ``scripts/check_reset_cut.py`` reads the log, fails on a missing
+or unparsed line, a missing pass line, a cut with a wrong or stray word, or
+a lane with no such cut, and lists the offsets at which each lane formed a
+word.
+
+The last run, on the RTL of release 2.2 (``rtl/`` unchanged since commit
+6d9c816), passed in 3.4 s: 100 cuts, four words exact after each, lanes 0 and 1
+forming a word at the cut at offset 68, and lanes 2 and 3, whose bins pass
+one more skid station, at offset 69.
+
+The check was seen to fail on a copy of the RTL in which the demapper's
+flag keeps its value through the reset (line 142 of ``lane_demapper.sv``,
+``finishing <= 1'b0;``, made an empty statement), with ``make
+check-reset-cut CHECK_RTL_DIR=build/checks/mutant_finishing/rtl
+CHECKS=build/checks/mutant_finishing``:
+
+======  =======  ==================================================
+offset  context  finding
+======  =======  ==================================================
+68      48       word 00000000, crc_ok 0; expected 00000085, crc_ok 1
+68      49       no word within 6,000 cycles; expected 000000c4
+69      50       word 00000000, crc_ok 0; expected 000000bf, crc_ok 1
+69      51       word 00000000, crc_ok 0; expected 000000d8, crc_ok 1
+======  =======  ==================================================
+
+With the flag held high through the reset, the demapper raises its word
+valid at the first edge after the release, with the maxima of the cut
+symbol, and the crossbar writes that word as the first column of the next
+packet's header block. The header check then fails, or the block runs one
+column ahead of its symbols and the packet never ends.
+
+No other check showed this fault. On the same faulty copy, the top-level
+testbench's reset_clk run passed in the project's simulator (``+read_clear
++period_ns=6.25``): its one reset during traffic falls when no demapper is
+forming a word, and its 240 other resets come after the traffic. The
+four-state reset check cannot show it: from an unknown start the flag stays
+unknown through the reset, the simulator takes an unknown ``if`` condition
+as false, so the word's valid stays low, and the first edge after the
+release loads the flag with a known 0.
+
+What this check does not cover: it cuts only SF7 symbols, with the four
+lanes in step and the output always ready, and only the symbol's end is
+judged by the look inside; a register that misbehaves only at another SF,
+with one lane cut alone, or with the output stalled at the cut is not
+sought here.
+
 Scan shift
 ----------
 
